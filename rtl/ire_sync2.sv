@@ -1,0 +1,18 @@
+// Two-stage synchronizer for a level from another clock domain.
+module ire_sync2 #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] async_in,
+  output logic [WIDTH-1:0] sync_out
+);
+
+  // No reset: a reset of this domain alone must not create an edge.
+  logic [WIDTH-1:0] stage1;
+
+  always_ff @(posedge clk) begin
+    stage1   <= async_in;
+    sync_out <= stage1;
+  end
+
+endmodule
