@@ -1,0 +1,140 @@
+Design review
+=============
+
+The architecture plan was reviewed against the requirements before design
+work began, by working concrete cases through it and recomputing its budgets.
+Each fault that could be shown with a failing case is listed below with its
+fix, which is part of the Fatwood-IRE specification, and with the test or run
+that covers it.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 5 33 8 26 20 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - In a tile row whose windows have a pad row, the expand of tile ``t+1``
+       ends at 9,216 cycles, before the project of tile ``t`` reads its last
+       residual at 9,792. The slot rotation hands slot ``t`` to the fill of
+       ``t+3``, which overwrites residual words 116 to 177 while they are
+       still read, and the same happens at the tile before the last of every
+       row and in every block with ``Cin`` below 32.
+     - serious
+     - Each input buffer slot carries a release flag, set by the project's
+       last residual read of its tile, and the fill takes a slot only once it
+       is released.
+     - ``test=shapes`` (16-128-16) and ``test=relu6_pad`` (pad rows), compared
+       with the model. An assertion in the top's sequencer that the fill never
+       writes an unreleased slot.
+     - test written, result pending
+   * - R2
+     - Pad pixels and the left halo of a row's first tile were written as byte
+       0. With a ReLU6 expand output (``zp_e`` = -128) byte 0 stands for about
+       3.0, so every output in the first and last image rows and columns is
+       wrong.
+     - serious
+     - Pad pixels and the row-start halo are written as ``zp_e``.
+     - ``test=relu6_pad``, with a nonzero ``zp_e`` and a ReLU6 clamp, full
+       image compared with the model.
+     - test written, result pending
+   * - R3
+     - Taps (72 bits), bias (32), multiplier (16), shift (6), zero point (8)
+       and clamps (16) come to 150 bits a channel, and the three 32x46
+       depthwise macros give 138.
+     - serious
+     - Zero points and clamp ranges are per stage and per block, held in
+       configuration registers. The per-channel word is 126 bits over the
+       three macros.
+     - ``test=shapes`` and ``test=relu6_pad``, with per-channel scales and
+       per-block zero points. The word layout is given in the Fatwood-IRE
+       interface specification, section "Depthwise parameters".
+     - test written, result pending
+   * - R4
+     - With toggles and synchronizers cleared by a reset of one domain alone,
+       a core reset gave the ``hclk`` side a false block-done (and ``irq``)
+       and the core a false START on release. An AHB reset alone flipped the
+       START toggle and started a block with the reset configuration.
+     - serious
+     - Synchronizer flops carry no reset. Event toggles are cleared only
+       while both domains are in reset, a receiving edge flop in reset follows
+       its synchronizer, and the core checks the shape on its own copy.
+     - ``test=core_reset +blocks=1/2`` and ``test=ahb_reset +blocks=1/2``,
+       reset in mid-traffic after an odd and an even number of blocks, with
+       no spurious ``irq``, START or done.
+     - test written, result pending
+   * - R5
+     - With a reset synchronizer on ``hresetn`` the AHB block stayed in reset
+       for two ``hclk`` cycles after release, so a transfer in the first cycle
+       was dropped but answered OKAY.
+     - serious
+     - ``hresetn``, which the fabric releases on an ``hclk`` edge, is the AHB
+       block's synchronous reset and is timed as an AHB input.
+     - ``test=ahb_reset +blocks=1/2``, a write and a read-back in the first
+       cycle after ``hresetn`` rises.
+     - test written, result pending
+   * - R6
+     - ``in_ready`` and ``out_valid`` stayed high for one or two edges after
+       ``rst_n`` fell, so beats were taken by logic already in reset. A START
+       written in the 2 to 3 ``hclk`` cycles before the core-in-reset level
+       arrived got OKAY.
+     - moderate
+     - ``in_ready`` and ``out_valid`` are gated at the port by the
+       asynchronously asserted core reset. The START ERROR is decided from a
+       core reset level on ``hclk`` that asserts at once.
+     - ``test=core_reset +blocks=1/2``, ``rst_n`` asserted with beats in
+       flight both ways and START written in the cycle after ``rst_n`` falls.
+     - test written, result pending
+   * - R7
+     - The first tile of a row expands 90 pixels in 11,520 cycles, above
+       11,300. The plan's 10,240 held only for inner tiles.
+     - moderate
+     - The target is an average over whole tile rows (first tile 90 pixels,
+       last 70), ``tile_cycles`` is measured that way, and the row-start case
+       is derived in the Fatwood-IRE specification, section "Cadence".
+     - ``test=workload``, ``FIGURE tile_cycles`` held to 11,300.
+     - test written, result pending
+   * - R8
+     - A window buffer of four 10-row columns (2,560 flops) left 0.081 um2
+       for each other cell of a slice at 52% in 112 x 120 um, less than a
+       NAND2x1.
+     - serious
+     - The window buffer is a band of three rows, four columns deep (768
+       flops), with the banks interleaved by row. Outlines are set again from
+       the first placed netlist.
+     - Placement utilization of each partition, measured by the floorplan
+       check script.
+     - test written, result pending
+   * - R9
+     - With a single feed point per 50 um bump, the top's drop is about 2.2%
+       over a slice and 2.9% over the input buffer at 1.3 to 1.7 W/mm2, above
+       its 2.0% share, while a partition's own drop is about 0.2% against its
+       1.0%.
+     - moderate
+     - The top gets 2.5% and each partition 0.5%. Each bump is modelled as
+       several feed points on the M9 straps under its pad, and the window
+       buffer is clocked only on loads.
+     - ``signoff run`` ir at each level, and the project's own sum of the
+       levels. Open, not yet run.
+     - test written, result pending
+   * - R10
+     - Four slice chains held at least 4,288 flops (1,072 each), and the
+       project and the top came to about 900 a chain, against the limit of
+       700.
+     - moderate
+     - Six chains in each partition, and three core chains and one ``hclk``
+       chain in the top, 34 chains in all.
+     - Scan shift simulation through every chain, with chain lengths
+       reported. Open, not yet run.
+     - test written, result pending
+
+Also checked and found sound were the memory depths at ``Ce = 128`` and
+``Cin = 32``, the single-port access rates, the inner-tile cadence, the
+broadcast latency and its credit loop, the absence of a circular wait between
+input slots, banks, staging and ``out_ready``, the one-cycle paths at the
+distances of the floorplan, the port budgets, the insertion split, spare
+coverage and the A1 slice change from spares.

@@ -1,0 +1,565 @@
+Fatwood-IRE specification
+=========================
+
+Fatwood-IRE is an inverted-residual convolution engine, and a phone NPU holds
+four of them. Each START runs one MobileNet block (1x1 expand, 3x3 depthwise
+at stride 1 with one pixel of padding, 1x1 project and the residual add)
+depth-first over 8x8 output tiles, left to right along a tile row. Data and
+weights are INT8, products accumulate in 32 bits and every stage requantizes
+per channel. The engine is built in the ASAP7 PDK for 1.12 GHz (892.8 ps) and
+hardened in three levels.
+
+The behaviour at the ports and registers, the stream format and the arithmetic
+are given in the Fatwood-IRE interface specification. The ports between the
+levels and the word layout of every memory are given in Partition interfaces.
+This note gives the structure behind them and the budgets it is built to.
+
+Units
+-----
+
+.. list-table:: Levels
+   :header-rows: 1
+
+   * - level
+     - instances
+     - units
+     - macros
+     - planned cells
+   * - ``ire_top``
+     - 1
+     - tile sequencer, stream ports, input buffer and broadcast, AHB-Lite
+       registers and clock-domain crossings, reset synchronizers
+     - 3 x ``fakeram_256x128`` (input buffer)
+     - 9,000
+   * - ``ire_slice``
+     - 4 (``u_slice0`` to ``u_slice3``)
+     - 8-lane expand array and requantizer, tile banks and arbiter, halo
+       cache, depthwise window buffer, 9-tap depthwise array and requantizer
+     - 5 x ``fakeram_256x64`` (expand weights, four tile banks),
+       ``fakeregfile_128x64`` (halo cache), 3 x ``fakeram_32x46`` (depthwise
+       taps and parameters)
+     - 20,000 each
+   * - ``ire_project``
+     - 1 (``u_project``)
+     - staging, 32-lane project array, residual add, output requantizer
+     - 4 x ``fakeram_256x64`` (staging), 2 x ``fakeram_256x128`` (weights)
+     - 24,000
+
+That is 4 x 9 + 6 + 3 = 45 macros and 4 x 20,000 + 24,000 + 9,000 = 113,000
+cells.
+
+* Slice ``s`` owns a quarter of the expanded channels, ``32s`` to ``32s+31``
+  at ``Ce = 128``.
+* Every SRAM sits behind a wrapper (``ire_sram_256x128``, ``ire_sram_256x64``,
+  ``ire_sram_32x46``, ``ire_regfile_128x64``). The kit's simulation model of
+  ``fakeregfile_128x64`` does not match the ports of its LEF, so we simulate
+  with our own model of it, with the write mask held at all ones.
+* The planned cell counts are estimates at eight expand lanes. If trial
+  synthesis lands far from them, the plan is corrected and no logic is added.
+
+Dataflow
+--------
+
+1. After START the input stream brings the parameter sections and then one
+   10x10 window per tile. The sequencer forwards the parameters to the slices
+   and the project, and writes each window into one of three input buffer
+   slots (one macro each) as two 128-bit words per beat. ``in_ready`` is
+   therefore high at most every other cycle while a window is filled.
+2. The three slots rotate through the roles fill (tile ``t+2``), expand (tile
+   ``t+1``) and residual (tile ``t``). Every slot carries a release flag, set
+   by the project's last residual read of its tile, and the fill takes a slot
+   only once it is released. The expand and residual roles advance on their
+   own. An assertion in the sequencer checks that the fill never writes an
+   unreleased slot.
+3. Expand. Pixels are broadcast to all four slices three cycles after the
+   buffer read (a register by the buffer, one in the channel by each slice
+   and the slice's input register), within the four cycles allowed by the
+   requirements, section Known risks. A broadcast is sent only when all four
+   slices have returned a credit, so the path has no back-pressure. A slice
+   holds one pixel while its eight lanes make ``Ce/32`` passes of ``Cin``
+   cycles, and the next pixel waits in a second register. Every cycle one
+   64-bit weight word feeds the eight lanes for one input channel, and after
+   ``Cin`` cycles the eight accumulators are requantized into one bank word.
+   Pad positions are written as ``zp_e`` without expansion.
+4. Tile banks. Four single-port banks hold the tile that depthwise reads and
+   the next tile that expand fills. Pixel rows are interleaved over the banks
+   (bank = row mod 4), so the three rows of a window column come from three
+   banks in one cycle. A single-cycle arbiter grants each bank every cycle,
+   and in revision A0 the fill write wins.
+5. Halo cache. Every bank word of window columns 8 and 9 is also written to
+   the 1R1W halo cache and copied into columns 0 and 1 of the next tile in the
+   row. The first tile of a row takes ``zp_e`` there instead.
+6. Depthwise. The order is channel group (eight channels), output row, output
+   column, channel. The window buffer is a band of three rows, four columns
+   deep (three in use and one fetched ahead), which is 12 words or 768 flops,
+   and it is clocked only on loads. A column step reads three words in one
+   cycle. At every row start the buffer loads three columns before the array
+   runs. The 9-tap array gives one output per cycle, and the requantized
+   outputs leave as 64-bit words of eight channels.
+7. Project. Staging bank ``s`` holds slice ``s``'s outputs for one tile. It is
+   single-buffered and tracked by pixel row. The 32 lanes make the 32 output
+   channels of one pixel, taking one expanded channel per cycle with a 256-bit
+   weight read from both weight macros. The residual is rescaled and added to
+   the accumulator, the sum is requantized per output channel and the pixel
+   leaves as one beat.
+
+Cadence
+~~~~~~~
+
+At steady state the depthwise pass of tile ``t`` starts when its expand ends,
+which is when the expand of tile ``t+1`` starts. Expand sets the tile period.
+The figures below are for a 32-128-32 block.
+
+.. list-table:: Cycles per tile at 32-128-32
+   :header-rows: 1
+
+   * - stage
+     - count
+     - cycles
+   * - expand, one pixel
+     - ``Ce/32 x Cin`` = 4 x 32
+     - 128
+   * - expand, inner tile (80 pixels)
+     - ``80 x Cin x Ce / (4 x 8)``
+     - 10,240
+   * - expand, first tile of a row (90 pixels)
+     - 90 x 128
+     - 11,520
+   * - expand, last tile of a row (70 pixels)
+     - 70 x 128
+     - 8,960
+   * - depthwise, each slice
+     - ``64 x Ce/4``, 512 a channel group
+     - 2,048
+   * - project
+     - ``64 x Ce x Cout / 32``
+     - 8,192
+
+A staging pixel row is complete when the last channel group reaches it, and
+the project starts then. Counted from the start of depthwise::
+
+    project start      3 x 512 + 8 x 8        =  1,600
+    project end        1,600 + 8,192          =  9,792
+    next depthwise                               10,240
+    project slack      10,240 - 9,792         =    448
+    tile margin        11,300 - 10,240        =  1,060   (9.4% of the target)
+
+* The next tile's depthwise writes staging row ``y`` of group 0 at
+  ``10,240 + 64y``, after the project has read that row (at
+  ``1,600 + 1,024(y+1)``, at most 9,792). At this shape single buffering
+  costs nothing.
+* The 1,060-cycle margin covers conflicts between fill and window reads, the
+  halo copy (80 words a slice), tile turnaround and pipeline drain.
+* The first and last tiles of a row take 11,520 + 8,960 = 20,480 cycles, the
+  same as two inner tiles. A row of two or more tiles therefore averages an
+  expand of 10,240 cycles a tile, and a one-tile row (``W = 8``) expands 80
+  pixels. The target of 11,300 is an average over whole tile rows, which is
+  what "sustains" asks for. Tile rows with a pad row expand fewer pixels.
+* The project has the least slack of the three stages. We budget its stalls
+  on ``out_ready`` and on the residual at about 440 cycles a tile.
+
+The workload run of the testbench feeds a 32-128-32 block with ``out_ready``
+held high and prints ``FIGURE tile_cycles N``, the cycles between the first
+result beats of two consecutive tile rows divided by the tiles in a row. It
+must not exceed 11,300.
+
+Expand lanes
+~~~~~~~~~~~~
+
+The lane count is the sizing parameter ``EXPAND_LANES``, and the requirements
+accept 6 to 10. A slice has 32 channels at ``Ce = 128``, so ``L`` lanes need
+``ceil(32/L)`` passes of 32 cycles per pixel.
+
+.. list-table:: Expand cycles per inner tile at 32-128-32
+   :header-rows: 1
+
+   * - lanes
+     - ``80 x Cin x Ce / (4 x L)``
+     - passes
+     - cycles with whole passes
+     - weight bits a cycle
+   * - 6
+     - 13,653
+     - 6
+     - 15,360
+     - 48
+   * - 7
+     - 11,703
+     - 5
+     - 12,800
+     - 56
+   * - 8
+     - 10,240
+     - 4
+     - 10,240
+     - 64
+   * - 9
+     - 9,102
+     - 4
+     - 10,240
+     - 72
+   * - 10
+     - 8,192
+     - 4
+     - 10,240
+     - 80
+
+Fewer than eight lanes miss 11,300 even before the passes are rounded up.
+Nine or ten lanes do not divide the 32 channels, still take four passes and
+need more than one 64-bit weight word a cycle. We expect ``EXPAND_LANES = 8``.
+
+Memories
+~~~~~~~~
+
+.. list-table:: Memory use at Cin = 32, Ce = 128
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - words used
+     - depth
+   * - tile bank, each of four
+     - ``fakeram_256x64``
+     - 2 tiles x 3 rows x 10 columns x 4 groups = 240
+     - 256
+   * - halo cache
+     - ``fakeregfile_128x64``
+     - 2 columns x 10 rows x 4 groups = 80
+     - 128
+   * - input buffer slot
+     - ``fakeram_256x128``
+     - 100 pixels x 2 halves = 200
+     - 256
+   * - staging bank
+     - ``fakeram_256x64``
+     - 64 pixels x 4 groups = 256
+     - 256
+   * - expand weights
+     - ``fakeram_256x64``
+     - 4 passes x 32 input channels = 128
+     - 256
+   * - depthwise parameters
+     - 3 x ``fakeram_32x46``
+     - 32 channels of 126 bits (138 available)
+     - 32
+   * - project weights, each of two
+     - ``fakeram_256x128``
+     - 128 expanded channels
+     - 256
+
+* Banks 0 and 1 hold three window rows of a tile (rows 0, 4, 8 and 1, 5, 9)
+  and banks 2 and 3 hold two, so the fullest bank takes 120 words a tile.
+* The staging banks and the depthwise parameter memories are full at
+  ``Ce = 128``, which is why the supported shapes stop there.
+* The zero points and clamp ranges are per stage and per block, held in
+  configuration registers, because taps, bias, multiplier and shift already
+  take 126 of the 138 bits that the depthwise macros give a channel. The
+  expand and project parameters are held in registers.
+* While expanding, a slice writes one bank word every ``Cin`` cycles (every 8
+  at the smallest ``Cin``) and reads a window column every 8 cycles, so on
+  average a single-port bank is busy at most one cycle in four.
+
+Clocks, resets and crossings
+----------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - period in ``func``
+     - period in ``shift``
+     - domain
+   * - ``clk``
+     - 892.8 ps
+     - 10 ns
+     - core, the three levels
+   * - ``hclk``
+     - 2.5 ns, asynchronous to ``clk``
+     - 10 ns
+     - AHB-Lite registers in the top
+
+In ``shift`` mode ``scan_en`` is 1 by case analysis, and in ``func`` it is 0.
+The exact port behaviour at a reset is given in the Fatwood-IRE interface
+specification, section Resets. The structure behind it is as follows.
+
+* The AHB registers hold the block configuration and START. START reaches
+  ``clk`` as a toggle through a two-flop synchronizer, and the core copies the
+  configuration, held stable while START is pending, into shadow registers.
+  Status levels return through two-flop synchronizers, the tile-done and
+  block-done events return as toggles, and ``irq`` is registered on ``hclk``.
+* Synchronizer flops carry no reset. An event toggle is cleared only while
+  both domains are in reset, and a receiving edge flop in reset follows its
+  synchronizer. A reset of one domain alone therefore makes no event in the
+  other, and none appears when the reset ends.
+* ``rst_n`` enters through a reset synchronizer (asynchronous assertion,
+  synchronous release) and reaches each partition through pipeline flops of
+  equal depth, so every level leaves reset on the same edge. All other flops
+  use synchronous reset, because the ASAP7 scan flops have no asynchronous
+  reset.
+* ``hresetn`` is released by the fabric on an ``hclk`` edge, so the AHB block
+  uses it directly as its synchronous reset and takes a transfer in the first
+  cycle after release.
+* Each domain sees the other's reset level through a synchronizer that
+  asserts at once. ``in_ready`` and ``out_valid`` are gated at the port by the
+  asynchronously asserted core reset, so no beat is taken before the
+  synchronous reset lands. The START ERROR response is decided from the core
+  reset level on ``hclk``.
+
+Floorplan
+---------
+
+::
+
+                                                                   north
+    +-------------+    +----------------+    +-------------+
+    | u_slice0    |    | u_project      |    | u_slice1    |
+    | R0          |    | 140 x 126      |    | MY          |
+    | 112 x 120   |    |                |    |             |
+    +-------------+    +----------------+    +-------------+
+    AHB block
+    +-------------+     top region            +-------------+
+    | u_slice2    |     140 x 114             | u_slice3    |
+    | MX          |     input buffer,         | R180        |
+    |             |     sequencer,            |             |
+    +-------------+     stream registers      +-------------+
+    west: AHB-Lite, irq       south: in_*, clk, out_*, scan
+
+The die is about 404 x 268 um, a ratio of 1.51, close to the 3:2 of the
+requirements. The partitions are at 52% utilization (standard cells, taps and
+macros over core area), and the channels between them are 12 um wide::
+
+    width       8 + 112 + 12 + 140 + 12 + 112 + 8   = 404 um
+    height      8 + 120 + 12 + 120 + 8              = 268 um
+    centre      126 + 12 + 114                      = 252 um, as the slice columns
+
+The outlines come from the planned cells at an average of 0.15 um2 a cell and
+the macro areas::
+
+    fakeram_256x64        16.72 x 42.0   =   702.2 um2
+    fakeram_256x128       16.72 x 84.0   = 1,404.5 um2
+    fakeregfile_128x64     8.36 x 33.6   =   280.9 um2
+    fakeram_32x46          6.08 x 11.2   =    68.1 um2
+
+.. list-table:: Outlines
+   :header-rows: 1
+
+   * - level
+     - cells x 0.15 um2
+     - macros
+     - total
+     - total / 0.52
+     - outline
+   * - ``ire_slice``
+     - 3,000
+     - 5 x 702.2 + 280.9 + 3 x 68.1 = 3,996
+     - 6,996
+     - 13,455
+     - 112 x 120 = 13,440
+   * - ``ire_project``
+     - 3,600
+     - 4 x 702.2 + 2 x 1,404.5 = 5,618
+     - 9,218
+     - 17,727
+     - 140 x 126 = 17,640
+   * - top region
+     - 1,350
+     - 3 x 1,404.5 = 4,213
+     - 5,563
+     -
+     - 140 x 114 = 15,960
+
+The top region's size follows from the columns beside it, and it is about 35%
+full. The remaining space takes the top's buffers, which are placed only in
+the channels and in this region. All outlines are set again from the first
+placed netlist, so that each routed partition lands at 52%, and the die
+follows.
+
+Placement
+~~~~~~~~~
+
+* The four slices share one abstract, placed R0, MY, MX and R180. Each slice
+  has its pins on the edge that faces the centre column. Its macros stand on
+  the three other edges with their pins turned inward, and the expand,
+  depthwise and arbiter logic sits between them and the pin edge.
+* A slice has 293 pins on its 120 um pin edge, about one on every eighth M4
+  track. The long sides of its macros add up to 5 x 42 + 33.6 + 3 x 11.2 =
+  277 um against 120 + 2 x (112 - 16.72) = 311 um of free edge.
+* The project takes the words of ``u_slice0`` and ``u_slice1`` on its west and
+  east edges (65 pins each). The words of ``u_slice2`` and ``u_slice3``, the
+  residual, the weights, the results and its control come in on the south
+  edge, about 730 pins on 140 um, one on every fourth M5 track. The macros
+  stand along the north edge, which carries no pins, and along the west and
+  east edges beside the slice word pins.
+* The three input buffer macros stand in the top region above the ``in_*``
+  pins. The stream registers sit on the south edge, ``in_*`` west of the centre
+  and ``out_*`` east of it. The AHB block is at the west end of the channel
+  between ``u_slice0`` and ``u_slice2``, beside its pins on the west edge.
+* Every partition input is driven from a register in the adjacent channel or
+  region, so every crossing is register, wire, register.
+* The partitions route on M1 to M5. The top routes signals up to M7 and uses
+  M6 and M7 over the partitions. M8 and M9 carry the top's supply mesh.
+
+Supply and IR drop
+------------------
+
+* The partitions have M1 and M2 rails, M5 straps over the logic and the SRAMs,
+  and supply pins on M5. The top joins them from M6 and carries a mesh on M6
+  to M9.
+* Supply enters on M9 at bumps every 50 um for each rail, about 8 x 5 a rail
+  over the die. Each bump is modelled as several feed points on the M9 straps
+  under its pad, because a single feed point overstates the drop near it.
+* The static drop limit is 3% per rail, divided between the levels because
+  their drops add. We give 2.5% to the top and 0.5% to each partition::
+
+      top (bump to partition supply pin)   2.5%
+      partition (supply pin to cell)       0.5%
+      total                                3.0%
+
+* Most of the drop is in the top's mesh, where the current spreads over the
+  whole die. A partition's own drop is estimated at about 0.2%, well inside
+  its share.
+
+.. list-table:: Macro power for IR analysis
+   :header-rows: 1
+
+   * - level
+     - macros
+     - power
+   * - ``ire_slice``
+     - 5 x 256x64 at 2 mW, 128x64 at 1 mW, 3 x 32x46 at 1 mW
+     - 14 mW each
+   * - ``ire_project``
+     - 4 x 256x64 at 2 mW, 2 x 256x128 at 3 mW
+     - 14 mW
+   * - ``ire_top``
+     - 3 x 256x128 at 3 mW
+     - 9 mW
+   * - engine
+     -
+     - 4 x 14 + 14 + 9 = 79 mW
+
+Because the window buffer is clocked only on loads, the logic stays near
+1.3 W/mm2.
+
+Clock tree
+----------
+
+* ``clk`` enters at the south centre and runs to a root at the die centre.
+  Balanced branches go from there to the four slice clock pins (each about
+  140 um away), the project's south edge and the top region.
+* Insertion delay is budgeted by level::
+
+      port to partition clock pin             300 ps at most
+      partition clock pin to flop or SRAM     280 ps at most
+      sum                                     580 ps
+      limit at every flop and SRAM clock pin  600 ps
+
+* Skew is at most 100 ps over all core flops and SRAMs of every level
+  together, measured by flat timing. Every core sink therefore lies in one
+  100 ps window that ends at or below 600 ps, and the top's own sinks are
+  balanced to the partitions' leaves.
+* ``hclk`` reaches only the AHB block and its synchronizers, and has no
+  insertion target.
+
+Timing
+------
+
+* Setup is closed at SS (0.63 V, 100 C) with 5% OCV, a further 10% on the
+  SRAMs' typical-only views, and 25 ps setup uncertainty. Hold is closed with
+  8 ps uncertainty, at SS and at FF. Figures that rest on the typical-only
+  SRAM views are estimates.
+* Flat timing across the levels is the final word on cross-boundary paths
+  and skew.
+* A stage holds at most about 25 to 30 gate levels. An 8x8 multiply takes about one
+  stage and a 32-bit add about half, so every MAC splits multiply and
+  accumulate into two stages, and the requantizer takes five.
+* Every SRAM output is registered before any arithmetic. The clock to output
+  of the macros is about 240 ps after derating, and with the macros at the
+  partition edges the rest of that cycle is taken by the wire to the capture
+  register.
+* The bank arbiter's request registers, grant and address mux fit one cycle.
+* Flops and clock buffers are RVT. LVT and SLVT are used only by repair, and
+  SLVT stays at or below 25% of the cells of each level and of the engine.
+
+.. list-table:: Top-level port budgets
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay
+     - output delay
+     - edge
+   * - ``in_valid``, ``in_data``, ``out_ready``
+     - ``clk``
+     - 400 ps
+     -
+     - south
+   * - ``in_ready``, ``out_valid``, ``out_data``
+     - ``clk``
+     -
+     - 360 ps
+     - south
+   * - AHB-Lite inputs and ``hresetn``
+     - ``hclk``
+     - 1.1 ns
+     -
+     - west
+   * - AHB-Lite outputs and ``irq``
+     - ``hclk``
+     -
+     - 1.0 ns
+     - west
+   * - ``scan_en``, ``scan_in``, ``scan_out`` (shift mode)
+     - both
+     - 4 ns
+     - 4 ns
+     - south
+
+The budgets count from the mean clock arrival at the port registers, and every
+stream and AHB port is registered next to its pin. Ports are driven by
+``BUFx2_ASAP7_75t_R`` and load 5 fF, so RVT must stay among the flow's Vt
+flavours.
+
+Scan and spares
+---------------
+
+* Every flop except those of the reset synchronizers is a scan flop. Chains
+  are stitched by placement, never mix clock domains and hold at most 700
+  flops::
+
+      slices     4 x 6            = 24 chains, up to 4,200 flops a slice
+      project    6                =  6 chains, up to 4,200 flops
+      top        3 clk + 1 hclk   =  4 chains, up to 2,100 + 700 flops
+      total                         34 chains
+
+* The partition chains come out on top-level ports. Scan ports are declared in
+  the RTL with their outputs tied low and are listed as inserted.
+* Clock gates are ICG cells whose SE pin is driven by ``scan_en``.
+* Spare groups hold scan flops (clocked from the nearest existing leaf),
+  NAND2, NOR2, XOR2, AOI22, AO22 with an inverter (used as a mux, since the
+  library has no mux cell) and inverters.
+* Every standard cell of every level lies within 25 um of a group. A square
+  grid of 35 um pitch meets this (half its diagonal is 25 um), which gives at
+  most 4 x 4 groups in a slice or in the project.
+* Spares take 2 to 3% of each level's cell area, about 60 to 90 um2 in a
+  slice, 72 to 108 um2 in the project and 27 to 41 um2 in the top.
+
+Revision A1 provisions
+----------------------
+
+Revision A0 tapes out. Revision A1 changes only V1 and above and uses spare
+cells, so A0 carries the nets and ports that the two changes need.
+
+* Slice change. In A1 a window read wins a bank conflict while the window
+  buffer holds fewer than two columns, and A0 always favours the fill write.
+  The arbiter's per-bank conflict signal (``bank_conflict``), the window
+  buffer's column count (``window_columns``) and the fill write's wait input
+  (``fill_wait``) are live nets in A0 and must be kept through synthesis. A
+  fill write already waits when the next tile slot is not free, so the change
+  is to OR one more wait term into ``fill_wait`` and flip one grant.
+* Project change. In A1 a sticky flag is set when any project output
+  saturates, cleared when the next block starts, and read in STATUS bit 4. In
+  A0 the project output ``st_spare`` is driven by a tie-low cell and routed in
+  the top to the AHB block, and STATUS bit 4 reads 0. The flag, its clear at
+  START, its two-flop synchronizer on ``hclk`` and the read-mux term are built
+  from spares in A1.
