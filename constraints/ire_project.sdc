@@ -1,0 +1,69 @@
+# CLOCKS
+
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+set clk_period 892.8
+if {$mode eq "shift"} {
+  set clk_period 10000.0
+}
+
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# The implementation flow leaves the scan enable free, so that hold repair
+# also covers the shift paths.
+if {$mode eq "shift"} {
+  # Shift mode holds the scan enable high.
+  set_case_analysis 1 [get_ports scan_en]
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  # Functional sign-off holds the scan enable low.
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# CHANNEL PORTS
+
+set channel_inputs [get_ports {rst_n cfg_* ctl_* dw* rs_* pw_*}]
+set channel_outputs [get_ports {res_* st_*}]
+
+set_input_delay {*}$outside -max 300 $channel_inputs
+set_input_delay {*}$outside -min 0 $channel_inputs
+set_output_delay {*}$outside -max 300 $channel_outputs
+set_output_delay {*}$outside -min 0 $channel_outputs
+
+# SCAN
+
+# Share of the period outside the partition
+set scan_share 0.4
+if {$mode eq "shift"} {
+  set scan_share 0.5
+}
+
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+
+set_input_delay {*}$outside -max [expr {$scan_share * $clk_period}] $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max [expr {$scan_share * $clk_period}] $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs
+
+# DERATES
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The memories have typical views only, so they take twice the standard derate.
+set memories [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+set_timing_derate -early 0.90 -cell_delay $memories
+set_timing_derate -late 1.10 -cell_delay $memories

@@ -1,0 +1,163 @@
+# CLOCKS
+
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+set clk_period 892.8
+set hclk_period 2500.0
+if {$mode eq "shift"} {
+  set clk_period 10000.0
+  set hclk_period 10000.0
+}
+
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name hclk -period $hclk_period [get_ports hclk]
+set_clock_uncertainty -setup 25 [get_clocks {clk hclk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
+
+# The implementation flow leaves the scan enable free, so that hold repair
+# also covers the shift paths.
+if {$mode eq "shift"} {
+  # Shift mode holds the scan enable high.
+  set_case_analysis 1 [get_ports scan_en]
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  # Functional sign-off holds the scan enable low.
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set bus_outside [at_mean_arrival hclk]
+
+# STREAMS
+
+set stream_input_delay 400
+set stream_output_delay 360
+if {$mode eq "shift"} {
+  set stream_input_delay [expr {0.4 * $clk_period}]
+  set stream_output_delay [expr {0.4 * $clk_period}]
+}
+
+set stream_inputs [get_ports {in_valid in_data[*] out_ready}]
+set stream_outputs [get_ports {in_ready out_valid out_data[*]}]
+
+set_input_delay {*}$core_outside -max $stream_input_delay $stream_inputs
+set_input_delay {*}$core_outside -min 0 $stream_inputs
+set_output_delay {*}$core_outside -max $stream_output_delay $stream_outputs
+set_output_delay {*}$core_outside -min 0 $stream_outputs
+
+# AHB
+
+set bus_input_delay 1100
+set bus_output_delay 1000
+if {$mode eq "shift"} {
+  set bus_input_delay [expr {0.4 * $hclk_period}]
+  set bus_output_delay [expr {0.4 * $hclk_period}]
+}
+
+set bus_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready hresetn}]
+set bus_outputs [get_ports {hrdata[*] hreadyout hresp irq}]
+
+set_input_delay {*}$bus_outside -max $bus_input_delay $bus_inputs
+set_input_delay {*}$bus_outside -min 0 $bus_inputs
+set_output_delay {*}$bus_outside -max $bus_output_delay $bus_outputs
+set_output_delay {*}$bus_outside -min 0 $bus_outputs
+
+# SCAN
+
+# Chains 0 to 32 are clocked by clk (six for each partition, then three in the
+# top region), and chain 33 is the top's hclk chain.
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 33} {incr chain} {
+  lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+set bus_scan_input [get_ports {scan_in[33]}]
+set bus_scan_output [get_ports {scan_out[33]}]
+set scan_enable [get_ports scan_en]
+
+set_input_delay {*}$core_outside -max [expr {0.4 * $clk_period}] $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_output_delay {*}$core_outside -max [expr {0.4 * $clk_period}] $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+set_input_delay {*}$bus_outside -max [expr {0.4 * $hclk_period}] $bus_scan_input
+set_input_delay {*}$bus_outside -min 0 $bus_scan_input
+set_output_delay {*}$bus_outside -max [expr {0.4 * $hclk_period}] $bus_scan_output
+set_output_delay {*}$bus_outside -min 0 $bus_scan_output
+
+# The scan enable reaches registers of both clocks, so it is timed against
+# each of them.
+set_input_delay {*}$core_outside -max [expr {0.4 * $clk_period}] $scan_enable
+set_input_delay {*}$core_outside -min 0 $scan_enable
+set_input_delay {*}$bus_outside -max [expr {0.4 * $hclk_period}] -add_delay $scan_enable
+set_input_delay {*}$bus_outside -min 0 -add_delay $scan_enable
+
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  # The implementation flow leaves the scan enable free. Its clk edge is not
+  # timed to hclk registers, because the clocks are asynchronous in func and
+  # sign-off holds the enable constant in both modes.
+  set_false_path -from [get_clocks clk] -through $scan_enable -to [get_clocks hclk]
+  # Likewise its hclk edge is not timed to clk registers.
+  set_false_path -from [get_clocks hclk] -through $scan_enable -to [get_clocks clk]
+}
+
+# RESET
+
+# rst_n clears the reset synchronizers of both clocks without a clock edge,
+# so it has no input delay. Its assertion must reach them within one core
+# period.
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
+# Hold is not checked on rst_n because it asserts asynchronously and its
+# release is taken by the synchronizers on a clock edge.
+set_false_path -hold -from [get_ports rst_n]
+
+# CROSSINGS
+
+# One core period bounds every crossing in both directions. It is the
+# destination period from hclk to clk, and shorter than it the other way,
+# so a toggle or status level reaches its synchronizer within one cycle of
+# either clock and the configuration is settled before the synchronized
+# START copies it.
+set crossing_bound 892.8
+
+set start_synchronizer [get_pins {u_control/u_start_sync/stage1*/D}]
+set shadow_registers [get_pins {u_control/shadow_*/D}]
+set core_synchronizers [get_pins {u_ahb/u_core_sync/stage1*/D}]
+set ahb_reset_synchronizer [get_pins {u_control/u_ahb_reset_sync/*/RESETN}]
+
+# The START toggle and the configuration it guards cross from hclk to clk
+# through a two-flop synchronizer.
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks hclk] -to [concat $start_synchronizer $shadow_registers]
+# Hold across the asynchronous clocks has no meaning for these paths.
+set_false_path -hold -from [get_clocks hclk] -to [concat $start_synchronizer $shadow_registers]
+
+# The done, tile, acknowledge and finish toggles and the shape error level
+# cross from clk to hclk through a two-flop synchronizer.
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to $core_synchronizers
+# Hold across the asynchronous clocks has no meaning for these paths.
+set_false_path -hold -from [get_clocks clk] -to $core_synchronizers
+
+# hresetn also asserts the core's copy of the AHB reset at once. The path
+# starts after its input budget, so the bound adds one core period to that.
+set_max_delay -ignore_clock_latency [expr {$bus_input_delay + $crossing_bound}] -from [get_ports hresetn] -to $ahb_reset_synchronizer
+# Its release is taken by that synchronizer on a clk edge, so hold against hclk does not apply.
+set_false_path -hold -from [get_ports hresetn] -to $ahb_reset_synchronizer
+
+# DERATES
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The input buffer memories have typical views only, so they take twice the
+# standard derate.
+set memories [get_lib_cells */fakeram_256x128]
+set_timing_derate -early 0.90 -cell_delay $memories
+set_timing_derate -late 1.10 -cell_delay $memories

@@ -1,0 +1,65 @@
+include = "signoff/ire_project.limits.toml"
+design = "designs/ire_project.json"
+
+[vars]
+results = "build/flow/ire_project/results/asap7/ire_project/base"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/ire_project.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ire_project.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The flow swaps in scan flops after floorplanning and stitches the chains by placement. The RTL only declares the scan ports and ties scan_out low."
+
+# PORT BUDGETS
+# Every port crosses the 12 um channel as register, wire, register, with the
+# top's register in the channel. We give 300 ps of the 892.8 ps period to the
+# outside on each side: about 60 ps of derated clock-to-output or setup at the
+# top's register, 100 ps of skew between the levels' trees and 140 ps for the
+# channel wire, a repeater and the top's route to the pin. That leaves 568 ps
+# inside, less 25 ps of uncertainty, for the route between the pin and the
+# partition's first or last register. Minimum delays are 0.
+#
+# The scan ports come out on top-level ports. In shift the top keeps 40% of
+# the 10 ns period outside its pins, and we add 1 ns for the route across the
+# top region, so 50% lies outside the partition. In func they take the top's
+# 40% of the period.
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
