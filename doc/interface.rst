@@ -167,9 +167,9 @@ Ports
      - 1
      -
      - scan shift enable, 0 in functional mode
-   * - ``scan_in[33:0]``, ``scan_out[33:0]``
+   * - ``scan_in[41:0]``, ``scan_out[41:0]``
      - in, out
-     - 34
+     - 42
      -
      - scan chains; ``scan_out`` is driven low until chains are stitched
 

@@ -20,8 +20,11 @@ Rules for every partition port:
   and pipelined by the top; it is registered once more inside the partition,
   and the top's own core logic uses a reset of the same depth;
 * all pulses (``_valid``, ``ctl_``, ``st_`` events) are one cycle wide;
-* ``scan_in`` and ``scan_en`` are declared and unused in RTL, and
-  ``scan_out`` is tied low; chains are stitched in the flow.
+* ``scan_en`` drives only the test enables of the clock gates in RTL,
+  ``scan_in`` is unused and ``scan_out`` is tied low; chains are stitched in
+  the flow. Top-level ``scan_in[6s+5:6s]`` and ``scan_out[6s+5:6s]`` belong
+  to ``u_slice<s>``, bits [35:24] to ``u_project``, [40:36] to the top's
+  core chains and [41] to its ``hclk`` chain.
 
 Slice ``ire_slice``
 -------------------
@@ -199,7 +202,7 @@ Project ``ire_project``
      - core clock and reset
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
-     - 1, 6, 6
+     - 1, 12, 12
      - scan
    * - ``cfg_cin``
      - in
@@ -316,6 +319,10 @@ Memory word layouts
      - ``fakeregfile_128x64``
      - ``40 * (c - 8) + 4 * r + g``
      - as a bank word, for window columns 8 and 9
+   * - expand parameters (slice), in the halo cache
+     - ``fakeregfile_128x64``
+     - ``80 + l``
+     - bias ``be`` in [31:0], multiplier ``Me`` in [47:32] and shift ``Se`` in [53:48] of local channel ``l``, zero above
    * - depthwise parameters (slice)
      - 3 x ``fakeram_32x46``
      - local channel
@@ -330,4 +337,5 @@ Memory word layouts
      - byte ``o``: weight ``wp[16h + o][k]``
 
 The bank slot of a tile alternates 0, 1, 0, ... from the first tile of each
-block. The expand and project parameters are held in registers.
+block. The expand parameters are held in the spare words of the halo cache,
+and the project parameters in registers.

@@ -33,18 +33,23 @@ module ire_requant #(
   end
 
   // STAGE 2: PARTIAL PRODUCTS
+  // Four 16x8 products rather than two 32x8 ones, to keep the stage short.
   logic                 s2_valid;
   logic [TAG_WIDTH-1:0] s2_tag;
-  logic signed [40:0]   s2_low;
-  logic signed [40:0]   s2_high;
+  logic [23:0]          s2_low_low;     // unsigned low half of the sum
+  logic [23:0]          s2_low_high;
+  logic signed [24:0]   s2_high_low;    // signed high half of the sum
+  logic signed [24:0]   s2_high_high;
   logic [5:0]           s2_shift;
 
   always_ff @(posedge clk) begin
-    s2_valid <= s1_valid;
-    s2_tag   <= s1_tag;
-    s2_low   <= s1_sum * $signed({1'b0, s1_mult[7:0]});
-    s2_high  <= s1_sum * $signed({1'b0, s1_mult[15:8]});
-    s2_shift <= s1_shift;
+    s2_valid     <= s1_valid;
+    s2_tag       <= s1_tag;
+    s2_low_low   <= s1_sum[15:0] * s1_mult[7:0];
+    s2_low_high  <= s1_sum[15:0] * s1_mult[15:8];
+    s2_high_low  <= $signed(s1_sum[31:16]) * $signed({1'b0, s1_mult[7:0]});
+    s2_high_high <= $signed(s1_sum[31:16]) * $signed({1'b0, s1_mult[15:8]});
+    s2_shift     <= s1_shift;
   end
 
   // STAGE 3: PRODUCT AND ROUNDING
@@ -63,7 +68,11 @@ module ire_requant #(
   always_ff @(posedge clk) begin
     s3_valid   <= s2_valid;
     s3_tag     <= s2_tag;
-    s3_rounded <= 50'(s2_low) + (50'(s2_high) <<< 8) + round_term;
+    s3_rounded <= 50'($signed({1'b0, s2_low_low}))
+                + (50'($signed({1'b0, s2_low_high})) <<< 8)
+                + (50'(s2_high_low) <<< 16)
+                + (50'(s2_high_high) <<< 24)
+                + round_term;
     s3_shift   <= s2_shift;
   end
 

@@ -1,0 +1,1571 @@
+// Self-checking top-level testbench of ire_top, run on the generated cases.
+`timescale 1ns/1ps
+module ire_tb;
+
+  // CONSTANTS
+  localparam real HCLK_PERIOD_NS = 2.5;
+  localparam real HCLK_PHASE_NS  = 0.371;
+  localparam real AHB_SKEW_NS    = 0.2;
+  localparam real CDC_MARGIN_NS  = 25.0;
+  localparam int  IN_DEPTH       = 4096;
+  localparam int  OUT_DEPTH      = 2048;
+  localparam int  TILE_DEPTH     = OUT_DEPTH / 64;
+  localparam int  MAX_BLOCKS     = 8;
+  localparam int  WATCHDOG_CYCLES = 40000;
+  localparam int  RUN_CYCLES_MAX = 600000;
+
+  localparam logic [11:0] ID_ADDR         = 12'h000;
+  localparam logic [11:0] CTRL_ADDR       = 12'h004;
+  localparam logic [11:0] STATUS_ADDR     = 12'h008;
+  localparam logic [11:0] IRQ_STATUS_ADDR = 12'h00C;
+  localparam logic [11:0] IRQ_ENABLE_ADDR = 12'h010;
+  localparam logic [11:0] TILE_COUNT_ADDR = 12'h014;
+  localparam logic [11:0] SHAPE_ADDR      = 12'h020;
+  localparam logic [11:0] ZERO_POINT_ADDR = 12'h024;
+  localparam logic [11:0] CLAMP_E_ADDR    = 12'h028;
+  localparam logic [11:0] CLAMP_D_ADDR    = 12'h02C;
+  localparam logic [11:0] CLAMP_P_ADDR    = 12'h030;
+
+  localparam logic [31:0] ID_VALUE    = 32'h4952_4530;
+  localparam logic [31:0] CLAMP_RESET = 32'h0000_7F80;
+  localparam logic [31:0] SHAPE_MASK  = 32'hFFFF_FF3F;
+  localparam logic [31:0] CLAMP_MASK  = 32'h0000_FFFF;
+
+  localparam logic [31:0] BUSY        = 32'h1;
+  localparam logic [31:0] PENDING     = 32'h2;
+  localparam logic [31:0] CORE_RESET  = 32'h4;
+  localparam logic [31:0] SHAPE_ERROR = 32'h8;
+  localparam logic [31:0] BLOCK_DONE  = 32'h1;
+  localparam logic [31:0] TILE_DONE   = 32'h2;
+
+  localparam logic [1:0] IDLE    = 2'b00;
+  localparam logic [1:0] BUSY_HT = 2'b01;
+  localparam logic [1:0] NONSEQ  = 2'b10;
+
+  localparam logic [255:0] EXTRA_BEAT = {32{8'h5A}};
+
+  localparam int SINK_READY  = 0;
+  localparam int SINK_RANDOM = 1;
+
+  // DESIGN PORTS
+  logic         clk;
+  logic         rst_n;
+  logic         in_valid;
+  logic         in_ready;
+  logic [255:0] in_data;
+  logic         out_valid;
+  logic         out_ready;
+  logic [255:0] out_data;
+  logic         hclk;
+  logic         hresetn;
+  logic         hsel;
+  logic [11:0]  haddr;
+  logic [1:0]   htrans;
+  logic         hwrite;
+  logic [2:0]   hsize;
+  logic [31:0]  hwdata;
+  logic         hready;
+  logic [31:0]  hrdata;
+  logic         hreadyout;
+  logic         hresp;
+  logic         irq;
+  logic         scan_en;
+  logic [41:0]  scan_in;
+  logic [41:0]  scan_out;
+
+  ire_top dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (in_valid),
+    .in_ready  (in_ready),
+    .in_data   (in_data),
+    .out_valid (out_valid),
+    .out_ready (out_ready),
+    .out_data  (out_data),
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (hsel),
+    .haddr     (haddr),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (hsize),
+    .hwdata    (hwdata),
+    .hready    (hready),
+    .hrdata    (hrdata),
+    .hreadyout (hreadyout),
+    .hresp     (hresp),
+    .irq       (irq),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // RUN STATE
+  string    test_name;
+  string    phase;
+  int       seed;
+  int       blocks_before;
+  logic     failed;
+  real      clk_period_ns;
+  int       ahb_transfers;
+  int       register_checks;
+
+  // A second subordinate on the bus, used to hold hready low
+  logic     other_phase;
+  logic     other_ready;
+
+  assign hready = other_phase ? other_ready : hreadyout;
+
+  // CASES
+  string       case_name [MAX_BLOCKS];
+  logic [31:0] case_shape [MAX_BLOCKS];
+  logic [31:0] case_zero_point [MAX_BLOCKS];
+  logic [31:0] case_clamp_e [MAX_BLOCKS];
+  logic [31:0] case_clamp_d [MAX_BLOCKS];
+  logic [31:0] case_clamp_p [MAX_BLOCKS];
+  int          case_in_offset [MAX_BLOCKS];
+  int          case_in_beats [MAX_BLOCKS];
+  int          case_out_offset [MAX_BLOCKS];
+  int          case_out_beats [MAX_BLOCKS];
+  int          case_width_tiles [MAX_BLOCKS];
+  int          case_tiles [MAX_BLOCKS];
+  int          case_count;
+  int          in_total;
+  int          out_total;
+  logic [31:0] config_words [9];
+
+  logic [255:0] in_memory [IN_DEPTH];
+  logic [255:0] out_memory [OUT_DEPTH];
+
+  // STREAM STATE
+  logic     stream_check;        // resets have acted on the stream ports
+  logic     source_enable;
+  int       source_index;        // next input beat to offer
+  int       source_end;          // beats allowed by the accepted STARTs
+  int       source_restart;
+  int       source_restart_seen;
+  int       source_restart_index;
+  int       source_gap;
+  int       source_gap_percent;
+  int       source_long_gap_permille;
+  logic [31:0] source_rng;
+
+  int       sink_index;          // next result beat expected
+  int       sink_end;
+  int       sink_slot;
+  int       sink_restart;
+  int       sink_restart_seen;
+  int       sink_restart_index;
+  int       sink_mode;
+  int       sink_stall;
+  int       sink_stall_percent;
+  int       sink_long_stall_permille;
+  logic     sink_pending;
+  logic [255:0] sink_pending_data;
+  logic [31:0]  sink_rng;
+
+  int       beats_taken;
+  int       input_wait_cycles;   // input offered and refused inside a block
+  int       output_stall_cycles; // result held by out_ready low
+  int       long_gaps;
+  int       long_stalls;
+  int       results_compared;
+  longint   clk_cycle;
+  longint   tile_first_cycle [TILE_DEPTH];
+  realtime  tile_done_time [TILE_DEPTH];
+  int       idle_cycles;
+  logic     irq_low_check;
+
+  realtime  in_ready_change_time;
+  realtime  out_valid_change_time;
+
+  // HELPERS
+  task automatic fail(input string message);
+    if (!failed) begin
+      $display("BENCH FAIL [%s] %s (at %0t ps)", phase, message, $time);
+    end
+    failed = 1'b1;
+    $finish;
+  endtask
+
+  function automatic logic [31:0] xorshift(input logic [31:0] value);
+    logic [31:0] next;
+    next = value ^ (value << 13);
+    next = next ^ (next >> 17);
+    next = next ^ (next << 5);
+    return next;
+  endfunction
+
+  function automatic logic shape_valid(input logic [31:0] shape);
+    int cin;
+    int ce;
+    cin = int'(shape[5:0]);
+    ce = int'(shape[15:8]);
+    return (cin == 8 || cin == 16 || cin == 24 || cin == 32)
+        && (ce == 32 || ce == 64 || ce == 96 || ce == 128)
+        && shape[23:16] != 8'd0
+        && shape[31:24] != 8'd0;
+  endfunction
+
+  function automatic int implied_in_beats(input logic [31:0] shape);
+    int cin;
+    int ce;
+    int tiles;
+    if (!shape_valid(shape)) begin
+      return 0;
+    end
+    cin = int'(shape[5:0]);
+    ce = int'(shape[15:8]);
+    tiles = int'(shape[23:16]) * int'(shape[31:24]);
+    return 4 * (cin * ce / 128) + 4 * (ce / 16) + 4 * (ce / 8) + ce + cin / 2 + 100 * tiles;
+  endfunction
+
+  function automatic int count_lines(input string path);
+    int    file;
+    int    lines;
+    string text;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      return -1;
+    end
+    lines = 0;
+    while ($fgets(text, file) != 0) begin
+      if (text.len() > 1) begin
+        lines++;
+      end
+    end
+    $fclose(file);
+    return lines;
+  endfunction
+
+  // CLOCKS
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
+      clk_period_ns = 0.8928;
+    end
+    forever begin
+      #(clk_period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    hclk = 1'b0;
+    #(HCLK_PHASE_NS);
+    forever begin
+      #(HCLK_PERIOD_NS / 2.0);
+      hclk = ~hclk;
+    end
+  end
+
+  // STREAM SOURCE
+  always @(posedge clk) begin : source
+    logic [31:0] random;
+    logic        taken;
+    int          next_index;
+
+    random = source_rng;
+    source_rng <= xorshift(source_rng);
+    taken = in_valid && in_ready;
+
+    if (taken && stream_check) begin
+      if (!rst_n) begin
+        fail($sformatf("input beat %0d was taken while rst_n was low", source_index));
+      end else if (source_index >= source_end) begin
+        fail($sformatf("input beat %0d was taken beyond the %0d beats allowed by the accepted STARTs", source_index, source_end));
+      end
+    end
+
+    next_index = taken ? source_index + 1 : source_index;
+    if (source_restart != source_restart_seen) begin
+      // Rest of a block abandoned at a core reset
+      source_restart_seen <= source_restart;
+      source_index <= source_restart_index;
+      in_data <= in_memory[source_restart_index];
+      source_gap <= 0;
+    end else begin
+      source_index <= next_index;
+      beats_taken <= beats_taken + (taken ? 1 : 0);
+      input_wait_cycles <= input_wait_cycles + (in_valid && !in_ready && source_index < source_end ? 1 : 0);
+      if (in_valid && !taken) begin
+        in_valid <= 1'b1;
+      end else if (!source_enable) begin
+        in_valid <= 1'b0;
+      end else if (source_gap > 0) begin
+        in_valid <= 1'b0;
+        source_gap <= source_gap - 1;
+      end else if (int'(random % 1000) < source_long_gap_permille) begin
+        in_valid <= 1'b0;
+        source_gap <= 20 + int'((random >> 10) % 300);
+        long_gaps <= long_gaps + 1;
+      end else if (int'((random >> 20) % 100) < source_gap_percent) begin
+        in_valid <= 1'b0;
+      end else begin
+        in_valid <= 1'b1;
+        in_data <= in_memory[next_index];
+      end
+    end
+  end
+
+  // STREAM SINK
+  task automatic report_mismatch(input int index, input logic [255:0] got, input logic [255:0] expected);
+    int beat;
+    int tile;
+    int pixel;
+    int tile_x;
+    int tile_y;
+    int channel;
+    beat = index - case_out_offset[sink_slot];
+    tile = beat / 64;
+    pixel = beat % 64;
+    tile_x = tile % case_width_tiles[sink_slot];
+    tile_y = tile / case_width_tiles[sink_slot];
+    channel = 0;
+    while (channel < 31 && got[8 * channel +: 8] == expected[8 * channel +: 8]) begin
+      channel++;
+    end
+    fail($sformatf("result beat %0d of case %s differs: tile %0d (tx %0d, ty %0d), pixel %0d (y %0d, x %0d; image row %0d, column %0d), channel %0d is %0d, expected %0d\n  got      %h\n  expected %h",
+                   beat, case_name[sink_slot], tile, tile_x, tile_y, pixel, pixel / 8, pixel % 8,
+                   8 * tile_y + pixel / 8, 8 * tile_x + pixel % 8,
+                   channel, $signed(got[8 * channel +: 8]), $signed(expected[8 * channel +: 8]), got, expected));
+  endtask
+
+  always @(posedge clk) begin : sink
+    logic [31:0] random;
+    int          beat;
+
+    random = sink_rng;
+    sink_rng <= xorshift(sink_rng);
+
+    if (stream_check && sink_restart == sink_restart_seen) begin
+      if (!rst_n) begin
+        if (out_valid) begin
+          fail("out_valid was high at a clk edge while rst_n was low");
+        end
+      end else begin
+        if (sink_pending && !out_valid) begin
+          fail($sformatf("out_valid fell while result beat %0d was pending", sink_index));
+        end
+        if (sink_pending && out_valid && out_data != sink_pending_data) begin
+          fail($sformatf("out_data changed while result beat %0d was pending", sink_index));
+        end
+        if (out_valid && sink_index >= sink_end) begin
+          fail($sformatf("a result beat was offered beyond the %0d beats expected so far", sink_end));
+        end
+        if (out_valid && out_ready) begin
+          if (out_data != out_memory[sink_index]) begin
+            report_mismatch(sink_index, out_data, out_memory[sink_index]);
+          end
+          beat = sink_index - case_out_offset[sink_slot];
+          if (beat % 64 == 0) begin
+            tile_first_cycle[sink_index / 64] <= clk_cycle;
+          end
+          if (beat % 64 == 63) begin
+            tile_done_time[sink_index / 64] <= $realtime;
+          end
+          sink_index <= sink_index + 1;
+          results_compared <= results_compared + 1;
+        end
+      end
+    end
+
+    sink_pending <= stream_check && rst_n && out_valid && !out_ready;
+    output_stall_cycles <= output_stall_cycles + (stream_check && rst_n && out_valid && !out_ready ? 1 : 0);
+    sink_pending_data <= out_data;
+    if (sink_restart != sink_restart_seen) begin
+      sink_restart_seen <= sink_restart;
+      sink_index <= sink_restart_index;
+      sink_pending <= 1'b0;
+    end
+
+    // Back-pressure
+    if (sink_mode == SINK_READY) begin
+      out_ready <= 1'b1;
+    end else if (sink_stall > 0) begin
+      out_ready <= 1'b0;
+      sink_stall <= sink_stall - 1;
+    end else if (int'(random % 1000) < sink_long_stall_permille) begin
+      out_ready <= 1'b0;
+      sink_stall <= 100 + int'((random >> 10) % 1500);
+      long_stalls <= long_stalls + 1;
+    end else begin
+      out_ready <= int'((random >> 20) % 100) >= sink_stall_percent;
+    end
+  end
+
+  // WATCHDOG AND MONITORS
+  always @(posedge clk) begin
+    clk_cycle <= clk_cycle + 1;
+    if ((in_valid && in_ready) || (out_valid && out_ready)) begin
+      idle_cycles <= 0;
+    end else begin
+      idle_cycles <= idle_cycles + 1;
+    end
+    if (idle_cycles > WATCHDOG_CYCLES) begin
+      fail($sformatf("watchdog: no beat moved on either stream for %0d clk cycles", WATCHDOG_CYCLES));
+    end
+    if (clk_cycle > longint'(RUN_CYCLES_MAX)) begin
+      fail($sformatf("watchdog: the run exceeded %0d clk cycles", RUN_CYCLES_MAX));
+    end
+  end
+
+  always @(posedge hclk) begin
+    if (irq_low_check && irq) begin
+      fail("irq rose while no interrupt event was allowed");
+    end
+  end
+
+  // Edge controls, because Verilator takes the level-sensitive form for
+  // combinational logic and does not rerun it at every change
+  always @(posedge in_ready or negedge in_ready) begin
+    in_ready_change_time = $realtime;
+  end
+
+  always @(posedge out_valid or negedge out_valid) begin
+    out_valid_change_time = $realtime;
+  end
+
+  // AHB-LITE MANAGER
+  // The main sequence queues single transfers and the manager runs them
+  // back to back on hclk edges, so a queued transfer starts in the cycle
+  // right after the previous one ends.
+  localparam int QUEUE_DEPTH = 128;
+  localparam int POLL_LIMIT  = 40;
+
+  localparam int OP_WRITE  = 0;
+  localparam int OP_READ   = 1;
+  localparam int OP_POLL   = 2;
+  localparam int OP_HRESET = 3;
+  localparam int OP_RAW    = 4;
+
+  localparam int STATE_IDLE    = 0;
+  localparam int STATE_ADDRESS = 1;
+  localparam int STATE_DATA    = 2;
+  localparam int STATE_ERROR   = 3;
+  localparam int STATE_RAW     = 4;
+
+  // Bus fields of a raw cycle: other_phase, other_ready, hsel, hwrite, htrans
+  localparam logic [5:0] RAW_OTHER_ADDRESS = 6'b01_0110;
+  localparam logic [5:0] RAW_HELD_WRITE    = 6'b10_1110;
+  localparam logic [5:0] RAW_RELEASED      = 6'b11_1110;
+  localparam logic [5:0] RAW_IDLE          = 6'b01_0000;
+
+  int          request_op [QUEUE_DEPTH];
+  logic [11:0] request_address [QUEUE_DEPTH];
+  logic [2:0]  request_size [QUEUE_DEPTH];
+  logic [31:0] request_data [QUEUE_DEPTH];
+  logic        request_error [QUEUE_DEPTH];   // ERROR expected
+  logic        request_check [QUEUE_DEPTH];   // read data compared
+  logic [31:0] request_expected [QUEUE_DEPTH];
+  logic [31:0] request_mask [QUEUE_DEPTH];
+  logic [5:0]  request_bus [QUEUE_DEPTH];
+  string       request_name [QUEUE_DEPTH];
+  logic [31:0] response_data [QUEUE_DEPTH];
+  int          request_count;
+  int          request_done;
+  int          last_request;
+  int          engine_state;
+  int          engine_polls;
+
+  task automatic drive_address(input int slot);
+    hsel <= 1'b1;
+    haddr <= request_address[slot];
+    htrans <= NONSEQ;
+    hwrite <= request_op[slot] == OP_WRITE;
+    hsize <= request_size[slot];
+    hwdata <= ~request_data[slot];
+  endtask
+
+  function automatic string describe(input int slot);
+    return $sformatf("%s (%s of 0x%03h, hsize %0d, data 0x%08h)", request_name[slot],
+                     request_op[slot] == OP_WRITE ? "write" : "read", request_address[slot],
+                     request_size[slot], request_data[slot]);
+  endfunction
+
+  always @(posedge hclk) begin : ahb_engine
+    int   slot;
+    logic finished;
+    logic error;
+
+    slot = request_done % QUEUE_DEPTH;
+    finished = 1'b0;
+    error = 1'b0;
+    case (engine_state)
+      STATE_ADDRESS: begin
+        if (!hready) begin
+          fail({"hready low at the address phase of ", describe(slot)});
+        end
+        hsel <= 1'b0;
+        htrans <= IDLE;
+        hwrite <= 1'b0;
+        haddr <= 12'hFFC;
+        hwdata <= request_op[slot] == OP_WRITE ? request_data[slot] : 32'hDEAD_BEEF;
+        engine_state = STATE_DATA;
+      end
+      STATE_DATA: begin
+        response_data[slot] = hrdata;
+        if (hreadyout && !hresp) begin
+          finished = 1'b1;
+        end else if (!hreadyout && hresp) begin
+          engine_state = STATE_ERROR;
+        end else if (hreadyout) begin
+          fail({"ERROR response without its first cycle (hreadyout low) to ", describe(slot)});
+        end else begin
+          fail({"wait state with OKAY, the registers have zero wait states, on ", describe(slot)});
+        end
+      end
+      STATE_ERROR: begin
+        if (!hreadyout || !hresp) begin
+          fail({"the ERROR response did not end with hreadyout and hresp high in its second cycle, on ", describe(slot)});
+        end
+        finished = 1'b1;
+        error = 1'b1;
+      end
+      STATE_RAW: begin
+        if (request_check[slot] && (!hreadyout || hresp)) begin
+          fail({request_name[slot], ": no zero-wait OKAY at the end of the cycle"});
+        end
+        finished = 1'b1;
+      end
+      default: begin
+      end
+    endcase
+
+    if (finished) begin
+      ahb_transfers++;
+      if (engine_state != STATE_RAW && error != request_error[slot]) begin
+        fail({describe(slot), error ? " got ERROR, expected OKAY" : " got OKAY, expected ERROR"});
+      end
+      if (request_op[slot] == OP_POLL && (response_data[slot] & request_mask[slot]) != request_expected[slot]) begin
+        engine_polls++;
+        if (engine_polls > POLL_LIMIT) begin
+          fail($sformatf("%s: 0x%03h did not reach 0x%08h under mask 0x%08h within %0d reads (last 0x%08h)",
+                         request_name[slot], request_address[slot], request_expected[slot], request_mask[slot],
+                         POLL_LIMIT, response_data[slot]));
+        end
+        if ((response_data[slot] & (BUSY | PENDING)) == (BUSY | PENDING) && request_address[slot] == STATUS_ADDR) begin
+          fail("STATUS shows BUSY and PENDING together");
+        end
+        drive_address(slot);
+        engine_state = STATE_ADDRESS;
+      end else begin
+        if (request_check[slot] && request_op[slot] == OP_READ
+            && (response_data[slot] & request_mask[slot]) != request_expected[slot]) begin
+          fail($sformatf("%s reads 0x%08h, expected 0x%08h", request_name[slot], response_data[slot], request_expected[slot]));
+        end
+        if (request_check[slot]) begin
+          register_checks++;
+        end
+        engine_polls = 0;
+        request_done++;
+        engine_state = STATE_IDLE;
+      end
+    end
+
+    // Next queued transfer, starting at this edge
+    while (engine_state == STATE_IDLE && request_done < request_count) begin
+      slot = request_done % QUEUE_DEPTH;
+      if (request_op[slot] == OP_HRESET) begin
+        hresetn <= request_data[slot][0];
+        request_done++;
+      end else if (request_op[slot] == OP_RAW) begin
+        other_phase <= request_bus[slot][5];
+        other_ready <= request_bus[slot][4];
+        hsel <= request_bus[slot][3];
+        hwrite <= request_bus[slot][2];
+        htrans <= request_bus[slot][1:0];
+        haddr <= request_address[slot];
+        hsize <= 3'd2;
+        hwdata <= request_data[slot];
+        engine_state = STATE_RAW;
+      end else begin
+        drive_address(slot);
+        engine_state = STATE_ADDRESS;
+      end
+    end
+    if (engine_state == STATE_IDLE) begin
+      hsel <= 1'b0;
+      htrans <= IDLE;
+      hwrite <= 1'b0;
+      other_phase <= 1'b0;
+      other_ready <= 1'b1;
+    end
+  end
+
+  // SEQUENCES
+  // Static methods of a class are compiled once, where tasks would be
+  // expanded at every call.
+  class Sequence;
+
+    // CASE LOADING
+    static task add_case(input string name);
+      string folder;
+      int    slot;
+      int    lines;
+      int    in_beats;
+      int    out_beats;
+      logic [31:0] shape;
+
+      folder = {"tests/cases/", name, "/"};
+      slot = case_count;
+      if (slot >= MAX_BLOCKS) begin
+        fail("too many blocks in one run");
+      end
+
+      lines = count_lines({folder, "config.hex"});
+      if (lines != 9) begin
+        fail($sformatf("%sconfig.hex is missing or does not hold 9 words (%0d lines)", folder, lines));
+      end
+      $readmemh({folder, "config.hex"}, config_words);
+      shape = config_words[0];
+      in_beats = int'(config_words[5]);
+      out_beats = int'(config_words[6]);
+
+      // Case files against the rules of the input and result streams
+      if (in_beats != implied_in_beats(shape)) begin
+        fail($sformatf("case %s lists %0d input beats, its shape implies %0d", name, in_beats, implied_in_beats(shape)));
+      end
+      if (config_words[7] != {24'd0, shape[23:16]} || config_words[8] != {24'd0, shape[31:24]}) begin
+        fail($sformatf("case %s tile counts do not match its SHAPE", name));
+      end
+      if (out_beats != (shape_valid(shape) ? 64 * int'(config_words[7]) * int'(config_words[8]) : 0)) begin
+        fail($sformatf("case %s lists %0d result beats, its shape implies another count", name, out_beats));
+      end
+      lines = count_lines({folder, "in.hex"});
+      if (lines != in_beats) begin
+        fail($sformatf("%sin.hex is missing or holds %0d beats instead of %0d", folder, lines, in_beats));
+      end
+      lines = count_lines({folder, "out.hex"});
+      if (lines != out_beats) begin
+        fail($sformatf("%sout.hex is missing or holds %0d beats instead of %0d", folder, lines, out_beats));
+      end
+      if (in_total + in_beats + 1 > IN_DEPTH || out_total + out_beats > OUT_DEPTH) begin
+        fail("the cases of this run do not fit the bench memories");
+      end
+
+      if (in_beats > 0) begin
+        $readmemh({folder, "in.hex"}, in_memory, in_total);
+      end
+      if (out_beats > 0) begin
+        $readmemh({folder, "out.hex"}, out_memory, out_total);
+      end
+
+      case_name[slot] = name;
+      case_shape[slot] = shape;
+      case_zero_point[slot] = config_words[1];
+      case_clamp_e[slot] = config_words[2];
+      case_clamp_d[slot] = config_words[3];
+      case_clamp_p[slot] = config_words[4];
+      case_in_offset[slot] = in_total;
+      case_in_beats[slot] = in_beats;
+      case_out_offset[slot] = out_total;
+      case_out_beats[slot] = out_beats;
+      case_width_tiles[slot] = int'(config_words[7]);
+      case_tiles[slot] = out_beats / 64;
+      in_total += in_beats;
+      out_total += out_beats;
+      case_count++;
+
+      // One beat past the last block stays on offer until the end of the run
+      in_memory[in_total] = EXTRA_BEAT;
+    endtask
+
+    static task ahb_push(input int op, input logic [11:0] address, input logic [2:0] size,
+                         input logic [31:0] data, input logic error, input logic check,
+                         input logic [31:0] expected, input logic [31:0] mask, input logic [5:0] bus,
+                         input string name);
+      int slot;
+      if (request_count - request_done >= QUEUE_DEPTH) begin
+        fail("AHB request queue overflow");
+      end
+      slot = request_count % QUEUE_DEPTH;
+      request_op[slot] = op;
+      request_address[slot] = address;
+      request_size[slot] = size;
+      request_data[slot] = data;
+      request_error[slot] = error;
+      request_check[slot] = check;
+      request_expected[slot] = expected;
+      request_mask[slot] = mask;
+      request_bus[slot] = bus;
+      request_name[slot] = name;
+      last_request = request_count;
+      request_count++;
+    endtask
+
+    static task ahb_write(input logic [11:0] address, input logic [31:0] data);
+      ahb_push(OP_WRITE, address, 3'd2, data, 1'b0, 1'b0, 32'h0, 32'h0, 6'h0, "write");
+    endtask
+
+    static task expect_error(input logic write, input logic [11:0] address, input logic [2:0] size,
+                             input logic [31:0] data, input string name);
+      ahb_push(write ? OP_WRITE : OP_READ, address, size, data, 1'b1, 1'b0, 32'h0, 32'h0, 6'h0, name);
+    endtask
+
+    static task check_register(input logic [11:0] address, input logic [31:0] expected, input string name);
+      ahb_push(OP_READ, address, 3'd2, 32'h0, 1'b0, 1'b1, expected, 32'hFFFF_FFFF, 6'h0, name);
+    endtask
+
+    static task poll_register(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value,
+                              input string name);
+      ahb_push(OP_POLL, address, 3'd2, 32'h0, 1'b0, 1'b0, value, mask, 6'h0, name);
+    endtask
+
+    static task bus_cycle(input logic [5:0] bus, input logic [11:0] address, input logic [31:0] data,
+                          input logic check, input string name);
+      ahb_push(OP_RAW, address, 3'd2, data, 1'b0, check, 32'h0, 32'h0, bus, name);
+    endtask
+
+    static task set_hresetn(input logic level);
+      ahb_push(OP_HRESET, 12'h0, 3'd2, {31'h0, level}, 1'b0, 1'b0, 32'h0, 32'h0, 6'h0, "hresetn");
+    endtask
+
+    // Wait until the last queued transfer has ended
+    static task ahb_sync();
+      wait (request_done == request_count);
+    endtask
+
+    static task ahb_read(input logic [11:0] address, output logic [31:0] data);
+      ahb_push(OP_READ, address, 3'd2, 32'h0, 1'b0, 1'b0, 32'h0, 32'h0, 6'h0, "read");
+      ahb_sync();
+      data = response_data[last_request % QUEUE_DEPTH];
+    endtask
+
+    static task hclk_cycles(input int cycles);
+      repeat (cycles) begin
+        @(posedge hclk);
+      end
+      #(AHB_SKEW_NS);
+    endtask
+
+    static task check_reset_values(input logic [31:0] status);
+      check_register(ID_ADDR, ID_VALUE, "ID");
+      check_register(CTRL_ADDR, 32'h0, "CTRL");
+      check_register(STATUS_ADDR, status, "STATUS");
+      check_register(IRQ_STATUS_ADDR, 32'h0, "IRQ_STATUS");
+      check_register(IRQ_ENABLE_ADDR, 32'h0, "IRQ_ENABLE");
+      check_register(TILE_COUNT_ADDR, 32'h0, "TILE_COUNT");
+      check_register(SHAPE_ADDR, 32'h0, "SHAPE");
+      check_register(ZERO_POINT_ADDR, 32'h0, "ZERO_POINT");
+      check_register(CLAMP_E_ADDR, CLAMP_RESET, "CLAMP_E");
+      check_register(CLAMP_D_ADDR, CLAMP_RESET, "CLAMP_D");
+      check_register(CLAMP_P_ADDR, CLAMP_RESET, "CLAMP_P");
+    endtask
+
+    // A register write ends at the edge where the main sequence resumes, and
+    // irq keeps its value for one more cycle before it follows.
+    static task write_and_step_irq(input logic [11:0] address, input logic [31:0] data,
+                                   input logic new_level, input string what);
+      logic old_level;
+      ahb_write(address, data);
+      ahb_sync();
+      old_level = !new_level;
+      @(posedge hclk);
+      if (irq !== old_level) begin
+        fail($sformatf("irq changed in the cycle of the write (%s)", what));
+      end
+      @(posedge hclk);
+      if (irq !== new_level) begin
+        fail($sformatf("irq is %b one cycle after %s, expected %b", irq, what, new_level));
+      end
+      #(AHB_SKEW_NS);
+      register_checks++;
+    endtask
+
+    // BLOCK SEQUENCE
+    static task program_config(input int slot);
+      ahb_write(SHAPE_ADDR, case_shape[slot]);
+      ahb_write(ZERO_POINT_ADDR, case_zero_point[slot]);
+      ahb_write(CLAMP_E_ADDR, case_clamp_e[slot]);
+      ahb_write(CLAMP_D_ADDR, case_clamp_d[slot]);
+      ahb_write(CLAMP_P_ADDR, case_clamp_p[slot]);
+      check_config(slot, "configuration read-back");
+    endtask
+
+    static task check_config(input int slot, input string what);
+      check_register(SHAPE_ADDR, case_shape[slot] & SHAPE_MASK, {what, ", SHAPE"});
+      check_register(ZERO_POINT_ADDR, case_zero_point[slot], {what, ", ZERO_POINT"});
+      check_register(CLAMP_E_ADDR, case_clamp_e[slot] & CLAMP_MASK, {what, ", CLAMP_E"});
+      check_register(CLAMP_D_ADDR, case_clamp_d[slot] & CLAMP_MASK, {what, ", CLAMP_D"});
+      check_register(CLAMP_P_ADDR, case_clamp_p[slot] & CLAMP_MASK, {what, ", CLAMP_P"});
+    endtask
+
+    // Queued START, the streams open once it has ended
+    static task start_block(input int slot);
+      phase = $sformatf("block %0d, %s", slot, case_name[slot]);
+      if (source_index != case_in_offset[slot] || sink_index != case_out_offset[slot]) begin
+        fail("the streams are not at the start of the block");
+      end
+      ahb_push(OP_WRITE, CTRL_ADDR, 3'd2, 32'h1, 1'b0, 1'b0, 32'h0, 32'h0, 6'h0, "START");
+    endtask
+
+    static task open_streams(input int slot, input int start_request);
+      wait (request_done > start_request);
+      source_end = case_in_offset[slot] + case_in_beats[slot];
+      sink_end = case_out_offset[slot] + case_out_beats[slot];
+      sink_slot = slot;
+    endtask
+
+    static task check_started();
+      logic [31:0] status;
+      check_register(TILE_COUNT_ADDR, 32'h0, "TILE_COUNT after an accepted START");
+      ahb_read(STATUS_ADDR, status);
+      if ((status & (BUSY | PENDING)) == (BUSY | PENDING)) begin
+        fail("STATUS shows BUSY and PENDING together");
+      end
+      if ((status & (BUSY | PENDING)) == 0 && (status & SHAPE_ERROR) == 0) begin
+        fail($sformatf("STATUS reads 0x%08h after an accepted START, expected BUSY or PENDING", status));
+      end
+    endtask
+
+    // Wait for BLOCK_DONE on irq, then check the block's end state
+    static task finish_block(input int slot, input realtime counted_after, input realtime possible_after);
+      logic [31:0] status;
+      logic [31:0] tile_count;
+      logic [31:0] last_tile_count;
+      logic [31:0] expected_status;
+      logic [31:0] expected_irq;
+      longint      start_cycle;
+      int          finished_tiles;
+      int          tile_count_min;
+      int          tile_count_max;
+
+      start_cycle = clk_cycle;
+      last_tile_count = 0;
+      while (!irq) begin
+        ahb_read(STATUS_ADDR, status);
+        if ((status & (BUSY | PENDING)) == (BUSY | PENDING)) begin
+          fail("STATUS shows BUSY and PENDING together");
+        end
+        if ((status & CORE_RESET) != 0) begin
+          fail("STATUS shows CORE_RESET while rst_n is high");
+        end
+        if ((status & (BUSY | PENDING)) == 0 && sink_index != sink_end) begin
+          fail($sformatf("STATUS shows neither BUSY nor PENDING with %0d results still to come", sink_end - sink_index));
+        end
+        ahb_read(TILE_COUNT_ADDR, tile_count);
+        finished_tiles = (sink_index - case_out_offset[slot]) / 64;
+        if (tile_count < last_tile_count || int'(tile_count) > finished_tiles) begin
+          fail($sformatf("TILE_COUNT reads %0d with %0d tiles taken at out_data (previous read %0d)",
+                         tile_count, finished_tiles, last_tile_count));
+        end
+        last_tile_count = tile_count;
+        hclk_cycles(4);
+      end
+
+      expected_irq = BLOCK_DONE | (case_tiles[slot] > 0 ? TILE_DONE : 32'h0);
+      check_register(IRQ_STATUS_ADDR, expected_irq, "IRQ_STATUS at irq");
+      if (sink_index != sink_end) begin
+        fail($sformatf("BLOCK_DONE with %0d result beats still to come", sink_end - sink_index));
+      end
+      if (source_index != source_end) begin
+        fail($sformatf("BLOCK_DONE with %0d input beats not taken", source_end - source_index));
+      end
+      expected_status = shape_valid(case_shape[slot]) ? 32'h0 : SHAPE_ERROR;
+      check_register(STATUS_ADDR, expected_status, "STATUS at BLOCK_DONE");
+      // Tiles done after counted_after are counted, tiles done before possible_after are not
+      tile_count_min = tiles_finished_between(slot, counted_after, $realtime);
+      tile_count_max = tiles_finished_between(slot, possible_after, $realtime);
+      ahb_read(TILE_COUNT_ADDR, tile_count);
+      if (int'(tile_count) < tile_count_min || int'(tile_count) > tile_count_max) begin
+        fail($sformatf("TILE_COUNT reads %0d at BLOCK_DONE, expected %0d to %0d", tile_count, tile_count_min, tile_count_max));
+      end
+
+      write_and_step_irq(IRQ_STATUS_ADDR, BLOCK_DONE | TILE_DONE, 1'b0, "clearing IRQ_STATUS");
+      check_register(IRQ_STATUS_ADDR, 32'h0, "IRQ_STATUS after clearing");
+      ahb_sync();
+
+      $display("ire_tb: block %0d %-10s %0d tiles, %0d input beats taken, %0d results matched, TILE_COUNT %0d, STATUS 0x%0h, %0d clk cycles to irq",
+               slot, case_name[slot], case_tiles[slot], case_in_beats[slot], case_out_beats[slot],
+               tile_count, expected_status, clk_cycle - start_cycle);
+    endtask
+
+    static task run_block(input int slot);
+      int start_request;
+      program_config(slot);
+      ahb_write(IRQ_ENABLE_ADDR, BLOCK_DONE);
+      start_block(slot);
+      start_request = last_request;
+      open_streams(slot, start_request);
+      check_started();
+      finish_block(slot, 0.0, 0.0);
+    endtask
+
+    // Jump the streams to another block after a core reset
+    static task restart_streams(input int slot);
+      source_restart_index = case_in_offset[slot];
+      source_end = case_in_offset[slot];
+      source_restart++;
+      sink_restart_index = case_out_offset[slot];
+      sink_end = case_out_offset[slot];
+      sink_restart++;
+    endtask
+
+    static function int tiles_finished_between(input int slot, input realtime from_time, input realtime to_time);
+      int count;
+      int tile;
+      count = 0;
+      for (tile = 0; tile < case_tiles[slot]; tile++) begin
+        if (case_out_offset[slot] + 64 * tile + 64 <= sink_index
+            && tile_done_time[case_out_offset[slot] / 64 + tile] > from_time
+            && tile_done_time[case_out_offset[slot] / 64 + tile] < to_time) begin
+          count++;
+        end
+      end
+      return count;
+    endfunction
+
+    // START-UP
+    static task startup();
+      phase = "reset";
+      repeat (12) begin
+        @(posedge clk);
+      end
+      stream_check = 1'b1;
+      source_enable = 1'b1;
+
+      hclk_cycles(6);
+      set_hresetn(1'b1);
+      ahb_sync();
+      if (irq) begin
+        fail("irq is high after the AHB reset");
+      end
+      check_reset_values(CORE_RESET);
+      ahb_sync();
+
+      #0.137;
+      rst_n = 1'b1;
+      poll_register(STATUS_ADDR, CORE_RESET, 32'h0, "CORE_RESET = 0 after rst_n rose");
+      check_register(STATUS_ADDR, 32'h0, "STATUS after the core reset");
+      ahb_sync();
+      $display("ire_tb: resets applied, STATUS showed CORE_RESET during rst_n, reset values of all registers read back");
+    endtask
+
+    // RUNS
+    static task run_workload();
+      longint first_row;
+      longint second_row;
+      longint width_tiles;
+      add_case("workload");
+      startup();
+      run_block(0);
+      width_tiles = longint'(case_width_tiles[0]);
+      if (case_tiles[0] <= case_width_tiles[0]) begin
+        fail("the workload case has a single tile row");
+      end
+      first_row = tile_first_cycle[case_out_offset[0] / 64];
+      second_row = tile_first_cycle[case_out_offset[0] / 64 + case_width_tiles[0]];
+      $display("FIGURE tile_cycles %0d", (second_row - first_row + width_tiles - 1) / width_tiles);
+    endtask
+
+    static task run_stalls();
+      source_gap_percent = 20;
+      source_long_gap_permille = 3;
+      sink_stall_percent = 40;
+      sink_long_stall_permille = 2;
+      add_case("small_wide");
+      add_case("mid");
+      startup();
+      sink_mode = SINK_RANDOM;
+      for (int slot = 0; slot < 2; slot++) begin
+        run_block(slot);
+      end
+      $display("ire_tb: seed %0d, %0d long in_valid gaps, %0d long out_ready stalls, %0d clk cycles with a result held, %0d with input refused inside a block",
+               seed, long_gaps, long_stalls, output_stall_cycles, input_wait_cycles);
+    endtask
+
+    static task run_core_reset();
+      int          aborted;
+      int          last;
+      int          start_request;
+      logic [31:0] status;
+      realtime     reset_time;
+
+      for (int block = 0; block < blocks_before; block++) begin
+        add_case("small");
+      end
+      add_case("small_wide");
+      add_case("small_wide");
+      aborted = blocks_before;
+      last = blocks_before + 1;
+      startup();
+      for (int slot = 0; slot < blocks_before; slot++) begin
+        run_block(slot);
+      end
+
+      program_config(aborted);
+      ahb_write(IRQ_ENABLE_ADDR, BLOCK_DONE);
+      start_block(aborted);
+      start_request = last_request;
+      open_streams(aborted, start_request);
+      check_started();
+      ahb_sync();
+
+      // Beats in flight both ways, with a result held by back-pressure
+      phase = "core reset";
+      sink_stall_percent = 50;
+      sink_long_stall_permille = 0;
+      sink_mode = SINK_RANDOM;
+      do begin
+        @(negedge clk);
+        if (sink_index >= sink_end) begin
+          fail("the block ended before input and result beats were in flight together");
+        end
+      end while (!(in_valid && in_ready && out_valid && !out_ready));
+      #0.1;
+      rst_n = 1'b0;
+      reset_time = $realtime;
+      restart_streams(last);
+      sink_mode = SINK_READY;
+
+      // START in the first hclk cycle of the reset
+      expect_error(1'b1, CTRL_ADDR, 3'd2, 32'h1, "START in the first hclk cycle after rst_n fell");
+      #0.05;
+      if (in_ready || out_valid) begin
+        fail($sformatf("in_ready %b and out_valid %b did not fall with rst_n", in_ready, out_valid));
+      end
+      if (in_ready_change_time != reset_time || out_valid_change_time != reset_time) begin
+        fail($sformatf("in_ready and out_valid did not fall in the time step of rst_n falling (%0.3f ns), they changed at %0.3f and %0.3f ns",
+                       reset_time, in_ready_change_time, out_valid_change_time));
+      end
+      check_register(STATUS_ADDR, CORE_RESET, "STATUS during the core reset");
+      ahb_sync();
+      $display("ire_tb: rst_n fell with beats in flight, in_ready and out_valid fell in the same time step, START refused");
+
+      // Events from before the reset land, then none may follow
+      hclk_cycles(10);
+      ahb_write(IRQ_STATUS_ADDR, BLOCK_DONE | TILE_DONE);
+      check_register(IRQ_STATUS_ADDR, 32'h0, "IRQ_STATUS cleared during the core reset");
+      check_register(IRQ_ENABLE_ADDR, BLOCK_DONE, "IRQ_ENABLE kept through the core reset");
+      check_config(aborted, "kept through the core reset");
+      ahb_write(IRQ_ENABLE_ADDR, BLOCK_DONE | TILE_DONE);
+      ahb_sync();
+      hclk_cycles(2);
+      irq_low_check = 1'b1;
+      hclk_cycles(20);
+      check_register(STATUS_ADDR, CORE_RESET, "STATUS during the core reset");
+      check_register(IRQ_STATUS_ADDR, 32'h0, "IRQ_STATUS during the core reset");
+      ahb_sync();
+
+      // Release, and START in the cycle after STATUS first shows CORE_RESET = 0
+      #0.29;
+      rst_n = 1'b1;
+      phase = "after the core reset";
+      if (source_index != case_in_offset[last] || sink_index != case_out_offset[last]) begin
+        fail("stream restart did not take place");
+      end
+      poll_register(STATUS_ADDR, CORE_RESET, 32'h0, "CORE_RESET = 0 after rst_n rose");
+      start_block(last);
+      start_request = last_request;
+      open_streams(last, start_request);
+      irq_low_check = 1'b0;
+      ahb_read(STATUS_ADDR, status);
+      if ((status & (CORE_RESET | SHAPE_ERROR)) != 0 || (status & (BUSY | PENDING)) == 0) begin
+        fail($sformatf("STATUS reads 0x%08h after START following the core reset", status));
+      end
+      check_register(TILE_COUNT_ADDR, 32'h0, "TILE_COUNT after an accepted START");
+      check_register(IRQ_STATUS_ADDR, 32'h0, "IRQ_STATUS after the core reset");
+      ahb_write(IRQ_ENABLE_ADDR, BLOCK_DONE);
+      finish_block(last, 0.0, 0.0);
+      $display("ire_tb: core reset: no beat moved during rst_n, STATUS showed CORE_RESET, no event or irq, registers kept, START accepted at CORE_RESET = 0, blocks before it: %0d",
+               blocks_before);
+    endtask
+
+    static task run_ahb_reset();
+      int          interrupted;
+      int          start_request;
+      int          release_request;
+      logic [31:0] tile_count;
+      logic [31:0] irq_status;
+      realtime     assert_time;
+      realtime     release_time;
+      int          low;
+      int          high;
+
+      for (int block = 0; block < blocks_before; block++) begin
+        add_case("small");
+      end
+      add_case("small_wide");
+      add_case("small");
+      interrupted = blocks_before;
+      startup();
+      for (int slot = 0; slot < blocks_before; slot++) begin
+        run_block(slot);
+      end
+
+      program_config(interrupted);
+      ahb_write(IRQ_ENABLE_ADDR, BLOCK_DONE | TILE_DONE);
+      start_block(interrupted);
+      start_request = last_request;
+      open_streams(interrupted, start_request);
+      check_started();
+      ahb_sync();
+
+      // Reset some time after the first TILE_DONE, with traffic going on
+      while (!irq) begin
+        @(posedge hclk);
+      end
+      hclk_cycles(16);
+      phase = "AHB reset";
+      if (sink_end - sink_index < 64) begin
+        fail("the block is nearly over, the AHB reset would not fall in mid-traffic");
+      end
+      set_hresetn(1'b0);
+      ahb_sync();
+      assert_time = $realtime;
+      @(posedge hclk);
+      @(posedge hclk);
+      if (irq) begin
+        fail("irq did not fall with hresetn");
+      end
+
+      // Transfers while hresetn is low are not taken, then one in the first cycle after
+      ahb_write(SHAPE_ADDR, case_shape[interrupted]);
+      check_register(ID_ADDR, 32'h0, "hrdata of a read during the AHB reset");
+      ahb_write(CTRL_ADDR, 32'h1);
+      ahb_write(IRQ_ENABLE_ADDR, BLOCK_DONE | TILE_DONE);
+      set_hresetn(1'b1);
+      release_request = last_request;
+      ahb_write(IRQ_ENABLE_ADDR, BLOCK_DONE);
+      check_register(IRQ_ENABLE_ADDR, BLOCK_DONE, "IRQ_ENABLE written in the first cycle after hresetn rose");
+      wait (request_done > release_request);
+      release_time = $realtime;
+
+      phase = "after the AHB reset";
+      check_register(ID_ADDR, ID_VALUE, "ID");
+      check_register(CTRL_ADDR, 32'h0, "CTRL");
+      check_register(STATUS_ADDR, BUSY, "STATUS with the block still running");
+      check_register(SHAPE_ADDR, 32'h0, "SHAPE after the AHB reset");
+      check_register(ZERO_POINT_ADDR, 32'h0, "ZERO_POINT after the AHB reset");
+      check_register(CLAMP_E_ADDR, CLAMP_RESET, "CLAMP_E after the AHB reset");
+      check_register(CLAMP_D_ADDR, CLAMP_RESET, "CLAMP_D after the AHB reset");
+      check_register(CLAMP_P_ADDR, CLAMP_RESET, "CLAMP_P after the AHB reset");
+      ahb_read(IRQ_STATUS_ADDR, irq_status);
+      ahb_read(TILE_COUNT_ADDR, tile_count);
+      if (sink_index >= sink_end) begin
+        fail("the block ended before the registers were read");
+      end
+      low = tiles_finished_between(interrupted, release_time + CDC_MARGIN_NS, $realtime - CDC_MARGIN_NS);
+      high = tiles_finished_between(interrupted, assert_time - CDC_MARGIN_NS, $realtime);
+      if (int'(tile_count) < low || int'(tile_count) > high) begin
+        fail($sformatf("TILE_COUNT reads %0d after the AHB reset, expected %0d to %0d", tile_count, low, high));
+      end
+      if ((irq_status & ~TILE_DONE) != 0 || (low > 0 && irq_status == 0) || (high == 0 && irq_status != 0)) begin
+        fail($sformatf("IRQ_STATUS reads 0x%08h after the AHB reset", irq_status));
+      end
+      $display("ire_tb: AHB reset in mid-traffic: irq fell, transfers during the reset not taken, access in the first cycle after it, reset values read back");
+
+      // The core carries on and BLOCK_DONE arrives after the release
+      finish_block(interrupted, release_time + CDC_MARGIN_NS, assert_time - CDC_MARGIN_NS);
+
+      // A START made by the reset would show as a rejected block or a taken beat
+      hclk_cycles(60);
+      check_register(STATUS_ADDR, 32'h0, "STATUS after the interrupted block");
+      check_register(IRQ_STATUS_ADDR, 32'h0, "IRQ_STATUS after the interrupted block");
+      ahb_sync();
+      run_block(interrupted + 1);
+      $display("ire_tb: AHB reset: block finished with correct results, no extra START, next block ran, blocks before it: %0d", blocks_before);
+    endtask
+
+    static task check_bus_qualifiers();
+      // hsel low, htrans IDLE and htrans BUSY are not taken
+      phase = "transfer qualifiers";
+      ahb_write(IRQ_ENABLE_ADDR, BLOCK_DONE);
+      bus_cycle(6'b01_0110, IRQ_ENABLE_ADDR, 32'h0, 1'b0, "write with hsel low");
+      bus_cycle(RAW_IDLE, IRQ_ENABLE_ADDR, TILE_DONE, 1'b1, "data phase after hsel low");
+      bus_cycle(6'b01_1100, IRQ_ENABLE_ADDR, 32'h0, 1'b0, "write with htrans IDLE");
+      bus_cycle(RAW_IDLE, IRQ_ENABLE_ADDR, TILE_DONE, 1'b1, "data phase after htrans IDLE");
+      bus_cycle(6'b01_1101, IRQ_ENABLE_ADDR, 32'h0, 1'b0, "write with htrans BUSY");
+      bus_cycle(RAW_IDLE, IRQ_ENABLE_ADDR, TILE_DONE, 1'b1, "data phase after htrans BUSY");
+      check_register(IRQ_ENABLE_ADDR, BLOCK_DONE, "IRQ_ENABLE after transfers that are not taken");
+
+      // A write held on the bus by another subordinate's wait state is taken once, when hready rises
+      bus_cycle(RAW_OTHER_ADDRESS, IRQ_ENABLE_ADDR, 32'h0, 1'b0, "another subordinate's address phase");
+      bus_cycle(RAW_HELD_WRITE, IRQ_ENABLE_ADDR, BLOCK_DONE | TILE_DONE, 1'b0, "write held by hready low");
+      bus_cycle(RAW_RELEASED, IRQ_ENABLE_ADDR, BLOCK_DONE | TILE_DONE, 1'b0, "write released by hready");
+      bus_cycle(RAW_IDLE, IRQ_ENABLE_ADDR, TILE_DONE, 1'b1, "data phase of the held write");
+      check_register(IRQ_ENABLE_ADDR, TILE_DONE, "IRQ_ENABLE after a write held by hready low");
+      ahb_write(IRQ_ENABLE_ADDR, 32'h0);
+      ahb_sync();
+      $display("ire_tb: hsel low, htrans IDLE and BUSY not taken, a write held by hready low taken once with its own data");
+    endtask
+
+    static task run_ahb_errors();
+      logic [31:0] status;
+      logic [31:0] irq_status;
+      int          block_a;
+      int          block_b;
+      int          block_c;
+      int          start_request;
+      logic [11:0] unmapped [$];
+
+      unmapped = '{12'h018, 12'h01C, 12'h034, 12'h038, 12'h03C, 12'h040, 12'h100, 12'h424, 12'h800, 12'hFFC};
+      add_case("small");
+      add_case("c16_ce32");
+      add_case("small");
+      block_a = 0;
+      block_b = 1;
+      block_c = 2;
+      startup();
+
+      // Decoding
+      phase = "decoding";
+      for (int size = 0; size < 8; size++) begin
+        if (size != 2) begin
+          expect_error(1'b0, ID_ADDR, 3'(size), 32'h0, "hsize not 2");
+          expect_error(1'b1, SHAPE_ADDR, 3'(size), case_shape[block_a], "hsize not 2");
+        end
+      end
+      for (int offset = 1; offset < 4; offset++) begin
+        expect_error(1'b0, ID_ADDR + 12'(offset), 3'd2, 32'h0, "unaligned");
+        expect_error(1'b1, SHAPE_ADDR + 12'(offset), 3'd2, case_shape[block_a], "unaligned");
+      end
+      foreach (unmapped[i]) begin
+        expect_error(1'b0, unmapped[i], 3'd2, 32'h0, "unmapped offset");
+        expect_error(1'b1, unmapped[i], 3'd2, 32'hFFFF_FFFF, "unmapped offset");
+      end
+      check_reset_values(32'h0);
+      ahb_sync();
+      $display("ire_tb: ERROR for hsize 0, 1, 3 to 7, for haddr[1:0] 1 to 3 and for %0d unmapped offsets, none with an effect", unmapped.size());
+
+      // Read-only and write-only fields
+      phase = "register access";
+      ahb_write(ID_ADDR, 32'h0);
+      ahb_write(STATUS_ADDR, 32'hFFFF_FFFF);
+      ahb_write(TILE_COUNT_ADDR, 32'hFFFF_FFFF);
+      ahb_write(CTRL_ADDR, 32'h0);
+      ahb_write(CTRL_ADDR, 32'hFFFF_FFFE);
+      ahb_write(IRQ_STATUS_ADDR, 32'hFFFF_FFFF);
+      ahb_sync();
+      hclk_cycles(20);
+      check_reset_values(32'h0);
+      ahb_write(SHAPE_ADDR, 32'hFFFF_FFFF);
+      ahb_write(ZERO_POINT_ADDR, 32'hFFFF_FFFF);
+      ahb_write(CLAMP_E_ADDR, 32'hFFFF_FFFF);
+      ahb_write(CLAMP_D_ADDR, 32'hFFFF_FFFF);
+      ahb_write(CLAMP_P_ADDR, 32'hFFFF_FFFF);
+      ahb_write(IRQ_ENABLE_ADDR, 32'hFFFF_FFFF);
+      check_register(SHAPE_ADDR, SHAPE_MASK, "SHAPE written with ones");
+      check_register(ZERO_POINT_ADDR, 32'hFFFF_FFFF, "ZERO_POINT written with ones");
+      check_register(CLAMP_E_ADDR, CLAMP_MASK, "CLAMP_E written with ones");
+      check_register(CLAMP_D_ADDR, CLAMP_MASK, "CLAMP_D written with ones");
+      check_register(CLAMP_P_ADDR, CLAMP_MASK, "CLAMP_P written with ones");
+      check_register(IRQ_ENABLE_ADDR, BLOCK_DONE | TILE_DONE, "IRQ_ENABLE written with ones");
+      check_register(CTRL_ADDR, 32'h0, "CTRL");
+      ahb_write(SHAPE_ADDR, 32'h0);
+      ahb_write(ZERO_POINT_ADDR, 32'h0);
+      ahb_write(CLAMP_E_ADDR, 32'h0);
+      ahb_write(CLAMP_D_ADDR, 32'h0);
+      ahb_write(CLAMP_P_ADDR, 32'h0);
+      check_register(SHAPE_ADDR, 32'h0, "SHAPE written with zeros");
+      check_register(ZERO_POINT_ADDR, 32'h0, "ZERO_POINT written with zeros");
+      check_register(CLAMP_E_ADDR, 32'h0, "CLAMP_E written with zeros");
+      check_register(CLAMP_D_ADDR, 32'h0, "CLAMP_D written with zeros");
+      check_register(CLAMP_P_ADDR, 32'h0, "CLAMP_P written with zeros");
+      ahb_sync();
+      if (irq) begin
+        fail("irq is high with IRQ_STATUS clear");
+      end
+      $display("ire_tb: writes to ID, STATUS and TILE_COUNT ignored with OKAY, START = 0 did nothing, RW fields masked to their widths");
+      check_bus_qualifiers();
+
+      // Block A, with refused writes while PENDING and BUSY and the configuration of block B
+      program_config(block_a);
+      ahb_write(IRQ_ENABLE_ADDR, 32'h0);
+      start_block(block_a);
+      start_request = last_request;
+      expect_error(1'b1, SHAPE_ADDR, 3'd2, case_shape[block_b], "SHAPE write while PENDING");
+      open_streams(block_a, start_request);
+      check_register(SHAPE_ADDR, case_shape[block_a], "SHAPE after a refused write");
+      check_started();
+      poll_register(STATUS_ADDR, BUSY, BUSY, "BUSY after START");
+      expect_error(1'b1, CTRL_ADDR, 3'd2, 32'h1, "START while BUSY");
+      ahb_write(SHAPE_ADDR, case_shape[block_b]);
+      ahb_write(ZERO_POINT_ADDR, case_zero_point[block_b]);
+      ahb_write(CLAMP_E_ADDR, case_clamp_e[block_b]);
+      ahb_write(CLAMP_D_ADDR, case_clamp_d[block_b]);
+      ahb_write(CLAMP_P_ADDR, case_clamp_p[block_b]);
+      check_config(block_b, "written while BUSY");
+      ahb_sync();
+      if (sink_index >= sink_end) begin
+        fail("block A ended before the configuration for block B was written");
+      end
+
+      // BLOCK_DONE with IRQ_ENABLE clear leaves irq low
+      irq_status = 32'h0;
+      while ((irq_status & BLOCK_DONE) == 0) begin
+        if (irq) begin
+          fail("irq rose with IRQ_ENABLE clear");
+        end
+        hclk_cycles(4);
+        ahb_read(IRQ_STATUS_ADDR, irq_status);
+      end
+      hclk_cycles(2);
+      if (irq) begin
+        fail("irq rose with IRQ_ENABLE clear");
+      end
+      if (sink_index != sink_end || source_index != source_end) begin
+        fail("BLOCK_DONE before every beat of block A moved");
+      end
+      check_register(IRQ_STATUS_ADDR, BLOCK_DONE | TILE_DONE, "IRQ_STATUS after block A");
+      check_register(STATUS_ADDR, 32'h0, "STATUS after block A");
+      check_register(TILE_COUNT_ADDR, 32'(case_tiles[block_a]), "TILE_COUNT after block A");
+      ahb_sync();
+      $display("ire_tb: block 0 small ran on its own configuration (SHAPE write while PENDING and START while BUSY refused), results matched");
+
+      // Masking and clearing
+      phase = "interrupt masking";
+      write_and_step_irq(IRQ_ENABLE_ADDR, TILE_DONE, 1'b1, "enabling TILE_DONE");
+      write_and_step_irq(IRQ_ENABLE_ADDR, 32'h0, 1'b0, "disabling TILE_DONE");
+      write_and_step_irq(IRQ_ENABLE_ADDR, BLOCK_DONE, 1'b1, "enabling BLOCK_DONE");
+      write_and_step_irq(IRQ_STATUS_ADDR, BLOCK_DONE, 1'b0, "clearing BLOCK_DONE");
+      check_register(IRQ_STATUS_ADDR, TILE_DONE, "IRQ_STATUS after clearing BLOCK_DONE");
+      write_and_step_irq(IRQ_ENABLE_ADDR, BLOCK_DONE | TILE_DONE, 1'b1, "enabling both events");
+      write_and_step_irq(IRQ_STATUS_ADDR, TILE_DONE, 1'b0, "clearing TILE_DONE");
+      check_register(IRQ_STATUS_ADDR, 32'h0, "IRQ_STATUS after clearing TILE_DONE");
+      ahb_write(IRQ_ENABLE_ADDR, BLOCK_DONE);
+      ahb_sync();
+      $display("ire_tb: IRQ_ENABLE masks each event, irq follows IRQ_ENABLE and IRQ_STATUS one hclk cycle later, IRQ_STATUS clears per bit");
+
+      // Block B runs with the configuration written during block A
+      start_block(block_b);
+      start_request = last_request;
+      expect_error(1'b1, CTRL_ADDR, 3'd2, 32'h1, "START while PENDING");
+      open_streams(block_b, start_request);
+      check_started();
+      finish_block(block_b, 0.0, 0.0);
+      hclk_cycles(40);
+      check_register(STATUS_ADDR, 32'h0, "STATUS after block B");
+      check_register(IRQ_STATUS_ADDR, 32'h0, "IRQ_STATUS after block B");
+      ahb_sync();
+      $display("ire_tb: block 1 c16_ce32 ran on the configuration written while BUSY, START while PENDING refused and made no second block");
+
+      // START while the core is in reset
+      phase = "START during the core reset";
+      #0.41;
+      rst_n = 1'b0;
+      hclk_cycles(3);
+      check_register(STATUS_ADDR, CORE_RESET, "STATUS during the core reset");
+      expect_error(1'b1, CTRL_ADDR, 3'd2, 32'h1, "START while CORE_RESET");
+      ahb_write(SHAPE_ADDR, case_shape[block_c]);
+      check_register(SHAPE_ADDR, case_shape[block_c], "SHAPE written during the core reset");
+      ahb_sync();
+      #0.23;
+      rst_n = 1'b1;
+      poll_register(STATUS_ADDR, CORE_RESET, 32'h0, "CORE_RESET = 0 after rst_n rose");
+      ahb_sync();
+      hclk_cycles(30);
+      check_register(STATUS_ADDR, 32'h0, "STATUS after the core reset");
+      check_register(IRQ_STATUS_ADDR, 32'h0, "IRQ_STATUS after the core reset");
+      ahb_sync();
+
+      // A START still pending at a core reset is dropped
+      phase = "START dropped by the core reset";
+      program_config(block_c);
+      ahb_write(CTRL_ADDR, 32'h1);
+      ahb_sync();
+      rst_n = 1'b0;
+      hclk_cycles(3);
+      check_register(STATUS_ADDR, CORE_RESET, "STATUS with a START pending at the core reset");
+      ahb_sync();
+      #0.19;
+      rst_n = 1'b1;
+      poll_register(STATUS_ADDR, CORE_RESET, 32'h0, "CORE_RESET = 0 after rst_n rose");
+      ahb_sync();
+      hclk_cycles(40);
+      check_register(STATUS_ADDR, 32'h0, "STATUS after a START dropped by the core reset");
+      check_register(IRQ_STATUS_ADDR, 32'h0, "IRQ_STATUS after a START dropped by the core reset");
+      ahb_sync();
+      $display("ire_tb: START refused during the core reset, configuration writable then, a pending START dropped by the core reset");
+
+      run_block(block_c);
+    endtask
+
+    static task run_bad_shape();
+      logic [31:0] shapes [$];
+      logic [31:0] status;
+      int          start_request;
+
+      add_case("bad_shape");
+      add_case("small");
+      startup();
+      phase = "bad shape";
+      if (shape_valid(case_shape[0])) begin
+        fail("the bad_shape case has a supported shape");
+      end
+      run_block(0);
+
+      // Each field out of its table, the others supported
+      shapes = '{32'h0101_2000, 32'h0101_2004, 32'h0101_2009, 32'h0101_2028, 32'h0101_2021, 32'h0101_203F,
+                 32'h0101_0008, 32'h0101_1008, 32'h0101_3008, 32'h0101_8108, 32'h0101_A008, 32'h0101_FF08,
+                 32'h0100_2008, 32'h0001_2008};
+      foreach (shapes[i]) begin
+        ahb_write(SHAPE_ADDR, shapes[i]);
+        ahb_write(CTRL_ADDR, 32'h1);
+        ahb_sync();
+        while (!irq) begin
+          hclk_cycles(1);
+        end
+        check_register(STATUS_ADDR, SHAPE_ERROR, "STATUS after an unsupported shape");
+        check_register(IRQ_STATUS_ADDR, BLOCK_DONE, "IRQ_STATUS after an unsupported shape");
+        check_register(TILE_COUNT_ADDR, 32'h0, "TILE_COUNT after an unsupported shape");
+        write_and_step_irq(IRQ_STATUS_ADDR, BLOCK_DONE, 1'b0, "clearing BLOCK_DONE");
+      end
+      if (source_index != case_in_offset[1]) begin
+        fail("a rejected block took input beats");
+      end
+      $display("ire_tb: %0d more unsupported shapes rejected with SHAPE_ERROR and BLOCK_DONE, no beat taken", shapes.size());
+
+      program_config(1);
+      ahb_write(IRQ_ENABLE_ADDR, BLOCK_DONE);
+      start_block(1);
+      start_request = last_request;
+      open_streams(1, start_request);
+      check_started();
+      poll_register(STATUS_ADDR, BUSY, BUSY, "BUSY after START");
+      ahb_read(STATUS_ADDR, status);
+      if ((status & SHAPE_ERROR) != 0) begin
+        fail("SHAPE_ERROR still set after a supported START was copied");
+      end
+      finish_block(1, 0.0, 0.0);
+      $display("ire_tb: a supported block after the rejected ones ran and cleared SHAPE_ERROR");
+    endtask
+
+  endclass
+
+  // MAIN
+  initial begin
+    failed = 1'b0;
+    phase = "setup";
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    hsel = 1'b0;
+    haddr = 12'h0;
+    htrans = IDLE;
+    hwrite = 1'b0;
+    hsize = 3'd2;
+    hwdata = 32'h0;
+    other_phase = 1'b0;
+    other_ready = 1'b1;
+    request_count = 0;
+    request_done = 0;
+    last_request = 0;
+    engine_state = STATE_IDLE;
+    engine_polls = 0;
+    in_valid = 1'b0;
+    in_data = '0;
+    out_ready = 1'b0;
+    stream_check = 1'b0;
+    source_enable = 1'b0;
+    source_index = 0;
+    source_end = 0;
+    source_restart = 0;
+    source_restart_seen = 0;
+    source_restart_index = 0;
+    source_gap = 0;
+    source_gap_percent = 0;
+    source_long_gap_permille = 0;
+    sink_index = 0;
+    sink_end = 0;
+    sink_slot = 0;
+    sink_restart = 0;
+    sink_restart_seen = 0;
+    sink_restart_index = 0;
+    sink_mode = SINK_READY;
+    sink_stall = 0;
+    sink_stall_percent = 0;
+    sink_long_stall_permille = 0;
+    sink_pending = 1'b0;
+    sink_pending_data = '0;
+    beats_taken = 0;
+    input_wait_cycles = 0;
+    output_stall_cycles = 0;
+    long_gaps = 0;
+    long_stalls = 0;
+    results_compared = 0;
+    clk_cycle = 0;
+    idle_cycles = 0;
+    irq_low_check = 1'b0;
+    in_ready_change_time = 0;
+    out_valid_change_time = 0;
+    ahb_transfers = 0;
+    register_checks = 0;
+    case_count = 0;
+    in_total = 0;
+    out_total = 0;
+    for (int tile = 0; tile < TILE_DEPTH; tile++) begin
+      tile_first_cycle[tile] = 0;
+      tile_done_time[tile] = 0;
+    end
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("blocks=%d", blocks_before)) begin
+      blocks_before = 1;
+    end
+    source_rng = 32'h9E37_79B9 ^ 32'(seed);
+    sink_rng = 32'h7F4A_7C15 ^ (32'(seed) << 8);
+    $display("ire_tb: test %s, seed %0d, clk period %0.4f ns, hclk period %0.1f ns",
+             test_name, seed, clk_period_ns, HCLK_PERIOD_NS);
+
+    case (test_name)
+      "workload": begin
+        Sequence::run_workload();
+      end
+      "relu6_pad": begin
+        Sequence::add_case("relu6_pad");
+        Sequence::startup();
+        Sequence::run_block(0);
+      end
+      "shapes": begin
+        Sequence::add_case("small");
+        Sequence::add_case("mid");
+        Sequence::add_case("ce64");
+        Sequence::add_case("c16_ce32");
+        Sequence::startup();
+        for (int slot = 0; slot < 4; slot++) begin
+          Sequence::run_block(slot);
+        end
+      end
+      "stalls": begin
+        Sequence::run_stalls();
+      end
+      "core_reset": begin
+        Sequence::run_core_reset();
+      end
+      "ahb_reset": begin
+        Sequence::run_ahb_reset();
+      end
+      "ahb_errors": begin
+        Sequence::run_ahb_errors();
+      end
+      "bad_shape": begin
+        Sequence::run_bad_shape();
+      end
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+      end
+    endcase
+
+    // The beat after the last block stays on offer and must not be taken
+    phase = "end of run";
+    repeat (100) begin
+      @(posedge clk);
+    end
+    if (source_index != in_total || sink_index != out_total) begin
+      fail("beats left over at the end of the run");
+    end
+    $display("ire_tb: %0d input beats taken, %0d result beats compared, %0d AHB transfers, %0d register reads compared",
+             beats_taken, results_compared, ahb_transfers, register_checks);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
