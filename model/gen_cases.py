@@ -9,7 +9,7 @@ import ire_model
 CASE_ROOT = Path(__file__).resolve().parent.parent / 'tests' / 'cases'
 
 CASES = {
-    'workload': dict(seed=1101, cin=32, ce=128, width=24, height=16,
+    'workload': dict(seed=1101, cin=32, ce=128, width=24, height=24,
                      zp_in=-9, zp_e=14, zp_d=-6, zp_out=5),
     'relu6_pad': dict(seed=1102, cin=16, ce=128, width=16, height=24,
                       zp_in=11, zp_e=-128, zp_d=-17, zp_out=8,

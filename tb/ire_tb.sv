@@ -951,11 +951,12 @@ module ire_tb;
       startup();
       run_block(0);
       width_tiles = longint'(case_width_tiles[0]);
-      if (case_tiles[0] <= case_width_tiles[0]) begin
-        fail("the workload case has a single tile row");
+      // Tile row 1 has no padding row, so it is the slowest row of the image.
+      if (case_tiles[0] <= 2 * case_width_tiles[0]) begin
+        fail("the workload case needs three tile rows");
       end
-      first_row = tile_first_cycle[case_out_offset[0] / 64];
-      second_row = tile_first_cycle[case_out_offset[0] / 64 + case_width_tiles[0]];
+      first_row = tile_first_cycle[case_out_offset[0] / 64 + case_width_tiles[0]];
+      second_row = tile_first_cycle[case_out_offset[0] / 64 + 2 * case_width_tiles[0]];
       $display("FIGURE tile_cycles %0d", (second_row - first_row + width_tiles - 1) / width_tiles);
     endtask
 
