@@ -132,6 +132,21 @@ that covers it.
        reported. Open, not yet run.
      - test written, result pending
 
+   * - R11
+     - Raised after the first synthesis, against the fix of R10. The project
+       has 6,826 flops and the top 3,247 (about 2,950 on ``clk``), so six
+       project chains hold about 1,140 flops each and three top core chains
+       about 980, against the limit of 700. The project's 2,240 parameter
+       flops cannot move to a macro, because both weight macros are read in
+       every cycle of a pixel and the staging banks are full at ``Ce = 128``.
+     - moderate
+     - Twelve chains in the project and five core chains in the top, 42
+       chains in all. The slices keep six chains after their expand
+       parameters moved into the halo cache (3,449 flops a slice).
+     - Scan shift simulation through every chain, with chain lengths
+       reported. Open, not yet run.
+     - open
+
 Also checked and found sound were the memory depths at ``Ce = 128`` and
 ``Cin = 32``, the single-port access rates, the inner-tile cadence, the
 broadcast latency and its credit loop, the absence of a circular wait between

@@ -62,7 +62,7 @@ and ``y`` the block output, all signed 8-bit. ``zp_in``, ``zp_e``, ``zp_d``
 and ``zp_out`` are their zero points, and each stage has a clamp range from
 the configuration registers. Weights are signed 8-bit with a zero point of 0.
 
-.. code-block:: none
+.. code-block:: text
 
     e[k](y,x) = RQ( be[k] + sum_c (x[c](y,x) - zp_in) * we[k][c],
                     Me[k], Se[k], zp_e, lo_e, hi_e )

@@ -253,8 +253,12 @@ Memories
   ``Ce = 128``, which is why the supported shapes stop there.
 * The zero points and clamp ranges are per stage and per block, held in
   configuration registers, because taps, bias, multiplier and shift already
-  take 126 of the 138 bits that the depthwise macros give a channel. The
-  expand and project parameters are held in registers.
+  take 126 of the 138 bits that the depthwise macros give a channel.
+* A slice keeps its expand parameters (bias, multiplier and shift, 54 bits a
+  channel) in words 80 to 111 of the halo cache, which the halo itself leaves
+  free. Held in flops they took 1,728 flops and their read multiplexers. The
+  project keeps its parameters in registers, because both of its weight
+  macros are read in every cycle of a pixel and its staging banks are full.
 * While expanding, a slice writes one bank word every ``Cin`` cycles (every 8
   at the smallest ``Cin``) and reads a window column every 8 cycles, so on
   average a single-port bank is busy at most one cycle in four.
@@ -528,9 +532,16 @@ Scan and spares
   flops::
 
       slices     4 x 6            = 24 chains, up to 4,200 flops a slice
-      project    6                =  6 chains, up to 4,200 flops
-      top        3 clk + 1 hclk   =  4 chains, up to 2,100 + 700 flops
-      total                         34 chains
+      project    12               = 12 chains, up to 8,400 flops
+      top        5 clk + 1 hclk   =  6 chains, up to 3,500 + 700 flops
+      total                         42 chains
+
+* The first synthesis gave 3,449 flops a slice, 6,826 in the project and
+  3,247 in the top (Yosys generic synthesis of commit 968ade5), so the
+  project and the top need more chains than the plan's 34. Top-level
+  ``scan_in[6s+5:6s]`` and ``scan_out[6s+5:6s]`` belong to slice ``s``,
+  bits [35:24] to the project, [40:36] to the top's core chains and [41] to
+  its ``hclk`` chain.
 
 * The partition chains come out on top-level ports. Scan ports are declared in
   the RTL with their outputs tied low and are listed as inserted.
