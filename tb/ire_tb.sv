@@ -1530,8 +1530,9 @@ module ire_tb;
         Sequence::add_case("mid");
         Sequence::add_case("ce64");
         Sequence::add_case("c16_ce32");
+        Sequence::add_case("c32_ce32");
         Sequence::startup();
-        for (int slot = 0; slot < 4; slot++) begin
+        for (int slot = 0; slot < 5; slot++) begin
           Sequence::run_block(slot);
         end
       end
