@@ -25,7 +25,7 @@ CASES = {
     'ce64': dict(seed=1106, cin=32, ce=64, width=8, height=16,
                  zp_in=-2, zp_e=6, zp_d=-15, zp_out=1,
                  lo_e=-110, hi_e=120),
-    'c32_ce32': dict(seed=1109, cin=32, ce=32, width=8, height=8,
+    'c32_ce32': dict(seed=1110, cin=32, ce=32, width=8, height=8,
                      zp_in=-21, zp_e=12, zp_d=-5, zp_out=9,
                      lo_e=-100, hi_e=100, lo_d=-90, hi_d=105,
                      lo_p=-110, hi_p=99),
