@@ -59,8 +59,20 @@
     ],
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=relu6_pad",
+      "+test=shapes",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=core_reset +blocks=1",
+      "+test=core_reset +blocks=2",
+      "+test=ahb_reset +blocks=1",
+      "+test=ahb_reset +blocks=2",
+      "+test=ahb_errors",
+      "+test=bad_shape"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/ire_model.py",

@@ -25,6 +25,14 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram_256x128"
 
+# The project is tested inside the whole engine, whose bench also needs the slices' memories.
+[[macro]]
+name = "fakeram_32x46"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["model/macros/fakeregfile_128x64.sv"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

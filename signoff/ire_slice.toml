@@ -29,6 +29,10 @@ name = "fakeram_32x46"
 name = "fakeregfile_128x64"
 model = ["model/macros/fakeregfile_128x64.sv"]
 
+# The slice is tested inside the whole engine, whose bench also needs the top's memory.
+[[macro]]
+name = "fakeram_256x128"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
