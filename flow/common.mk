@@ -1,0 +1,65 @@
+# PROJECT
+FLOW_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
+
+export PLATFORM        = asap7
+export DESIGN_NICKNAME = $(DESIGN_NAME)
+
+# SOURCES
+# RTL_SEARCH is searched in order, one module per file, so a stub folder
+# placed ahead of rtl/ stands in for a level that is not written yet.
+RTL_SEARCH ?= $(PROJECT_ROOT)/rtl
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES     := $(shell $(FLOW_DIR)/scripts/rtl_files.py $(DESIGN_NAME) $(RTL_SEARCH))
+export SDC_FILE          ?= $(PROJECT_ROOT)/constraints/$(DESIGN_NAME).sdc
+
+# LIBRARIES AND CORNERS
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+FAKERAM_DIR          = $(FLOW_HOME)/platforms/asap7
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(FAKERAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(FAKERAM_DIR)/lib/NLDM/$(macro).lib)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# With CORNERS set, only synthesis reads LIB_FILES. It maps to the first Vt
+# alone, so LVT and SLVT cells come only from timing repair and the SLVT
+# share stays within its limit.
+override export LIB_FILES = $(subst PLACEHOLDER,$(PRIMARY_VT_TAG),$(WC_NLDM_LIB_FILES_T)) $(ADDITIONAL_LIBS)
+
+# The platform assigns DONT_USE_CELLS after this file is read, so only an
+# override survives. Its own entries stay, ICG cells are allowed because the
+# RTL instantiates them, and DFFHQx4 goes because it has no scan twin.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7*
+
+# SYNTHESIS
+# Full adders map to the kit's FA cells (the platform's ADDER_MAP_FILE) and
+# ABC maps for delay. Against the area script without adder mapping this
+# gave ire_slice 27,670 cells in place of 41,787 (doc/synthesis.rst).
+export SYNTH_ARGS              = -noabc
+export ABC_AREA                = 0
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# FLOORPLAN
+export MIN_ROUTING_LAYER   = M2
+export IO_PLACER_H         = M4
+export IO_PLACER_V         = M5
+export MACRO_ROWS_HALO_X   = 2.0
+export MACRO_ROWS_HALO_Y   = 2.0
+export MACRO_PIN_CHANNEL   = 8.0
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macro_place.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/scan_replace.tcl
+export SCAN_CHAIN_LIMIT    = 700
+
+# PLACEMENT
+export PRE_IO_PLACEMENT_TCL  = $(FLOW_DIR)/scripts/pin_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_place_post.tcl
+export POST_RESIZE_TCL       = $(FLOW_DIR)/scripts/resize_post.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/detail_place_post.tcl
+
+# TIMING REPAIR
+export HOLD_SLACK_MARGIN = 20
+export TNS_END_PERCENT   = 100

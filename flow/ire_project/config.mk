@@ -1,0 +1,49 @@
+export DESIGN_NAME = ire_project
+MACROS = fakeram_256x64 fakeram_256x128
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# OUTLINE
+# Set from the first placed netlist for 52 % once routed.
+export DIE_AREA  = 0 0 196 176
+export CORE_AREA = 1.08 1.08 194.92 174.96
+
+# MACROS
+# The weight memories face each other across the project array. The staging
+# memories stand between them in pairs whose pin columns share a channel.
+export MACRO_PLAN = \
+  {*u_weights0* west      north MY} \
+  {*u_staging0* west+30   north R0} \
+  {*u_staging2* west+47.7 north MY} \
+  {*u_staging3* east-47.7 north R0} \
+  {*u_staging1* east-30   north MY} \
+  {*u_weights1* east      north R0}
+
+# PINS
+export PIN_PLAN = \
+  {west  0.03 0.28 {dw0_valid dw0_data*}} \
+  {east  0.03 0.28 {dw1_valid dw1_data*}} \
+  {south 0.02 0.14 {dw2_valid dw2_data*}} \
+  {south 0.15 0.30 {rs_valid rs_data*}} \
+  {south 0.31 0.47 {pw_valid pw_kind pw_addr* pw_data*}} \
+  {south 0.48 0.56 {clk rst_n ctl_* cfg_* st_* scan_*}} \
+  {south 0.57 0.85 {res_valid res_data*}} \
+  {south 0.86 0.98 {dw3_valid dw3_data*}}
+
+# ROUTING AND SUPPLY
+# M1 to M5 only, with the supply pins on the M5 straps. The strap pitch keeps
+# the static drop inside the partition under 0.5 % of the supply.
+export MAX_ROUTING_LAYER = M5
+export PDN_TCL           = $(FLOW_DIR)/scripts/pdn.tcl
+export PDN_STRAP_PITCH   = 3.24
+
+# SCAN
+export SCAN_CHAINS = 6
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+
+# TARGETS
+export UTILIZATION_ROUTED = 52
+export UTILIZATION_GROWTH = 9
+export UTILIZATION_WINDOW = 4

@@ -1,0 +1,50 @@
+export DESIGN_NAME = ire_slice
+MACROS = fakeram_256x64 fakeregfile_128x64 fakeram_32x46
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# OUTLINE
+# Set from the first placed netlist for 52 % once routed.
+export DIE_AREA  = 0 0 150 158
+export CORE_AREA = 1.08 1.08 148.92 156.87
+
+# MACROS
+# Instance pattern, x and y of the lower-left corner against a core edge, and
+# orientation. Every memory is mirrored so that its pin column faces east,
+# toward the logic and the partition's pin edge.
+export MACRO_PLAN = \
+  {*u_bank0*          west      north      MY} \
+  {*u_halo*           west      middle     MY} \
+  {*u_bank2*          west      south      MY} \
+  {*u_bank1*          west+29   north      MY} \
+  {*u_bank3*          west+29   south      MY} \
+  {*u_expand_weights* west+58   north      MY} \
+  {*u_dw_param0*      west+58   south      MY} \
+  {*u_dw_param1*      west+58   south+12.2 MY} \
+  {*u_dw_param2*      west+58   south+24.4 MY}
+
+# PINS
+# Side, start and end as fractions of the edge from its south or west end,
+# and the ports in order.
+export PIN_PLAN = \
+  {east 0.04 0.36 {dw_valid dw_data* st_credit}} \
+  {east 0.38 0.60 {clk rst_n ctl_* cfg_* scan_*}} \
+  {east 0.62 0.96 {bc_valid bc_kind* bc_addr* bc_data*}}
+
+# ROUTING AND SUPPLY
+# M1 to M5 only, with the supply pins on the M5 straps. The strap pitch keeps
+# the static drop inside the partition under 0.5 % of the supply.
+export MAX_ROUTING_LAYER = M5
+export PDN_TCL           = $(FLOW_DIR)/scripts/pdn.tcl
+export PDN_STRAP_PITCH   = 3.24
+
+# SCAN
+export SCAN_CHAINS = 6
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+
+# TARGETS
+export UTILIZATION_ROUTED = 52
+export UTILIZATION_GROWTH = 9
+export UTILIZATION_WINDOW = 4

@@ -1,0 +1,42 @@
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+FLOW_HOME    ?= /opt/orfs/flow
+NUM_CORES    ?= 2
+
+PARTITIONS     = ire_slice ire_project
+PARTITION_WORK = $(PROJECT_ROOT)/build/flow
+ABSTRACT_DIR   = $(PROJECT_ROOT)/build/flow/abstracts
+ABSTRACT_STAGE = 3_place
+
+placed_db = $(PARTITION_WORK)/$(1)/results/asap7/$(1)/base/$(ABSTRACT_STAGE).odb
+
+# Each view comes from an openroad session of its own with one corner loaded.
+# The session runs in ORFS with the partition's own configuration, so that it
+# reads the same Liberty and SDC as the partition flow, and it keeps its logs
+# under the abstracts folder.
+orfs_run = $(MAKE) --no-print-directory -C $(FLOW_HOME) run \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
+  WORK_HOME=$(ABSTRACT_DIR)/work/$(1) \
+  NUM_CORES=$(NUM_CORES) \
+  RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/abstract.tcl \
+  RUN_LOG_NAME_STEM=abstract_$(2) \
+  ABSTRACT_CORNER=$(2) \
+  ABSTRACT_DIR=$(ABSTRACT_DIR) \
+  ABSTRACT_ODB=$(call placed_db,$(1))
+
+.PHONY: abstracts clean-abstracts
+abstracts: $(foreach p,$(PARTITIONS),$(ABSTRACT_DIR)/$(p).lef $(ABSTRACT_DIR)/$(p)_slow.lib $(ABSTRACT_DIR)/$(p)_fast.lib)
+
+define abstract_rules
+$(ABSTRACT_DIR)/$(1).lef $(ABSTRACT_DIR)/$(1)_slow.lib &: $(call placed_db,$(1))
+	$$(call orfs_run,$(1),slow)
+	test -s $(ABSTRACT_DIR)/$(1).lef
+	test -s $(ABSTRACT_DIR)/$(1)_slow.lib
+
+$(ABSTRACT_DIR)/$(1)_fast.lib: $(call placed_db,$(1))
+	$$(call orfs_run,$(1),fast)
+	test -s $(ABSTRACT_DIR)/$(1)_fast.lib
+endef
+$(foreach p,$(PARTITIONS),$(eval $(call abstract_rules,$(p))))
+
+clean-abstracts:
+	rm -rf $(ABSTRACT_DIR)

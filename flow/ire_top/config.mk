@@ -1,0 +1,75 @@
+export DESIGN_NAME = ire_top
+MACROS = fakeram_256x128
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# PARTITION ABSTRACTS
+# LEF and one Liberty view per corner of each partition, written from its
+# placed database by flow/ire_top/abstract.mk. The views go into each corner's
+# own list rather than ADDITIONAL_LIBS, which both corners read. Synthesis
+# reads the slow views, so the partitions stay black boxes in the netlist.
+PARTITIONS   = ire_slice ire_project
+ABSTRACT_DIR = $(PROJECT_ROOT)/build/flow/abstracts
+
+export ADDITIONAL_LEFS += $(foreach p,$(PARTITIONS),$(ABSTRACT_DIR)/$(p).lef)
+export SLOW_LIB_FILES  += $(foreach p,$(PARTITIONS),$(ABSTRACT_DIR)/$(p)_slow.lib)
+export FAST_LIB_FILES  += $(foreach p,$(PARTITIONS),$(ABSTRACT_DIR)/$(p)_fast.lib)
+override export LIB_FILES += $(foreach p,$(PARTITIONS),$(ABSTRACT_DIR)/$(p)_slow.lib)
+
+# The partitions' own RTL stays out of the top's file list.
+export VERILOG_FILES := $(shell $(FLOW_DIR)/ire_top/top_rtl_files.py $(DESIGN_NAME) "$(PARTITIONS)" $(RTL_SEARCH))
+
+# SYNTHESIS
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/scripts/top_synth_keep.tcl
+
+# FLOORPLAN
+# The die follows the abstracts: margin, west slices, channel, centre column,
+# channel, east slices and margin across, and two slices with a channel
+# between them up each side. The project sits at the north of the centre
+# column and the top region below it.
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/scripts/top_outline.tcl
+export TOP_MARGIN          = 8.0
+export TOP_CHANNEL         = 12.0
+export MAX_ROUTING_LAYER   = M7
+export TOP_HALO            = 1.0
+export MACRO_ROWS_HALO_X   = $(TOP_HALO)
+export MACRO_ROWS_HALO_Y   = $(TOP_HALO)
+
+# Three core chains and one hclk chain.
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/top_scan.tcl
+export SCAN_CHAINS         = 4
+
+# Each slice has its pins on its own east edge, so every orientation below
+# turns them to the centre column.
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/top_floorplan.tcl
+export PARTITION_PLAN = \
+  {u_slice0  west   north R0} \
+  {u_slice1  east   north MY} \
+  {u_slice2  west   south MX} \
+  {u_slice3  east   south R180} \
+  {u_project middle north R0}
+
+# A memory's 270 pins leave its west edge on M4. A 10 um gap gives about 480
+# vertical tracks on M3 and M5 for them and room for five hold buffers on each
+# input. The lift leaves the stream registers and their wires a strip below.
+export TOP_MEMORY_GAP  = 10.0
+export TOP_MEMORY_LIFT = 10.0
+
+export PDN_TCL = $(FLOW_DIR)/scripts/top_pdn.tcl
+
+# PLACEMENT
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/top_pins.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/top_fences.tcl
+export PLACE_DENSITY        = 0.55
+
+# Fences are sized for their cells at this density and are never thinner than
+# the minimum, in microns. The density leaves room for timing repair to size
+# up and clone the registers inside. Legalization keeps other cells out of a
+# fence, so the AHB block leaves a band of the channel free along its north
+# side for the port buffers and the buffers of its pins' nets.
+export TOP_FENCE_DENSITY = 0.35
+export TOP_FENCE_MINIMUM = 2.0
+export TOP_AHB_BAND      = 3.0
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/top_layer_rc.tcl

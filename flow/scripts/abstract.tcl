@@ -1,0 +1,69 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+
+set design $::env(DESIGN_NAME)
+set corner $::env(ABSTRACT_CORNER)
+set out_dir $::env(ABSTRACT_DIR)
+file mkdir $out_dir
+
+if { ![file exists $::env(ABSTRACT_ODB)] } {
+  error "no placed database at $::env(ABSTRACT_ODB)"
+}
+
+# ONE CORNER
+# Only this corner's Liberty is read. With several corners loaded, the fast
+# view got the slow corner's clock-to-output and hid hold misses at the top.
+source_env_var_if_exists PLATFORM_TCL
+define_corners $corner
+set lib_key "[string toupper $corner]_LIB_FILES"
+if { ![env_var_exists_and_non_empty $lib_key] } {
+  error "$lib_key is not set, so corner $corner has no Liberty"
+}
+foreach lib $::env($lib_key) {
+  read_liberty -corner $corner $lib
+}
+
+read_db $::env(ABSTRACT_ODB)
+
+# CONSTRAINTS
+# write_timing_model folds the driving cell of the clock port into every arc
+# (about 25 ps), so the view is written from a copy of the SDC without
+# set_driving_cell.
+set source_sdc [open $::env(SDC_FILE) r]
+set sdc_text [read $source_sdc]
+close $source_sdc
+set sdc_lines {}
+set dropped 0
+set continued 0
+foreach line [split $sdc_text "\n"] {
+  set skip [expr { $continued || [regexp {^\s*set_driving_cell\M} $line] }]
+  set continued [expr { $skip && [regexp {\\\s*$} $line] }]
+  if { $skip } {
+    incr dropped
+    continue
+  }
+  lappend sdc_lines $line
+}
+if { $dropped == 0 } {
+  puts "Abstract: $::env(SDC_FILE) has no set_driving_cell"
+}
+set view_sdc $out_dir/${design}_$corner.sdc
+set sdc_copy [open $view_sdc w]
+puts $sdc_copy [join $sdc_lines "\n"]
+close $sdc_copy
+read_sdc $view_sdc
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# Clocks stay ideal at placement. The model must not carry a source latency
+# of its own, because the top adds the latency to the clock pin.
+set_clock_latency -source 0 [all_clocks]
+
+# VIEWS
+write_timing_model -library_name ${design}_$corner $out_dir/${design}_$corner.lib
+puts "Abstract: wrote $out_dir/${design}_$corner.lib"
+
+if { $corner == [lindex $::env(CORNERS) 0] } {
+  write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
+  puts "Abstract: wrote $out_dir/$design.lef"
+}
