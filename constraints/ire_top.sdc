@@ -109,12 +109,12 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
 
 # RESET
 
-# rst_n clears the reset synchronizers of both clocks without a clock edge,
-# so it has no input delay. Its assertion must reach them within one core
-# period.
+# rst_n is asynchronous to both clocks and reaches only the first stages of
+# the reset synchronizers on clk and hclk, so it has no input delay. Both
+# edges must reach them within one core period.
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
-# Hold is not checked on rst_n because it asserts asynchronously and its
-# release is taken by the synchronizers on a clock edge.
+# Hold is not checked on rst_n because the synchronizers take either edge
+# at any time.
 set_false_path -hold -from [get_ports rst_n]
 
 # CROSSINGS
@@ -129,10 +129,12 @@ set crossing_bound 892.8
 set start_synchronizer [get_pins {u_control/u_start_sync/stage1*/D}]
 set shadow_registers [get_pins {u_control/shadow_*/D}]
 set core_synchronizers [get_pins {u_ahb/u_core_sync/stage1*/D}]
-set ahb_reset_synchronizer [get_pins {u_control/u_ahb_reset_sync/*/RESETN}]
+set ahb_reset_synchronizer [get_pins {u_control/u_ahb_reset_sync/stage1*/D}]
 
-# The START toggle and the configuration it guards cross from hclk to clk
-# through a two-flop synchronizer.
+# The START toggle crosses from hclk to clk through a two-flop synchronizer.
+# The transfer registers that it guards load only with an accepted START and
+# hold until the block ends, and the shadow registers copy them on the
+# synchronized toggle.
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks hclk] -to [concat $start_synchronizer $shadow_registers]
 # Hold across the asynchronous clocks has no meaning for these paths.
 set_false_path -hold -from [get_clocks hclk] -to [concat $start_synchronizer $shadow_registers]
@@ -143,10 +145,11 @@ set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to $
 # Hold across the asynchronous clocks has no meaning for these paths.
 set_false_path -hold -from [get_clocks clk] -to $core_synchronizers
 
-# hresetn also asserts the core's copy of the AHB reset at once. The path
-# starts after its input budget, so the bound adds one core period to that.
+# hresetn enters clk through the two-flop synchronizer of the core's copy of
+# the AHB reset. The path starts after its input budget, so the bound adds
+# one core period to that.
 set_max_delay -ignore_clock_latency [expr {$bus_input_delay + $crossing_bound}] -from [get_ports hresetn] -to $ahb_reset_synchronizer
-# Its release is taken by that synchronizer on a clk edge, so hold against hclk does not apply.
+# Both edges are taken by that synchronizer on a clk edge, so hold against hclk does not apply.
 set_false_path -hold -from [get_ports hresetn] -to $ahb_reset_synchronizer
 
 # DERATES

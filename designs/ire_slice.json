@@ -69,7 +69,8 @@
       "+test=ahb_reset +blocks=1",
       "+test=ahb_reset +blocks=2",
       "+test=ahb_errors",
-      "+test=bad_shape"
+      "+test=bad_shape",
+      "+test=reset_races"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps"

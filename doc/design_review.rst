@@ -3,6 +3,7 @@ Design review
 
 The architecture plan was reviewed against the requirements before design
 work began, by working concrete cases through it and recomputing its budgets.
+R12 to R15 come from a second reading of the plan against the requirements.
 Each fault that could be shown with a failing case is listed below with its
 fix, which is part of the Fatwood-IRE specification, and with the test or run
 that covers it.
@@ -83,11 +84,15 @@ that covers it.
        written in the 2 to 3 ``hclk`` cycles before the core-in-reset level
        arrived got OKAY.
      - moderate
-     - ``in_ready`` and ``out_valid`` are gated at the port by the
-       asynchronously asserted core reset. The START ERROR is decided from a
-       core reset level on ``hclk`` that asserts at once.
+     - The first fix gated the ports with the asynchronously asserted
+       reset, which R12 showed to be unsafe. The ports now close from the
+       reset synchronizer's output flop one ``clk`` edge before the logic
+       behind them enters reset, and a START that races the reset is either
+       ERROR or accepted and dropped, as the Fatwood-IRE interface
+       specification, section "Resets", gives.
      - ``test=core_reset +blocks=1/2``, ``rst_n`` asserted with beats in
-       flight both ways and START written in the cycle after ``rst_n`` falls.
+       flight both ways and START written in the cycle after ``rst_n``
+       falls, with no beat taken once a port has closed.
      - test written, result pending
    * - R7
      - The first tile of a row expands 90 pixels in 11,520 cycles, above
@@ -146,6 +151,69 @@ that covers it.
      - Scan shift simulation through every chain, with chain lengths
        reported. Open, not yet run.
      - open
+   * - R12
+     - A START write is in its data phase when ``rst_n`` falls close to an
+       ``hclk`` edge. The asynchronously asserted core reset level feeds the
+       flops behind ``hresp``, ``hreadyout`` and the START toggle, which are
+       running, so they can take different values: START toggles under an
+       ERROR response, or ``hresp`` rises without its first cycle. On
+       ``clk``, ``in_ready`` and ``out_valid`` fell between edges into the
+       DMA, which need not be in reset. Simulation and static timing do not
+       show it.
+     - serious
+     - Every reset level that feeds running logic is synchronized for its
+       assertion as well as its release. The ports close from a flop first
+       and the core logic enters reset one edge later. A START that races
+       the reset is ERROR or accepted and then dropped, never both.
+     - ``test=core_reset +blocks=1/2`` and the reset-race tests of the
+       top-level testbench (rst_n swept across the START data phase).
+     - test written, result pending
+   * - R13
+     - Two output channels have requantization factors of 0.01 and 0.02 and
+       the block input and output scales are equal, so a residual of 50 must
+       add 50 to both. The plan rescales the residual by one factor per
+       block before the per-channel factor, which adds 50 to one channel and
+       100 to the other.
+     - serious
+     - Already in the specification before the RTL: the residual is
+       multiplied by a signed 16-bit ``rm`` per output channel, loaded with
+       the project parameters and held in the project partition, so the
+       effective residual scale is ``rm * M / 2^S`` per channel.
+     - ``model.test_model``, ``ResidualScaleTest``: the case above on the
+       model passes 50 on both channels, and a block-wide factor gives 100.
+       Every bench run with a residual compares the RTL with the model,
+       whose cases draw ``rm`` per channel.
+     - covered
+   * - R14
+     - START toggles at an ``hclk`` edge and ``hresetn`` is low at the next
+       edge, so the configuration registers return to their reset values
+       while the core's synchronizer still carries START. The core copies an
+       unsynchronized mix of old and reset values, for example a width of
+       96 taken as 32, which passes the shape check, and the DMA is left
+       with beats that are never taken.
+     - serious
+     - An accepted START loads transfer registers, which have no reset, and
+       the core copies from them. An AHB reset alone leaves them unchanged.
+     - Reset-race tests of the top-level testbench (``hresetn`` on the edge
+       after the START data phase, block compared with the model).
+     - test written, result pending
+   * - R15
+     - The block-done toggle is 1, ``hresetn`` is low, and ``rst_n`` falls in
+       its last ``hclk`` cycle. The core, seeing both domains in reset,
+       clears the toggle; the change leaves the ``hclk`` synchronizer after
+       the AHB block has left reset and is taken as a block-done. In the
+       other order a START toggle cleared as the core leaves reset is taken
+       as a START.
+     - serious
+     - Each receiver discards toggle edges in a settling window around the
+       resets: the ``hclk`` side while it sees the core in reset and four
+       cycles after, and four cycles after its own reset; the core for
+       twelve cycles after its own reset while the AHB reset is seen. The
+       windows and their margins are given in the Fatwood-IRE
+       specification, section "Clocks, resets and crossings".
+     - Reset-race tests of the top-level testbench (overlapping resets with
+       swept offsets, both orders).
+     - test written, result pending
 
 Also checked and found sound were the memory depths at ``Ce = 128`` and
 ``Cin = 32``, the single-port access rates, the inner-tile cadence, the

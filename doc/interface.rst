@@ -106,7 +106,7 @@ Ports
      - in
      - 1
      - async
-     - core reset, active low, asserted asynchronously, released through a synchronizer
+     - core reset, active low, asynchronous to both clocks; taken through a synchronizer on ``clk`` edges for assertion and release
    * - ``in_valid``
      - in
      - 1
@@ -291,7 +291,7 @@ Status
    * - ``BUSY``
      - the core has copied the configuration and the block has not finished
    * - ``CORE_RESET``
-     - the core is in reset; 1 within two ``hclk`` edges of ``rst_n`` falling, 0 a few cycles after its release
+     - the core is in reset; 1 from the second or third ``hclk`` edge after ``rst_n`` falls until the sixth or seventh ``hclk`` edge after ``rst_n`` rises (two or three synchronizer edges and four settling cycles)
    * - ``SHAPE_ERROR``
      - the last START was rejected because its shape is not supported; cleared when a later START is copied
    * - bit 4
@@ -320,7 +320,8 @@ A block runs as follows.
 
 1. Software writes ``SHAPE``, ``ZERO_POINT`` and the clamps, then writes
    ``START``. ``PENDING`` rises.
-2. The core copies the configuration and checks the shape. ``PENDING``
+2. The core copies the configuration from the transfer registers, which the
+   accepted START loaded, and checks the shape. ``PENDING``
    falls and ``BUSY`` rises. A shape outside the table ends the block at
    once: ``SHAPE_ERROR`` is set, ``BLOCK_DONE`` follows, and no beat is
    taken on either stream.
@@ -533,7 +534,9 @@ Conflicts and ordering
 Resets
 ------
 
-The two clock domains are reset separately.
+The two clock domains are reset separately. ``rst_n`` is held low for at
+least four ``clk`` cycles and three ``hclk`` cycles, and ``hresetn`` for at
+least two ``hclk`` cycles.
 
 .. list-table:: Reset of one domain
    :header-rows: 1
@@ -541,13 +544,17 @@ The two clock domains are reset separately.
    * - event
      - effect
    * - ``rst_n`` low (core reset)
-     - the block in progress is abandoned; ``in_ready`` and ``out_valid`` fall at once, without a clock edge; no beat is taken or given until the core leaves reset; ``CORE_RESET`` reads 1 and a START gets ERROR; the registers, ``IRQ_STATUS`` and ``irq`` keep their values, and no ``BLOCK_DONE`` or ``TILE_DONE`` event is made
+     - ``in_ready`` and ``out_valid`` fall on the second or third ``clk`` edge after ``rst_n`` falls, from a flop; the core logic enters reset one ``clk`` edge later, so no port is open while the logic behind it is in reset. Beats taken before the ports close belong to the block that the reset abandons. ``CORE_RESET`` reads 1 from the second or third ``hclk`` edge, and from then a START gets ERROR. The registers, ``IRQ_STATUS`` and ``irq`` keep their values, and no ``BLOCK_DONE`` or ``TILE_DONE`` event is made
+   * - START near a core reset
+     - the order is free: a START whose data phase ends before the AHB block sees the core reset is accepted (OKAY, ``PENDING`` rises) and then dropped or abandoned by the core reset (``PENDING`` or ``BUSY`` falls, no ``BLOCK_DONE``); one that ends after it gets ERROR and leaves ``START`` as it was. A START never toggles with an ERROR response, and an ERROR is always two cycles, the first with ``hreadyout`` low
    * - ``rst_n`` released
-     - the core leaves reset four ``clk`` edges after ``rst_n`` rises, idle; a START pending at the reset is dropped (``PENDING`` falls) and must be written again
+     - the core leaves reset four ``clk`` edges after ``rst_n`` rises, idle; a START pending at the reset is dropped (``PENDING`` falls) and must be written again. ``CORE_RESET`` falls four ``hclk`` cycles after the AHB block sees the release; a START before then gets ERROR
    * - ``hresetn`` low (AHB reset)
-     - transfers are not taken (``hreadyout`` high, ``hresp`` OKAY, ``hrdata`` 0); every register returns to its reset value and ``irq`` falls; the core carries on with its block and its stream traffic
+     - transfers are not taken (``hreadyout`` high, ``hresp`` OKAY, ``hrdata`` 0); every register returns to its reset value and ``irq`` falls; the transfer registers keep what the last START wrote, so a block whose START is pending or running uses the configuration it was started with; the core carries on with its block and its stream traffic
    * - ``hresetn`` released
-     - a transfer in the first cycle after release is taken normally; a block that finishes after the release sets ``BLOCK_DONE``; events that fell inside the reset are lost; ``BUSY`` shows a block that is still running
+     - a transfer in the first cycle after release is taken normally; a block that finishes after the release sets ``BLOCK_DONE``; events that fall inside the reset or in the four ``hclk`` cycles after its release are lost; ``BUSY`` shows a block that is still running
+   * - both resets overlapping
+     - the START, ack, finish, done and tile toggles are cleared while both domains are seen in reset. The ``hclk`` side discards done and tile edges while it sees the core in reset and for four ``hclk`` cycles after that and after its own reset; the core discards START edges in the twelve ``clk`` cycles after its own reset while it sees the AHB reset or within three cycles of it. No START, ``BLOCK_DONE`` or ``TILE_DONE`` appears at the end of any overlap, and a START followed at once by an AHB reset alone still runs
 
 A reset of one domain alone never makes a START, a ``BLOCK_DONE`` or a
 ``TILE_DONE`` in the other domain.

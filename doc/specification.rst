@@ -286,28 +286,55 @@ In ``shift`` mode ``scan_en`` is 1 by case analysis, and in ``func`` it is 0.
 The exact port behaviour at a reset is given in the Fatwood-IRE interface
 specification, section Resets. The structure behind it is as follows.
 
-* The AHB registers hold the block configuration and START. START reaches
-  ``clk`` as a toggle through a two-flop synchronizer, and the core copies the
-  configuration, held stable while START is pending, into shadow registers.
-  Status levels return through two-flop synchronizers, the tile-done and
-  block-done events return as toggles, and ``irq`` is registered on ``hclk``.
+* The AHB registers hold the block configuration and START. An accepted
+  START copies the configuration into transfer registers on the same
+  ``hclk`` edge; the transfer registers have no reset, so an AHB reset alone
+  while START is pending leaves them as START wrote them. START reaches
+  ``clk`` as a toggle through a two-flop synchronizer, and the core copies
+  the transfer registers, which cannot change until the block ends, into
+  shadow registers. Status levels return through two-flop synchronizers, the
+  tile-done and block-done events return as toggles, and ``irq`` is
+  registered on ``hclk``.
 * Synchronizer flops carry no reset. An event toggle is cleared only while
   both domains are in reset, and a receiving edge flop in reset follows its
-  synchronizer. A reset of one domain alone therefore makes no event in the
-  other, and none appears when the reset ends.
-* ``rst_n`` enters through a reset synchronizer (asynchronous assertion,
-  synchronous release) and reaches each partition through pipeline flops of
-  equal depth, so every level leaves reset on the same edge. All other flops
-  use synchronous reset, because the ASAP7 scan flops have no asynchronous
-  reset.
+  synchronizer. A toggle cleared near the end of an overlap of the two
+  resets can still come out of its synchronizer after the receiver has left
+  reset, so each receiver discards such edges for a settling window. The
+  ``hclk`` side discards block-done and tile-done edges while it sees the
+  core in reset, for four ``hclk`` cycles after it sees that reset end, and
+  for four cycles after its own reset. The core discards a START edge only
+  in the twelve ``clk`` cycles after its own reset, and only while it sees
+  the AHB block in reset or within three cycles after that, so a START
+  followed at once by an AHB reset alone still runs. A reset of one domain
+  alone, or of both in any overlap, therefore makes no event in the other.
+* ``rst_n`` enters through a reset synchronizer of two flops that takes both
+  its assertion and its release on ``clk`` edges, so a reset never changes
+  the inputs of a running flop between edges. The synchronizer output closes
+  ``in_ready`` and ``out_valid`` at once, and reaches each partition and the
+  top's own logic through two more pipeline flops of equal depth, so the
+  ports close before any logic behind them enters reset, and every level
+  leaves reset on the same edge. All other flops use synchronous reset,
+  because the ASAP7 scan flops have no asynchronous reset.
 * ``hresetn`` is released by the fabric on an ``hclk`` edge, so the AHB block
   uses it directly as its synchronous reset and takes a transfer in the first
   cycle after release.
-* Each domain sees the other's reset level through a synchronizer that
-  asserts at once. ``in_ready`` and ``out_valid`` are gated at the port by the
-  asynchronously asserted core reset, so no beat is taken before the
-  synchronous reset lands. The START ERROR response is decided from the core
-  reset level on ``hclk``.
+* Each domain sees the other's reset level through a plain two-flop
+  synchronizer, asserted and released on its own clock edges. The START
+  ERROR response is decided from the core reset level on ``hclk`` and the
+  three settling cycles after it.
+* Margins of the settling windows. The core enters reset one ``clk`` edge
+  after its ports close and leaves it three or four ``clk`` edges (at most
+  3.6 ns) after ``rst_n`` rises. The ``hclk`` side sees the core reset end
+  two or three ``hclk`` edges after ``rst_n`` rises, at least 2.5 ns later,
+  and its window runs 10 ns more, so it ends at least 12.5 ns after the
+  rise. A toggle cleared in the last core reset cycle reaches the ``hclk``
+  edge flop within three ``hclk`` edges, by 11.1 ns. The AHB block clears
+  the START toggle only while it sees the core in reset, at most three
+  ``hclk`` edges (7.5 ns) after ``rst_n`` rises, so the change reaches the
+  core by 10.2 ns, within its window of twelve ``clk`` cycles (10.7 ns),
+  which starts no earlier than 2.7 ns after the rise. A legitimate START
+  needs the AHB block out of reset for two cycles and the core seen out of
+  reset, so it reaches the core after both windows.
 
 Floorplan
 ---------

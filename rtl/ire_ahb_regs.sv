@@ -15,7 +15,9 @@ module ire_ahb_regs (
   output logic        hreadyout,
   output logic        hresp,
   output logic        irq,
-  input  logic        rst_n,             // core reset pin
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic        rst_n,             // core reset pin, asynchronous to hclk
+  /* verilator lint_on SYNCASYNCNET */
   output logic        start_toggle,
   input  logic        ack_toggle,        // clk domain
   input  logic        finish_toggle,     // clk domain
@@ -39,7 +41,7 @@ module ire_ahb_regs (
   output logic [7:0]  cfg_lo_d,
   output logic [7:0]  cfg_hi_d,
   output logic [7:0]  cfg_lo_p,
-  output logic [7:0]  cfg_hi_p
+  output logic [7:0]  cfg_hi_p            // transfer registers, loaded by START
 );
 
   localparam logic [3:0] REG_ID         = 4'd0;
@@ -57,6 +59,8 @@ module ire_ahb_regs (
   localparam logic [31:0] BLOCK_ID = 32'h4952_4530;
 
   // CORE CROSSINGS
+  // The core reset level passes a plain two-flop synchronizer, so its
+  // assertion, like its release, reaches the hclk logic on an hclk edge.
   logic core_reset_n;
   logic ack_sync;
   logic finish_sync;
@@ -64,10 +68,12 @@ module ire_ahb_regs (
   logic tile_sync;
   logic shape_error_sync;
 
-  ire_reset_sync u_core_reset_sync (
-    .clk         (hclk),
-    .async_rst_n (rst_n),
-    .sync_rst_n  (core_reset_n)
+  ire_sync2 #(
+    .WIDTH (1)
+  ) u_core_reset_sync (
+    .clk      (hclk),
+    .async_in (rst_n),
+    .sync_out (core_reset_n)
   );
 
   ire_sync2 #(
@@ -77,6 +83,30 @@ module ire_ahb_regs (
     .async_in ({shape_error, tile_toggle, done_toggle, finish_toggle, ack_toggle}),
     .sync_out ({shape_error_sync, tile_sync, done_sync, finish_sync, ack_sync})
   );
+
+  // SETTLING WINDOWS
+  // The core clears its toggles only in reset, and those changes can come
+  // out of the synchronizers after a reset ends. The core counts as in reset
+  // while the synchronized level is low and for four hclk cycles after it
+  // rises; events are also discarded for four cycles after the AHB reset.
+  logic [2:0] core_settle;
+  logic [2:0] own_settle;
+  logic       core_settling;
+  logic       discard;
+
+  always_ff @(posedge hclk) begin
+    if (!core_reset_n)
+      core_settle <= 3'd4;
+    else if (core_settle != 3'd0)
+      core_settle <= core_settle - 3'd1;
+    if (!hresetn)
+      own_settle <= 3'd4;
+    else if (own_settle != 3'd0)
+      own_settle <= own_settle - 3'd1;
+  end
+
+  assign core_settling = !core_reset_n | (core_settle != 3'd0);
+  assign discard       = core_settling | (own_settle != 3'd0);
 
   // Edge flops follow their synchronizers in every reset, so a reset ends
   // without an event.
@@ -91,8 +121,24 @@ module ire_ahb_regs (
   logic done_event;
   logic tile_event;
 
-  assign done_event = done_sync ^ done_seen;
-  assign tile_event = tile_sync ^ tile_seen;
+  assign done_event = (done_sync ^ done_seen) & !discard;
+  assign tile_event = (tile_sync ^ tile_seen) & !discard;
+
+  // VISIBLE CONFIGURATION REGISTERS
+  logic [5:0] reg_cin;
+  logic [7:0] reg_ce;
+  logic [7:0] reg_width_tiles;
+  logic [7:0] reg_height_tiles;
+  logic [7:0] reg_zp_in;
+  logic [7:0] reg_zp_e;
+  logic [7:0] reg_zp_d;
+  logic [7:0] reg_zp_out;
+  logic [7:0] reg_lo_e;
+  logic [7:0] reg_hi_e;
+  logic [7:0] reg_lo_d;
+  logic [7:0] reg_hi_d;
+  logic [7:0] reg_lo_p;
+  logic [7:0] reg_hi_p;
 
   // ADDRESS PHASE
   logic       taken;
@@ -174,7 +220,7 @@ module ire_ahb_regs (
   logic [15:0] clamp_p_next;
 
   // A START toggle cleared by one reset alone would look like a START to the
-  // core, so it is cleared only while the core is in reset as well.
+  // core, so it is cleared only while the core is seen in reset as well.
   always_comb begin
     if (!hresetn)
       start_toggle_next = start_toggle & core_reset_n;
@@ -194,11 +240,11 @@ module ire_ahb_regs (
   end
 
   assign shape_next      = write_shape ? {hwdata[31:8], 2'd0, hwdata[5:0]}
-                                       : {cfg_height_tiles, cfg_width_tiles, cfg_ce, 2'd0, cfg_cin};
-  assign zero_point_next = write_zero_point ? hwdata : {cfg_zp_out, cfg_zp_d, cfg_zp_e, cfg_zp_in};
-  assign clamp_e_next    = write_clamp_e ? hwdata[15:0] : {cfg_hi_e, cfg_lo_e};
-  assign clamp_d_next    = write_clamp_d ? hwdata[15:0] : {cfg_hi_d, cfg_lo_d};
-  assign clamp_p_next    = write_clamp_p ? hwdata[15:0] : {cfg_hi_p, cfg_lo_p};
+                                       : {reg_height_tiles, reg_width_tiles, reg_ce, 2'd0, reg_cin};
+  assign zero_point_next = write_zero_point ? hwdata : {reg_zp_out, reg_zp_d, reg_zp_e, reg_zp_in};
+  assign clamp_e_next    = write_clamp_e ? hwdata[15:0] : {reg_hi_e, reg_lo_e};
+  assign clamp_d_next    = write_clamp_d ? hwdata[15:0] : {reg_hi_d, reg_lo_d};
+  assign clamp_p_next    = write_clamp_p ? hwdata[15:0] : {reg_hi_p, reg_lo_p};
 
   // STATUS
   logic pending_raw_next;
@@ -210,7 +256,7 @@ module ire_ahb_regs (
 
   assign pending_raw_next   = start_toggle_next ^ ack_sync;
   assign outstanding_next   = start_toggle_next ^ finish_sync;
-  assign core_reset_next    = !core_reset_n;
+  assign core_reset_next    = core_settling;
   assign pending_next       = pending_raw_next & !core_reset_next;
   assign busy_next          = outstanding_next & !pending_raw_next & !core_reset_next;
   assign start_blocked_next = pending_raw_next | outstanding_next | core_reset_next;
@@ -251,20 +297,20 @@ module ire_ahb_regs (
       irq_status       <= 2'd0;
       irq_enable       <= 2'd0;
       tile_count       <= 16'd0;
-      cfg_cin          <= 6'd0;
-      cfg_ce           <= 8'd0;
-      cfg_width_tiles  <= 8'd0;
-      cfg_height_tiles <= 8'd0;
-      cfg_zp_in        <= 8'd0;
-      cfg_zp_e         <= 8'd0;
-      cfg_zp_d         <= 8'd0;
-      cfg_zp_out       <= 8'd0;
-      cfg_lo_e         <= 8'h80;
-      cfg_hi_e         <= 8'h7f;
-      cfg_lo_d         <= 8'h80;
-      cfg_hi_d         <= 8'h7f;
-      cfg_lo_p         <= 8'h80;
-      cfg_hi_p         <= 8'h7f;
+      reg_cin          <= 6'd0;
+      reg_ce           <= 8'd0;
+      reg_width_tiles  <= 8'd0;
+      reg_height_tiles <= 8'd0;
+      reg_zp_in        <= 8'd0;
+      reg_zp_e         <= 8'd0;
+      reg_zp_d         <= 8'd0;
+      reg_zp_out       <= 8'd0;
+      reg_lo_e         <= 8'h80;
+      reg_hi_e         <= 8'h7f;
+      reg_lo_d         <= 8'h80;
+      reg_hi_d         <= 8'h7f;
+      reg_lo_p         <= 8'h80;
+      reg_hi_p         <= 8'h7f;
     end else begin
       dp_write         <= taken & hwrite & !bad & !(config_index & pending_next);
       dp_index         <= index;
@@ -276,12 +322,40 @@ module ire_ahb_regs (
       irq_status       <= irq_status_next;
       irq_enable       <= irq_enable_next;
       tile_count       <= tile_count_next;
-      {cfg_height_tiles, cfg_width_tiles, cfg_ce} <= shape_next[31:8];
-      cfg_cin          <= shape_next[5:0];
-      {cfg_zp_out, cfg_zp_d, cfg_zp_e, cfg_zp_in} <= zero_point_next;
-      {cfg_hi_e, cfg_lo_e} <= clamp_e_next;
-      {cfg_hi_d, cfg_lo_d} <= clamp_d_next;
-      {cfg_hi_p, cfg_lo_p} <= clamp_p_next;
+      {reg_height_tiles, reg_width_tiles, reg_ce} <= shape_next[31:8];
+      reg_cin          <= shape_next[5:0];
+      {reg_zp_out, reg_zp_d, reg_zp_e, reg_zp_in} <= zero_point_next;
+      {reg_hi_e, reg_lo_e} <= clamp_e_next;
+      {reg_hi_d, reg_lo_d} <= clamp_d_next;
+      {reg_hi_p, reg_lo_p} <= clamp_p_next;
+    end
+  end
+
+  // TRANSFER REGISTERS
+  // An accepted START copies the configuration here, and the core copies it
+  // from here. No reset: an AHB reset alone while START is pending must
+  // leave them as the START wrote them, and the core reads them only after
+  // a START.
+  logic load_transfer;
+
+  assign load_transfer = hresetn & start_request;
+
+  always_ff @(posedge hclk) begin
+    if (load_transfer) begin
+      cfg_cin          <= reg_cin;
+      cfg_ce           <= reg_ce;
+      cfg_width_tiles  <= reg_width_tiles;
+      cfg_height_tiles <= reg_height_tiles;
+      cfg_zp_in        <= reg_zp_in;
+      cfg_zp_e         <= reg_zp_e;
+      cfg_zp_d         <= reg_zp_d;
+      cfg_zp_out       <= reg_zp_out;
+      cfg_lo_e         <= reg_lo_e;
+      cfg_hi_e         <= reg_hi_e;
+      cfg_lo_d         <= reg_lo_d;
+      cfg_hi_d         <= reg_hi_d;
+      cfg_lo_p         <= reg_lo_p;
+      cfg_hi_p         <= reg_hi_p;
     end
   end
 

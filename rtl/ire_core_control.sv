@@ -70,17 +70,48 @@ module ire_core_control (
     .sync_out (start_sync)
   );
 
-  ire_reset_sync u_ahb_reset_sync (
-    .clk         (clk),
-    .async_rst_n (hresetn),
-    .sync_rst_n  (ahb_reset_n)
+  // The AHB reset level passes a plain two-flop synchronizer, so its
+  // assertion, like its release, reaches the core on a clk edge.
+  ire_sync2 #(
+    .WIDTH (1)
+  ) u_ahb_reset_sync (
+    .clk      (clk),
+    .async_in (hresetn),
+    .sync_out (ahb_reset_n)
   );
 
-  // The ack toggle is the edge flop of the START toggle: it takes the new
-  // value when the configuration is copied.
-  logic start_request;
+  // SETTLING WINDOW
+  // The AHB block clears the START toggle only while it sees both domains in
+  // reset. Its view of the core reset lags by up to three hclk edges, so the
+  // change can reach the core up to ten clk cycles after the core leaves
+  // reset. A START edge is discarded while the core is within twelve cycles
+  // of its own reset and the AHB reset is seen, or was within three cycles.
+  // A START written after an AHB reset alone is not discarded.
+  logic [3:0] own_settle;
+  logic [1:0] ahb_settle;
+  logic       discard;
 
-  assign start_request = start_sync ^ ack_toggle;
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      own_settle <= 4'd12;
+    else if (own_settle != 4'd0)
+      own_settle <= own_settle - 4'd1;
+    if (!ahb_reset_n)
+      ahb_settle <= 2'd3;
+    else if (ahb_settle != 2'd0)
+      ahb_settle <= ahb_settle - 2'd1;
+  end
+
+  assign discard = (own_settle != 4'd0) & (!ahb_reset_n | (ahb_settle != 2'd0));
+
+  // The ack toggle is the edge flop of the START toggle: it takes the new
+  // value when the configuration is copied, or at once when the edge is
+  // discarded.
+  logic start_request;
+  logic start_edge;
+
+  assign start_edge    = start_sync ^ ack_toggle;
+  assign start_request = start_edge & !discard;
 
   // SHAPE CHECK
   logic shape_ok;
@@ -140,7 +171,10 @@ module ire_core_control (
       wait_count  <= wait_count + 3'd1;
       case (state)
         IDLE: begin
-          if (start_request) begin
+          if (start_edge && discard) begin
+            ack_toggle    <= start_sync;
+            finish_toggle <= start_sync;
+          end else if (start_request) begin
             ack_toggle  <= start_sync;
             shape_error <= 1'b0;
             state       <= CHECK;

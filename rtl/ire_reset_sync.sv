@@ -1,20 +1,19 @@
-// Reset synchronizer with asynchronous assertion and synchronous release.
+// Reset synchronizer: the reset level is taken on clk edges for its
+// assertion as well as its release, so a reset never changes a running
+// flop's inputs between edges. The caller closes its ports from the output
+// and applies the internal reset one or more flops later.
 module ire_reset_sync (
   input  logic clk,
   input  logic async_rst_n,
   output logic sync_rst_n
 );
 
+  // No reset on these flops: they are the reset.
   logic stage1;
 
-  always_ff @(posedge clk or negedge async_rst_n) begin
-    if (!async_rst_n) begin
-      stage1     <= 1'b0;
-      sync_rst_n <= 1'b0;
-    end else begin
-      stage1     <= 1'b1;
-      sync_rst_n <= stage1;
-    end
+  always_ff @(posedge clk) begin
+    stage1     <= async_rst_n;
+    sync_rst_n <= stage1;
   end
 
 endmodule

@@ -9,9 +9,7 @@ module ire_top (
   input  logic         out_ready,
   output logic [255:0] out_data,
   input  logic         hclk,
-  /* verilator lint_off SYNCASYNCNET */
-  input  logic         hresetn,          // also asserts the clk-side copy at once
-  /* verilator lint_on SYNCASYNCNET */
+  input  logic         hresetn,          // synchronous to hclk; the clk side takes it through a synchronizer
   input  logic         hsel,
   input  logic [11:0]  haddr,
   input  logic [1:0]   htrans,
@@ -31,8 +29,10 @@ module ire_top (
 );
 
   // CORE RESET
-  // Every level sees the synchronizer output through two flops: one in the
-  // channel by each partition and the partition's own input flop.
+  // The synchronizer output closes in_ready and out_valid at once, on a clk
+  // edge. Every level sees it through two more flops (one in the channel by
+  // each partition and the partition's own input flop), so the ports are
+  // closed before any logic behind them enters reset.
   logic core_rst_sync_n;
   logic core_rst_n;
 

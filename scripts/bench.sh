@@ -3,7 +3,10 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 
-out=build/bench
+# BENCH_OUT and RTL_DIR point the bench at another build folder or RTL copy
+out=${BENCH_OUT:-build/bench}
+export BENCH_OUT=$out
+export RTL_DIR=${RTL_DIR:-rtl}
 platform=/opt/orfs/flow/platforms/asap7
 period_ns=0.8928
 mkdir -p "$out/logs"
@@ -44,7 +47,8 @@ EOF
 # FILE LISTS
 # design.json gives the RTL, the bench and its runs. Without it the bench
 # builds from rtl/*.sv and runs its own list. The macro and cell models
-# are added unless the RTL list already holds them.
+# are added unless the RTL list already holds them. Files under rtl/ are
+# taken from RTL_DIR.
 mapfile -t settings < <(python3 - <<'EOF'
 import glob
 import json
@@ -62,6 +66,7 @@ default_runs = [
     '+test=ahb_reset +blocks=2',
     '+test=ahb_errors',
     '+test=bad_shape',
+    '+test=reset_races',
 ]
 design = {}
 if os.path.exists('design.json'):
@@ -69,11 +74,14 @@ if os.path.exists('design.json'):
         design = json.load(handle)
 bench = design.get('bench') or {}
 files = design.get('files') or sorted(glob.glob('rtl/*.sv'))
+rtl_dir = os.environ['RTL_DIR'].rstrip('/')
+files = [rtl_dir + name[3:] if name.startswith('rtl/') else name for name in files]
+out = os.environ['BENCH_OUT']
 options = ['-I' + folder for folder in (design.get('inc') or []) + (bench.get('inc') or [])]
 options += ['-D' + name for name in (design.get('defines') or []) + (bench.get('defines') or [])]
 print('top ' + (bench.get('top') or 'ire_tb'))
-models = ['build/bench/fakeram_256x128.v', 'build/bench/fakeram_256x64.v', 'build/bench/fakeram_32x46.v',
-          'model/macros/fakeregfile_128x64.sv', 'build/bench/ICGx1_ASAP7_75t_R.sv']
+models = [out + '/fakeram_256x128.v', out + '/fakeram_256x64.v', out + '/fakeram_32x46.v',
+          'model/macros/fakeregfile_128x64.sv', out + '/ICGx1_ASAP7_75t_R.sv']
 for name in files:
     print('rtl ' + name)
 for name in models:

@@ -62,7 +62,7 @@ reason = "The START toggle enters clk through the two-flop synchronizer u_contro
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb/cfg_*"]
-reason = "The AHB block refuses configuration writes while START is pending, and the shadow registers load only on the synchronized START toggle."
+reason = "The transfer registers load only with an accepted START and hold until the block ends, because a START while PENDING or BUSY gets ERROR; the shadow registers copy them only on the synchronized START toggle."
 
 [[crossing]]
 scheme = "synchroniser"
@@ -73,14 +73,14 @@ reason = "The event toggles and the shape error level enter hclk through the two
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "The core reset pin is asynchronous and reaches only the reset synchronizers u_core_reset_sync on clk and u_ahb/u_core_reset_sync on hclk."
+reason = "The core reset pin is asynchronous and reaches only the first stages of the two-flop reset synchronizers u_core_reset_sync on clk and u_ahb/u_core_reset_sync on hclk."
 
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
 to = ["u_control/u_ahb_reset_sync/*"]
 modes = ["func"]
-reason = "hresetn asserts the core's copy of the AHB reset at once through the reset synchronizer u_control/u_ahb_reset_sync."
+reason = "hresetn reaches the clk domain only through the two-flop synchronizer u_control/u_ahb_reset_sync, for its assertion as well as its release."
 
 [[crossing]]
 scheme = "reset"

@@ -46,6 +46,7 @@ module ire_tb;
 
   localparam int SINK_READY  = 0;
   localparam int SINK_RANDOM = 1;
+  localparam int SINK_HOLD   = 2;
 
   // DESIGN PORTS
   logic         clk;
@@ -176,8 +177,13 @@ module ire_tb;
   int       idle_cycles;
   logic     irq_low_check;
 
-  realtime  in_ready_change_time;
-  realtime  out_valid_change_time;
+  // CORE RESET STATE
+  int       reset_edges;         // clk edges seen with rst_n low
+  realtime  clk_rise_time;
+  realtime  clk_rise_period;
+  realtime  hclk_rise_time;
+  realtime  rst_n_fall_time;
+  realtime  rst_n_rise_time;
 
   // HELPERS
   task automatic fail(input string message);
@@ -270,8 +276,9 @@ module ire_tb;
     taken = in_valid && in_ready;
 
     if (taken && stream_check) begin
-      if (!rst_n) begin
-        fail($sformatf("input beat %0d was taken while rst_n was low", source_index));
+      if (reset_edges >= 3) begin
+        fail($sformatf("input beat %0d was taken at clk edge %0d after rst_n fell, in_ready must be low from edge 3",
+                       source_index, reset_edges + 1));
       end else if (source_index >= source_end) begin
         fail($sformatf("input beat %0d was taken beyond the %0d beats allowed by the accepted STARTs", source_index, source_end));
       end
@@ -338,10 +345,12 @@ module ire_tb;
     random = sink_rng;
     sink_rng <= xorshift(sink_rng);
 
+    // A result on offer at the first clk edge after rst_n falls must stay
+    // there, because out_valid may fall only from the second edge.
     if (stream_check && sink_restart == sink_restart_seen) begin
-      if (!rst_n) begin
+      if (reset_edges >= 3) begin
         if (out_valid) begin
-          fail("out_valid was high at a clk edge while rst_n was low");
+          fail($sformatf("out_valid was high at clk edge %0d after rst_n fell, it must be low from edge 3", reset_edges + 1));
         end
       end else begin
         if (sink_pending && !out_valid) begin
@@ -370,7 +379,7 @@ module ire_tb;
       end
     end
 
-    sink_pending <= stream_check && rst_n && out_valid && !out_ready;
+    sink_pending <= stream_check && reset_edges == 0 && out_valid && !out_ready;
     output_stall_cycles <= output_stall_cycles + (stream_check && rst_n && out_valid && !out_ready ? 1 : 0);
     sink_pending_data <= out_data;
     if (sink_restart != sink_restart_seen) begin
@@ -382,6 +391,8 @@ module ire_tb;
     // Back-pressure
     if (sink_mode == SINK_READY) begin
       out_ready <= 1'b1;
+    end else if (sink_mode == SINK_HOLD) begin
+      out_ready <= 1'b0;
     end else if (sink_stall > 0) begin
       out_ready <= 1'b0;
       sink_stall <= sink_stall - 1;
@@ -396,6 +407,8 @@ module ire_tb;
 
   // WATCHDOG AND MONITORS
   always @(posedge clk) begin
+    clk_rise_period = $realtime - clk_rise_time;
+    clk_rise_time = $realtime;
     clk_cycle <= clk_cycle + 1;
     if ((in_valid && in_ready) || (out_valid && out_ready)) begin
       idle_cycles <= 0;
@@ -411,19 +424,40 @@ module ire_tb;
   end
 
   always @(posedge hclk) begin
+    hclk_rise_time = $realtime;
     if (irq_low_check && irq) begin
       fail("irq rose while no interrupt event was allowed");
     end
   end
 
+  // CORE RESET PORTS
+  always @(posedge clk) begin
+    if (rst_n) begin
+      reset_edges <= 0;
+    end else if (reset_edges < 1000) begin
+      reset_edges <= reset_edges + 1;
+    end
+  end
+
+  // in_ready and out_valid come from flops, so they change only in the time
+  // step of a clk edge. That edge may not have reached the watchdog block
+  // yet, hence the second time.
+  function automatic logic at_clk_edge();
+    return $realtime == clk_rise_time || $realtime == clk_rise_time + clk_rise_period;
+  endfunction
+
   // Edge controls, because Verilator takes the level-sensitive form for
   // combinational logic and does not rerun it at every change
   always @(posedge in_ready or negedge in_ready) begin
-    in_ready_change_time = $realtime;
+    if (stream_check && !at_clk_edge()) begin
+      fail($sformatf("in_ready changed to %b between clk edges (last edge at %0.3f ns)", in_ready, clk_rise_time));
+    end
   end
 
   always @(posedge out_valid or negedge out_valid) begin
-    out_valid_change_time = $realtime;
+    if (stream_check && !at_clk_edge()) begin
+      fail($sformatf("out_valid changed to %b between clk edges (last edge at %0.3f ns)", out_valid, clk_rise_time));
+    end
   end
 
   // AHB-LITE MANAGER
@@ -462,6 +496,10 @@ module ire_tb;
   logic [5:0]  request_bus [QUEUE_DEPTH];
   string       request_name [QUEUE_DEPTH];
   logic [31:0] response_data [QUEUE_DEPTH];
+  logic        request_any [QUEUE_DEPTH];     // OKAY and ERROR both allowed
+  logic        response_error [QUEUE_DEPTH];
+  realtime     address_time [QUEUE_DEPTH];    // edge that took the address phase
+  realtime     end_time [QUEUE_DEPTH];        // edge that ended the data phase
   int          request_count;
   int          request_done;
   int          last_request;
@@ -496,6 +534,7 @@ module ire_tb;
         if (!hready) begin
           fail({"hready low at the address phase of ", describe(slot)});
         end
+        address_time[slot] = $realtime;
         hsel <= 1'b0;
         htrans <= IDLE;
         hwrite <= 1'b0;
@@ -534,7 +573,9 @@ module ire_tb;
 
     if (finished) begin
       ahb_transfers++;
-      if (engine_state != STATE_RAW && error != request_error[slot]) begin
+      response_error[slot] = error;
+      end_time[slot] = $realtime;
+      if (engine_state != STATE_RAW && !request_any[slot] && error != request_error[slot]) begin
         fail({describe(slot), error ? " got ERROR, expected OKAY" : " got OKAY, expected ERROR"});
       end
       if (request_op[slot] == OP_POLL && (response_data[slot] & request_mask[slot]) != request_expected[slot]) begin
@@ -690,6 +731,7 @@ module ire_tb;
       request_mask[slot] = mask;
       request_bus[slot] = bus;
       request_name[slot] = name;
+      request_any[slot] = 1'b0;
       last_request = request_count;
       request_count++;
     endtask
@@ -902,6 +944,73 @@ module ire_tb;
       sink_restart++;
     endtask
 
+    static task rewind_streams(input int slot);
+      restart_streams(slot);
+      wait (source_restart_seen == source_restart && sink_restart_seen == sink_restart);
+    endtask
+
+    // CORE RESET HELPERS
+    // rst_n is moved clear of clk and hclk edges, so that the bench monitors
+    // and the design's synchronizers take it on the same edge.
+    static function logic near_edge();
+      realtime now;
+      now = $realtime;
+      return now - clk_rise_time < 0.02 || clk_rise_time + clk_rise_period - now < 0.02
+          || now - hclk_rise_time < 0.02 || hclk_rise_time + HCLK_PERIOD_NS - now < 0.02;
+    endfunction
+
+    static task drive_rst_n(input logic level, input realtime when);
+      if (when > $realtime) begin
+        #(when - $realtime);
+      end
+      while (near_edge()) begin
+        #0.03;
+      end
+      rst_n = level;
+      if (level) begin
+        rst_n_rise_time = $realtime;
+      end else begin
+        rst_n_fall_time = $realtime;
+      end
+    endtask
+
+    // Number of an hclk edge counted from an event: 1 is the first edge after it
+    static function int hclk_edge_after(input realtime edge_time, input realtime event_time);
+      return int'($floor((edge_time - event_time) / HCLK_PERIOD_NS)) + 1;
+    endfunction
+
+    // Port levels just after the first four clk edges that follow rst_n falling
+    static task watch_ports_close(input logic result_held, output logic [3:0] in_levels, output logic [3:0] out_levels);
+      for (int count = 0; count < 4; count++) begin
+        @(posedge clk);
+        #0.05;
+        in_levels[3 - count] = in_ready;
+        out_levels[3 - count] = out_valid;
+      end
+      if (result_held && !out_levels[3]) begin
+        fail("out_valid fell at the first clk edge after rst_n fell, with its result pending");
+      end
+      if (in_levels[1:0] != 2'b00 || out_levels[1:0] != 2'b00) begin
+        fail($sformatf("after clk edges 1 to 4 following rst_n falling, in_ready was %b and out_valid %b; both must be low from edge 3",
+                       in_levels, out_levels));
+      end
+    endtask
+
+    static task status_any(output int request);
+      ahb_push(OP_READ, STATUS_ADDR, 3'd2, 32'h0, 1'b0, 1'b0, 32'h0, 32'h0, 6'h0, "STATUS");
+      request = last_request;
+    endtask
+
+    static task start_any(output int request);
+      ahb_push(OP_WRITE, CTRL_ADDR, 3'd2, 32'h1, 1'b0, 1'b0, 32'h0, 32'h0, 6'h0, "START");
+      request = last_request;
+      request_any[request % QUEUE_DEPTH] = 1'b1;
+    endtask
+
+    static task check_status_masked(input logic [31:0] mask, input logic [31:0] expected, input string name);
+      ahb_push(OP_READ, STATUS_ADDR, 3'd2, 32'h0, 1'b0, 1'b1, expected, mask, 6'h0, name);
+    endtask
+
     static function int tiles_finished_between(input int slot, input realtime from_time, input realtime to_time);
       int count;
       int tile;
@@ -981,7 +1090,8 @@ module ire_tb;
       int          last;
       int          start_request;
       logic [31:0] status;
-      realtime     reset_time;
+      logic [3:0]  in_levels;
+      logic [3:0]  out_levels;
 
       for (int block = 0; block < blocks_before; block++) begin
         add_case("small");
@@ -1014,25 +1124,17 @@ module ire_tb;
           fail("the block ended before input and result beats were in flight together");
         end
       end while (!(in_valid && in_ready && out_valid && !out_ready));
-      #0.1;
-      rst_n = 1'b0;
-      reset_time = $realtime;
+      // The held result must stay on offer until the ports close
+      drive_rst_n(1'b0, $realtime + 0.1);
+      sink_mode = SINK_HOLD;
+      expect_error(1'b1, CTRL_ADDR, 3'd2, 32'h1, "START while BUSY, as rst_n falls");
+      watch_ports_close(1'b1, in_levels, out_levels);
       restart_streams(last);
       sink_mode = SINK_READY;
-
-      // START in the first hclk cycle of the reset
-      expect_error(1'b1, CTRL_ADDR, 3'd2, 32'h1, "START in the first hclk cycle after rst_n fell");
-      #0.05;
-      if (in_ready || out_valid) begin
-        fail($sformatf("in_ready %b and out_valid %b did not fall with rst_n", in_ready, out_valid));
-      end
-      if (in_ready_change_time != reset_time || out_valid_change_time != reset_time) begin
-        fail($sformatf("in_ready and out_valid did not fall in the time step of rst_n falling (%0.3f ns), they changed at %0.3f and %0.3f ns",
-                       reset_time, in_ready_change_time, out_valid_change_time));
-      end
       check_register(STATUS_ADDR, CORE_RESET, "STATUS during the core reset");
       ahb_sync();
-      $display("ire_tb: rst_n fell with beats in flight, in_ready and out_valid fell in the same time step, START refused");
+      $display("ire_tb: rst_n fell with beats in flight; after clk edges 1 to 4 in_ready was %b and out_valid %b, START refused",
+               in_levels, out_levels);
 
       // Events from before the reset land, then none may follow
       hclk_cycles(10);
@@ -1433,6 +1535,475 @@ module ire_tb;
       $display("ire_tb: a supported block after the rejected ones ran and cleared SHAPE_ERROR");
     endtask
 
+    // RESET RACES
+    static task check_read_after_fall(input int request);
+      int          slot;
+      int          number;
+      logic [31:0] status;
+      slot = request % QUEUE_DEPTH;
+      number = hclk_edge_after(address_time[slot], rst_n_fall_time);
+      status = response_data[slot];
+      if (number <= 1 && (status & CORE_RESET) != 0) begin
+        fail($sformatf("STATUS read at hclk edge %0d after rst_n fell shows CORE_RESET (0x%08h), it may rise only at edge 2 or 3",
+                       number, status));
+      end
+      if (number >= 4 && (status & CORE_RESET) == 0) begin
+        fail($sformatf("STATUS read at hclk edge %0d after rst_n fell shows no CORE_RESET (0x%08h)", number, status));
+      end
+      if ((status & CORE_RESET) != 0 && (status & (BUSY | PENDING)) != 0) begin
+        fail($sformatf("STATUS reads 0x%08h, BUSY or PENDING together with CORE_RESET", status));
+      end
+    endtask
+
+    static task check_transfer_after_rise(input int request);
+      int          slot;
+      int          number;
+      logic [31:0] status;
+      slot = request % QUEUE_DEPTH;
+      number = hclk_edge_after(address_time[slot], rst_n_rise_time);
+      status = response_data[slot];
+      if (request_op[slot] == OP_WRITE) begin
+        if (number <= 4 && !response_error[slot]) begin
+          fail($sformatf("START at hclk edge %0d after rst_n rose was accepted, CORE_RESET holds until edge 5 or 6", number));
+        end
+      end else begin
+        if (number <= 4 && (status & CORE_RESET) == 0) begin
+          fail($sformatf("STATUS read at hclk edge %0d after rst_n rose shows no CORE_RESET (0x%08h), it holds until edge 5 or 6",
+                         number, status));
+        end
+        if (number >= 7 && (status & CORE_RESET) != 0) begin
+          fail($sformatf("STATUS read at hclk edge %0d after rst_n rose still shows CORE_RESET", number));
+        end
+      end
+    endtask
+
+    static task check_idle_after_resets(input string what);
+      poll_register(STATUS_ADDR, CORE_RESET, 32'h0, {"CORE_RESET = 0 after ", what});
+      repeat (10) begin
+        check_status_masked(BUSY | PENDING, 32'h0, {"BUSY and PENDING after ", what});
+      end
+      ahb_sync();
+      hclk_cycles(20);
+      check_register(STATUS_ADDR, 32'h0, {"STATUS after ", what});
+      check_register(IRQ_STATUS_ADDR, 32'h0, {"IRQ_STATUS after ", what});
+      check_register(TILE_COUNT_ADDR, 32'h0, {"TILE_COUNT after ", what});
+      ahb_sync();
+    endtask
+
+    // STATUS reads and a START on both sides of a core reset
+    static task core_reset_window();
+      int      requests [$];
+      int      request;
+      realtime begin_time;
+
+      phase = "CORE_RESET window";
+      hclk_cycles(1);
+      begin_time = $realtime - AHB_SKEW_NS;
+      repeat (5) begin
+        status_any(request);
+        requests.push_back(request);
+      end
+      drive_rst_n(1'b0, begin_time + HCLK_PERIOD_NS + 0.9);
+      ahb_sync();
+      foreach (requests[i]) begin
+        check_read_after_fall(requests[i]);
+      end
+
+      hclk_cycles(4);
+      begin_time = $realtime - AHB_SKEW_NS;
+      requests.delete();
+      status_any(request);
+      requests.push_back(request);
+      start_any(request);
+      requests.push_back(request);
+      repeat (4) begin
+        status_any(request);
+        requests.push_back(request);
+      end
+      drive_rst_n(1'b1, begin_time + HCLK_PERIOD_NS + 0.9);
+      ahb_sync();
+      foreach (requests[i]) begin
+        check_transfer_after_rise(requests[i]);
+      end
+      hclk_cycles(20);
+      check_register(STATUS_ADDR, 32'h0, "STATUS after the core reset");
+      check_register(IRQ_STATUS_ADDR, 32'h0, "IRQ_STATUS after the core reset");
+      ahb_sync();
+      $display("ire_tb: CORE_RESET read 0 at hclk edge 1 after rst_n fell and 1 from edge 5, 1 at edge 1 after rst_n rose and 0 from edge 7, START at edge 3 refused");
+    endtask
+
+    // The START's data phase ends at a known edge, and rst_n falls at a
+    // sweep of times around it. In the last four the block is running, and
+    // rst_n falls zero to three cycles after one with in_ready high, because
+    // in_ready is high one cycle in four while parameters load.
+    static task start_races(input int slot);
+      localparam int OPEN_FALLS = 4;
+      realtime     offsets [$];
+      realtime     data_end;
+      int          wait_cycles;
+      int          start_request;
+      int          status_request;
+      int          end_number;
+      int          taken;
+      int          accepted;
+      int          refused;
+      int          opened;
+      logic        error;
+      logic [31:0] status;
+      logic [3:0]  in_levels;
+      logic [3:0]  out_levels;
+      string       open_levels;
+      logic        in_ready_at_fall;
+
+      for (int step = 0; step < 17; step++) begin
+        offsets.push_back(-4.75 * HCLK_PERIOD_NS + step * HCLK_PERIOD_NS / 3.0);
+      end
+      accepted = 0;
+      refused = 0;
+      opened = 0;
+      open_levels = "";
+
+      phase = "START racing rst_n";
+      program_config(slot);
+      ahb_write(IRQ_ENABLE_ADDR, BLOCK_DONE | TILE_DONE);
+      ahb_sync();
+      irq_low_check = 1'b1;
+
+      for (int i = 0; i < offsets.size() + OPEN_FALLS; i++) begin
+        if (i < offsets.size()) begin
+          phase = $sformatf("START racing rst_n, %0.2f ns from the end of its data phase", offsets[i]);
+        end else begin
+          phase = $sformatf("rst_n %0d clk cycles after one with in_ready high", i - offsets.size());
+        end
+        source_end = case_in_offset[slot] + case_in_beats[slot];
+        sink_end = case_out_offset[slot] + case_out_beats[slot];
+        sink_slot = slot;
+
+        hclk_cycles(1);
+        data_end = $realtime - AHB_SKEW_NS + 6 * HCLK_PERIOD_NS;
+        repeat (3) begin
+          bus_cycle(RAW_IDLE, 12'h0, 32'h0, 1'b0, "idle cycle");
+        end
+        start_any(start_request);
+        status_any(status_request);
+        if (i < offsets.size()) begin
+          drive_rst_n(1'b0, data_end + offsets[i]);
+        end else begin
+          ahb_sync();
+          wait_cycles = 0;
+          do begin
+            @(negedge clk);
+            wait_cycles++;
+            if (wait_cycles > 2000) begin
+              fail("in_ready did not rise after an accepted START");
+            end
+          end while (!in_ready);
+          repeat (i - offsets.size()) begin
+            @(negedge clk);
+          end
+          drive_rst_n(1'b0, $realtime + 0.1 * (i - offsets.size() + 1));
+        end
+        in_ready_at_fall = in_ready;
+        opened += in_ready ? 1 : 0;
+        watch_ports_close(1'b0, in_levels, out_levels);
+        if (i >= offsets.size()) begin
+          open_levels = {open_levels, $sformatf(" %b%b", in_ready_at_fall, in_levels)};
+        end
+        ahb_sync();
+        taken = source_index - case_in_offset[slot];
+        restart_streams(slot);
+
+        error = response_error[start_request % QUEUE_DEPTH];
+        end_number = hclk_edge_after(end_time[start_request % QUEUE_DEPTH], rst_n_fall_time);
+        status = response_data[status_request % QUEUE_DEPTH];
+        if (error && end_number <= 1) begin
+          fail($sformatf("START ending at hclk edge %0d after rst_n fell got ERROR, before CORE_RESET could be seen", end_number));
+        end
+        if (!error && end_number >= 5) begin
+          fail($sformatf("START ending at hclk edge %0d after rst_n fell was accepted, after CORE_RESET was seen", end_number));
+        end
+        if (error && taken > 0) begin
+          fail($sformatf("START got ERROR, yet the core took %0d input beats", taken));
+        end
+        check_read_after_fall(status_request);
+        if ((status & CORE_RESET) == 0) begin
+          if (error) begin
+            fail($sformatf("STATUS reads 0x%08h after a START refused at the core reset", status));
+          end else if ((status & (BUSY | PENDING)) == 0) begin
+            fail($sformatf("STATUS reads 0x%08h after an accepted START, expected PENDING or BUSY", status));
+          end
+        end
+        accepted += error ? 0 : 1;
+        refused += error ? 1 : 0;
+
+        drive_rst_n(1'b1, rst_n_fall_time + 8 * HCLK_PERIOD_NS);
+        check_idle_after_resets("a START raced rst_n");
+      end
+      irq_low_check = 1'b0;
+      $display("ire_tb: START raced rst_n at %0d times: %0d accepted and dropped, %0d refused, in_ready open at %0d falls; no block ran afterwards",
+               offsets.size() + OPEN_FALLS, accepted, refused, opened);
+      $display("ire_tb: in_ready at the fall and after clk edges 1 to 4, for the falls during the block:%s", open_levels);
+    endtask
+
+    // rst_n falls in the last cycle of an AHB reset, or just after it
+    static task overlap_ahb_first(input int slot);
+      realtime offsets [$];
+      realtime last_cycle;
+
+      offsets = '{0.3, 0.9, 1.5, 2.1, 2.8};
+      foreach (offsets[i]) begin
+        // Two blocks, so that the done and tile toggles are at 1 before one of the resets
+        for (int pass = 0; pass < 2; pass++) begin
+          rewind_streams(slot);
+          run_block(slot);
+          phase = $sformatf("AHB reset, then rst_n %0.1f ns into its last cycle", offsets[i]);
+          set_hresetn(1'b0);
+          ahb_sync();
+          hclk_cycles(3);
+          last_cycle = $realtime - AHB_SKEW_NS;
+          set_hresetn(1'b1);
+          ahb_write(IRQ_ENABLE_ADDR, BLOCK_DONE | TILE_DONE);
+          check_register(IRQ_ENABLE_ADDR, BLOCK_DONE | TILE_DONE, "IRQ_ENABLE written in the first cycle after hresetn rose");
+          irq_low_check = 1'b1;
+          drive_rst_n(1'b0, last_cycle + offsets[i]);
+          drive_rst_n(1'b1, rst_n_fall_time + 8 * HCLK_PERIOD_NS);
+          check_idle_after_resets("an AHB reset overlapped by rst_n");
+          irq_low_check = 1'b0;
+        end
+      end
+      $display("ire_tb: rst_n fell at %0d times around the end of an AHB reset after a block: no event, TILE_COUNT 0, STATUS idle",
+               offsets.size());
+    endtask
+
+    // An AHB reset pulse ends at a sweep of times around the core leaving
+    // reset. The START toggle is cleared where the AHB block sees both
+    // resets, and its change reaches the core late when the pulse is short.
+    static task overlap_core_first(input int slot);
+      realtime    delays [$];
+      int         widths [$];
+      int         start_request;
+      int         wait_cycles;
+      int         iterations;
+      logic [3:0] in_levels;
+      logic [3:0] out_levels;
+
+      delays = '{0.35, 1.25, 2.15};
+      widths = '{2, 5};
+      iterations = 0;
+      rewind_streams(slot);
+      foreach (widths[w]) begin
+        for (int cycles = 1; cycles <= 4; cycles++) begin
+          foreach (delays[i]) begin
+            // Twice, so that the START toggle is at 1 before one of the resets
+            for (int pass = 0; pass < 2; pass++) begin
+              program_config(slot);
+              ahb_write(IRQ_ENABLE_ADDR, BLOCK_DONE | TILE_DONE);
+              start_block(slot);
+              start_request = last_request;
+              open_streams(slot, start_request);
+              check_started();
+              wait_cycles = 0;
+              while (source_index < case_in_offset[slot] + 8) begin
+                @(posedge clk);
+                wait_cycles++;
+                if (wait_cycles > 2000) begin
+                  fail("the block took no input after its START");
+                end
+              end
+
+              phase = $sformatf("rst_n rising %0.2f ns past hclk edge 0, AHB reset on edges %0d to %0d",
+                                delays[i], cycles - widths[w] + 1, cycles);
+              drive_rst_n(1'b0, $realtime + 0.1);
+              watch_ports_close(1'b0, in_levels, out_levels);
+              restart_streams(slot);
+              ahb_sync();
+
+              // Edge 0 is the last hclk edge before rst_n rises. A request
+              // queued after edge n acts on edge n + 1.
+              hclk_cycles(1);
+              for (int number = -6; number < cycles; number++) begin
+                if (number == 0) begin
+                  drive_rst_n(1'b1, $realtime - AHB_SKEW_NS + delays[i]);
+                end
+                if (number == cycles - widths[w] - 1) begin
+                  set_hresetn(1'b0);
+                end
+                if (number == cycles - 1) begin
+                  set_hresetn(1'b1);
+                  ahb_write(IRQ_ENABLE_ADDR, BLOCK_DONE | TILE_DONE);
+                end else begin
+                  hclk_cycles(1);
+                end
+              end
+              irq_low_check = 1'b1;
+              check_idle_after_resets("a core reset and an AHB reset");
+              irq_low_check = 1'b0;
+              iterations++;
+            end
+          end
+        end
+      end
+      rewind_streams(slot);
+      run_block(slot);
+      $display("ire_tb: AHB reset ended at %0d times around the core leaving reset, blocks abandoned by rst_n: no START, no event, next block ran",
+               iterations);
+    endtask
+
+    // The START meets the reset configuration, so the block is rejected
+    static task start_after_ahb_reset();
+      phase = "START in the first cycle after an AHB reset";
+      set_hresetn(1'b0);
+      repeat (2) begin
+        bus_cycle(RAW_IDLE, 12'h0, 32'h0, 1'b0, "idle cycle");
+      end
+      set_hresetn(1'b1);
+      ahb_write(CTRL_ADDR, 32'h1);
+      poll_register(IRQ_STATUS_ADDR, BLOCK_DONE, BLOCK_DONE, "BLOCK_DONE after a START in the first cycle after hresetn rose");
+      check_register(STATUS_ADDR, SHAPE_ERROR, "STATUS after a START with the reset configuration");
+      check_register(IRQ_STATUS_ADDR, BLOCK_DONE, "IRQ_STATUS after a START with the reset configuration");
+      check_register(TILE_COUNT_ADDR, 32'h0, "TILE_COUNT after a START with the reset configuration");
+      ahb_write(IRQ_STATUS_ADDR, BLOCK_DONE);
+      ahb_sync();
+      $display("ire_tb: START in the first cycle after an AHB reset reached the core and was rejected on the reset SHAPE");
+    endtask
+
+    // Wait for an hclk edge after which a queued START ends its data phase
+    // in the given fifth of a clk cycle
+    static task align_start(input int bin, output realtime clk_phase);
+      realtime data_end;
+      realtime offset;
+      do begin
+        hclk_cycles(1);
+        data_end = $realtime - AHB_SKEW_NS + 3 * HCLK_PERIOD_NS;
+        offset = data_end - clk_rise_time;
+        clk_phase = offset - $floor(offset / clk_rise_period) * clk_rise_period;
+      end while (int'($floor(clk_phase * 5 / clk_rise_period)) != bin);
+    endtask
+
+    // The AHB reset is seen from the first hclk edge after the START's data
+    // phase, with that phase ending in each fifth of the clk cycle. Each
+    // block must start taking input, and is then abandoned by rst_n.
+    static task ahb_reset_after_start_phases(input int slot);
+      realtime     clk_phase;
+      int          start_request;
+      int          wait_cycles;
+      logic [31:0] status;
+      logic [3:0]  in_levels;
+      logic [3:0]  out_levels;
+
+      rewind_streams(slot);
+      for (int bin = 0; bin < 5; bin++) begin
+        program_config(slot);
+        ahb_sync();
+        align_start(bin, clk_phase);
+        start_block(slot);
+        phase = $sformatf("AHB reset from the edge after START, data phase ending %0.3f ns after a clk edge", clk_phase);
+        start_request = last_request;
+        set_hresetn(1'b0);
+        repeat (2) begin
+          bus_cycle(RAW_IDLE, 12'h0, 32'h0, 1'b0, "idle cycle");
+        end
+        set_hresetn(1'b1);
+        check_register(SHAPE_ADDR, 32'h0, "SHAPE after the AHB reset");
+        open_streams(slot, start_request);
+        ahb_sync();
+
+        wait_cycles = 0;
+        while (source_index < case_in_offset[slot] + 8) begin
+          @(posedge clk);
+          wait_cycles++;
+          if (wait_cycles > 2000) begin
+            ahb_read(STATUS_ADDR, status);
+            fail($sformatf("the block of a START accepted before the AHB reset took %0d input beats in 2000 clk cycles, STATUS reads 0x%08h",
+                           source_index - case_in_offset[slot], status));
+          end
+        end
+        drive_rst_n(1'b0, $realtime + 0.1);
+        watch_ports_close(1'b0, in_levels, out_levels);
+        restart_streams(slot);
+        drive_rst_n(1'b1, rst_n_fall_time + 8 * HCLK_PERIOD_NS);
+        check_idle_after_resets("a block abandoned after an AHB reset");
+      end
+      $display("ire_tb: AHB reset from the edge after START at 5 clk phases: every block started and took input");
+    endtask
+
+    // An AHB reset seen from the first or the second hclk edge after the
+    // START's data phase. That phase ends just after a clk edge, where the
+    // START reaches the core latest.
+    static task config_kept_through_ahb_reset(input int slot, input int gap_cycles, input int low_cycles);
+      int          start_request;
+      int          release_request;
+      int          wait_cycles;
+      realtime     assert_time;
+      realtime     release_time;
+      realtime     clk_phase;
+      logic [31:0] status;
+
+      rewind_streams(slot);
+      program_config(slot);
+      ahb_sync();
+      align_start(0, clk_phase);
+      start_block(slot);
+      phase = $sformatf("AHB reset of %0d cycles from hclk edge %0d after the START of %s", low_cycles, gap_cycles + 1,
+                        case_name[slot]);
+      start_request = last_request;
+      repeat (gap_cycles) begin
+        bus_cycle(RAW_IDLE, 12'h0, 32'h0, 1'b0, "idle cycle");
+      end
+      set_hresetn(1'b0);
+      repeat (low_cycles) begin
+        bus_cycle(RAW_IDLE, 12'h0, 32'h0, 1'b0, "idle cycle");
+      end
+      set_hresetn(1'b1);
+      release_request = last_request;
+      ahb_write(IRQ_ENABLE_ADDR, BLOCK_DONE);
+      check_register(IRQ_ENABLE_ADDR, BLOCK_DONE, "IRQ_ENABLE written in the first cycle after hresetn rose");
+      open_streams(slot, start_request);
+      assert_time = $realtime;
+      wait (request_done > release_request);
+      release_time = $realtime;
+
+      check_register(SHAPE_ADDR, 32'h0, "SHAPE after the AHB reset");
+      check_register(ZERO_POINT_ADDR, 32'h0, "ZERO_POINT after the AHB reset");
+      check_register(CLAMP_E_ADDR, CLAMP_RESET, "CLAMP_E after the AHB reset");
+      check_register(CLAMP_D_ADDR, CLAMP_RESET, "CLAMP_D after the AHB reset");
+      check_register(CLAMP_P_ADDR, CLAMP_RESET, "CLAMP_P after the AHB reset");
+      ahb_read(STATUS_ADDR, status);
+      if ((status & (BUSY | PENDING)) == 0 || (status & CORE_RESET) != 0) begin
+        fail($sformatf("STATUS reads 0x%08h after the AHB reset, expected PENDING or BUSY", status));
+      end
+
+      // A START lost at the reset takes no input
+      wait_cycles = 0;
+      while (source_index == case_in_offset[slot]) begin
+        @(posedge clk);
+        wait_cycles++;
+        if (wait_cycles > 2000) begin
+          ahb_read(STATUS_ADDR, status);
+          fail($sformatf("the block of a START accepted before the AHB reset took no input beat in 2000 clk cycles, STATUS reads 0x%08h",
+                         status));
+        end
+      end
+      finish_block(slot, release_time + CDC_MARGIN_NS, assert_time - CDC_MARGIN_NS);
+      $display("ire_tb: block %s ran on its START's configuration through a %0d-cycle AHB reset from edge %0d, registers read their reset values",
+               case_name[slot], low_cycles, gap_cycles + 1);
+    endtask
+
+    static task run_reset_races();
+      add_case("small");
+      add_case("c16_ce32");
+      add_case("c32_ce32");
+      startup();
+      core_reset_window();
+      start_races(0);
+      overlap_ahb_first(0);
+      start_after_ahb_reset();
+      config_kept_through_ahb_reset(1, 1, 6);
+      overlap_core_first(0);
+      ahb_reset_after_start_phases(2);
+      config_kept_through_ahb_reset(2, 0, 2);
+    endtask
+
   endclass
 
   // MAIN
@@ -1490,8 +2061,12 @@ module ire_tb;
     clk_cycle = 0;
     idle_cycles = 0;
     irq_low_check = 1'b0;
-    in_ready_change_time = 0;
-    out_valid_change_time = 0;
+    reset_edges = 0;
+    clk_rise_time = 0;
+    clk_rise_period = 0;
+    hclk_rise_time = 0;
+    rst_n_fall_time = 0;
+    rst_n_rise_time = 0;
     ahb_transfers = 0;
     register_checks = 0;
     case_count = 0;
@@ -1550,6 +2125,9 @@ module ire_tb;
       end
       "bad_shape": begin
         Sequence::run_bad_shape();
+      end
+      "reset_races": begin
+        Sequence::run_reset_races();
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));
