@@ -313,5 +313,35 @@ class CaseTest(unittest.TestCase):
                         self.assertLess(at_lo, 0.05)
 
 
+class ResidualScaleTest(unittest.TestCase):
+
+    def test_residual_factor_per_channel(self):
+        # Channels with requantization factors of 0.01 and 0.02 and equal
+        # input and output scales must both pass a residual of 50 as 50.
+        cin, ce, size = 8, 32, 8
+        zeros = np.zeros
+        block = ire_model.Block(
+            cin=cin, ce=ce, width=size, height=size,
+            zp_in=3, zp_e=0, zp_d=-5, zp_out=0,
+            lo_e=-128, hi_e=127, lo_d=-128, hi_d=127, lo_p=-128, hi_p=127,
+            x=np.full((size, size, cin), 53, dtype=np.int64),
+            we=zeros((ce, cin), dtype=np.int64), be=zeros(ce, dtype=np.int64),
+            Me=np.ones(ce, dtype=np.int64), Se=np.ones(ce, dtype=np.int64),
+            wd=zeros((ce, 9), dtype=np.int64), bd=zeros(ce, dtype=np.int64),
+            Md=np.ones(ce, dtype=np.int64), Sd=np.ones(ce, dtype=np.int64),
+            wp=np.ones((cin, ce), dtype=np.int64), bp=zeros(cin, dtype=np.int64),
+            Mp=np.full(cin, 20972, dtype=np.int64),
+            Sp=np.array([21, 20] * (cin // 2), dtype=np.int64),
+            rm=np.array([100, 50] * (cin // 2), dtype=np.int64))
+        d = np.full((size, size, ce), block.zp_d, dtype=np.int64)
+        y = ire_model.project(block, d)
+        self.assertTrue((y[..., 0::2] == 50).all())
+        self.assertTrue((y[..., 1::2] == 50).all())
+
+        # One factor for the block, as in the plan, gives 50 and 100.
+        block.rm = np.full(cin, 100, dtype=np.int64)
+        y = ire_model.project(block, d)
+        self.assertTrue((y[..., 1::2] == 100).all())
+
 if __name__ == '__main__':
     unittest.main()
