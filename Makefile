@@ -1,13 +1,18 @@
-LEVELS    := ire_slice ire_project ire_top
-PYTHON    ?= python3
-THREADS   ?= 8
+LEVELS := ire_slice ire_project ire_top
+PYTHON ?= python3
 
-.PHONY: test ci-check model-test cases bench lock-bench mutants synth place early \
-        check-floorplan ci-flow signoff clean
+.PHONY: test ci-check model-test cases bench function ci-netlists ci-flow early check-floorplan \
+        check-floorplan-bad synth place abstracts trials clean
 
 # CI ENTRY
-test: ci-check model-test lock-bench ci-flow early check-floorplan
-	@echo "make test: all steps passed"
+# The sign-off function checks and the synthesis of every level run side by
+# side (12 + 3 threads), then the slice's floorplan and global placement
+# (8 threads), then the checks on what they built.
+test: ci-check model-test
+	$(MAKE) --no-print-directory -O -j4 function ci-netlist-ire_slice ci-netlist-ire_project ci-netlist-ire_top
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory early check-floorplan check-floorplan-bad
+	@echo "make test: every step passed"
 
 ci-check:
 	scripts/ci_tools.sh
@@ -19,24 +24,21 @@ model-test:
 cases:
 	$(PYTHON) model/gen_cases.py
 
-# TESTBENCH
+# TESTBENCH AND SIGN-OFF FUNCTION CHECKS
 bench:
 	scripts/bench.sh
 
-lock-bench:
+function:
 	scripts/signoff_function.sh $(LEVELS)
 
-mutants:
-	scripts/signoff_function.sh --mutants $(LEVELS)
-
 # IMPLEMENTATION
-synth:
-	for level in $(LEVELS); do scripts/flow.sh $$level synth || exit 1; done
+# The slice runs to its full netlist, which its floorplan needs. The project
+# and the top stop at the netlist that the early checks read.
+ci-netlist-ire_slice:
+	scripts/flow.sh ire_slice synth
 
-place:
-	scripts/flow.sh ire_slice place
-	scripts/flow.sh ire_project place
-	scripts/flow.sh ire_top place
+ci-netlist-%:
+	scripts/flow.sh --ci $* synth
 
 ci-flow:
 	scripts/flow.sh --ci ire_slice place
@@ -47,5 +49,28 @@ early:
 check-floorplan:
 	scripts/check_floorplan.sh ire_slice
 
+# The floorplan check must fail on a configuration that breaks the plan.
+check-floorplan-bad:
+	@if scripts/check_floorplan.sh ire_slice "" tests/floorplan/bad_slice.mk > build/check_floorplan_bad.log 2>&1; then \
+	  cat build/check_floorplan_bad.log; echo "FAIL the floorplan check passed a bad configuration"; exit 1; \
+	else \
+	  grep -E '^FAIL' build/check_floorplan_bad.log; echo "PASS the floorplan check fails a bad configuration"; \
+	fi
+
+synth:
+	for level in $(LEVELS); do scripts/flow.sh $$level synth || exit 1; done
+
+place:
+	scripts/flow.sh ire_slice place
+	scripts/flow.sh ire_project place
+	$(MAKE) abstracts
+	scripts/flow.sh ire_top place
+
+abstracts:
+	$(MAKE) -f flow/ire_top/abstract.mk abstracts
+
+trials:
+	scripts/synth_trials.sh
+
 clean:
-	rm -rf build/flow build/bench build/signoff
+	rm -rf build/flow build/bench build/signoff build/trials

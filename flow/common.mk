@@ -35,11 +35,12 @@ override export LIB_FILES = $(subst PLACEHOLDER,$(PRIMARY_VT_TAG),$(WC_NLDM_LIB_
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7*
 
 # SYNTHESIS
-# Full adders map to the kit's FA cells (the platform's ADDER_MAP_FILE) and
-# ABC maps for delay. Against the area script without adder mapping this
-# gave ire_slice 27,670 cells in place of 41,787 (doc/synthesis.rst).
+# No full-adder cells, and ABC's area script, which maps for delay here. The
+# kit's FA and HA cells made the slice 28 % smaller but its multipliers and
+# requantizers 550 ps slower before repair (doc/synthesis.rst).
+export ADDER_MAP_FILE          =
 export SYNTH_ARGS              = -noabc
-export ABC_AREA                = 0
+export ABC_AREA                = 1
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 

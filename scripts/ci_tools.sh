@@ -20,5 +20,5 @@ for dir in /opt/orfs/flow/platforms/asap7 /opt/signoff; do
     missing=1
   fi
 done
-python3 -c "import numpy" || missing=1
+python3 -c "import numpy, yaml, tomllib" || missing=1
 exit $missing

@@ -10,7 +10,8 @@ fi
 level=${1:-}
 target=${2:-place}
 
-# With --ci, placement stops after global placement and the CI checks run.
+# With --ci, synthesis stops at the netlist, placement after global
+# placement, and the CI checks run on a placed database.
 stages=(synth floorplan place cts route final)
 if [ -z "$level" ] || [[ ! " ${stages[*]} " =~ " $target " ]]; then
   echo "usage: scripts/flow.sh [--ci] LEVEL [synth|floorplan|place|cts|route|final]" >&2
@@ -19,7 +20,10 @@ fi
 
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 export TMPDIR=/tmp
-threads=8
+# Placement and repair results depend on the thread count, so each level
+# pins its own in FLOW_THREADS.
+threads=$(sed -nE "s/^export FLOW_THREADS *= *([0-9]+)/\1/p" "$root/flow/$level/config.mk")
+threads=${threads:-8}
 config=$root/flow/$level/config.mk
 work=$root/build/flow/$level
 results=$work/results/asap7/$level/base
@@ -68,6 +72,11 @@ declare -A steps=(
   [route]="do-route"
   [final]="do-finish"
 )
+if [ $ci = 1 ] && [ "$target" = synth ]; then
+  # A netlist for the early checks, which at the top needs no partition views.
+  result[synth]=1_2_yosys.v
+  steps[synth]="do-yosys-canonicalize do-yosys"
+fi
 if [ $ci = 1 ]; then
   result[place]=3_3_place_gp.odb
   steps[place]="do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp"
@@ -116,7 +125,7 @@ done
 python3 "$root/flow/scripts/summary.py" "$work" "$level" || true
 
 # CI CHECKS
-if [ $ci = 1 ]; then
+if [ $ci = 1 ] && [ "$target" != synth ]; then
   odb=$results/${result[$target]}
   sdc=$(orfs print-SDC_FILE | sed 's/^SDC_FILE: //')
   log=$work/ci_checks.log

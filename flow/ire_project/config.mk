@@ -1,12 +1,13 @@
 export DESIGN_NAME = ire_project
+export FLOW_THREADS = 6
 MACROS = fakeram_256x64 fakeram_256x128
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
 # OUTLINE
 # Set from the first placed netlist for 52 % once routed.
-export DIE_AREA  = 0 0 196 176
-export CORE_AREA = 1.08 1.08 194.92 174.96
+export DIE_AREA  = 0 0 184 166
+export CORE_AREA = 1.08 1.08 182.92 164.87
 
 # MACROS
 # The weight memories face each other across the project array. The staging
@@ -38,12 +39,12 @@ export PDN_TCL           = $(FLOW_DIR)/scripts/pdn.tcl
 export PDN_STRAP_PITCH   = 3.24
 
 # SCAN
-export SCAN_CHAINS = 6
+export SCAN_CHAINS = 12
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 
 # TARGETS
 export UTILIZATION_ROUTED = 52
-export UTILIZATION_GROWTH = 9
+export UTILIZATION_GROWTH = 3
 export UTILIZATION_WINDOW = 4

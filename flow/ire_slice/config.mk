@@ -1,12 +1,13 @@
 export DESIGN_NAME = ire_slice
+export FLOW_THREADS = 8
 MACROS = fakeram_256x64 fakeregfile_128x64 fakeram_32x46
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
 # OUTLINE
 # Set from the first placed netlist for 52 % once routed.
-export DIE_AREA  = 0 0 150 158
-export CORE_AREA = 1.08 1.08 148.92 156.87
+export DIE_AREA  = 0 0 140 144
+export CORE_AREA = 1.08 1.08 138.92 142.87
 
 # MACROS
 # Instance pattern, x and y of the lower-left corner against a core edge, and
@@ -46,5 +47,5 @@ export PLACE_DENSITY = 0.62
 
 # TARGETS
 export UTILIZATION_ROUTED = 52
-export UTILIZATION_GROWTH = 9
+export UTILIZATION_GROWTH = 3
 export UTILIZATION_WINDOW = 4

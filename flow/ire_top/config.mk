@@ -3,21 +3,21 @@ MACROS = fakeram_256x128
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
-# PARTITION ABSTRACTS
-# LEF and one Liberty view per corner of each partition, written from its
-# placed database by flow/ire_top/abstract.mk. The views go into each corner's
-# own list rather than ADDITIONAL_LIBS, which both corners read. Synthesis
-# reads the slow views, so the partitions stay black boxes in the netlist.
+# PARTITIONS
+# Synthesis reads the partitions' RTL for their ports only and keeps them as
+# black boxes, so the top's netlist does not wait for their layouts. From the
+# floorplan on, each is its LEF and one Liberty view per corner, written from
+# its placed database by flow/ire_top/abstract.mk. The views go into each
+# corner's own list rather than ADDITIONAL_LIBS, which both corners read.
 PARTITIONS   = ire_slice ire_project
 ABSTRACT_DIR = $(PROJECT_ROOT)/build/flow/abstracts
 
+export SYNTH_BLACKBOXES = $(PARTITIONS)
+export VERILOG_FILES   := $(shell $(FLOW_DIR)/ire_top/top_rtl_files.py $(DESIGN_NAME) "$(PARTITIONS)" \
+                            $(PROJECT_ROOT)/build/flow/stubs $(RTL_SEARCH))
 export ADDITIONAL_LEFS += $(foreach p,$(PARTITIONS),$(ABSTRACT_DIR)/$(p).lef)
 export SLOW_LIB_FILES  += $(foreach p,$(PARTITIONS),$(ABSTRACT_DIR)/$(p)_slow.lib)
 export FAST_LIB_FILES  += $(foreach p,$(PARTITIONS),$(ABSTRACT_DIR)/$(p)_fast.lib)
-override export LIB_FILES += $(foreach p,$(PARTITIONS),$(ABSTRACT_DIR)/$(p)_slow.lib)
-
-# The partitions' own RTL stays out of the top's file list.
-export VERILOG_FILES := $(shell $(FLOW_DIR)/ire_top/top_rtl_files.py $(DESIGN_NAME) "$(PARTITIONS)" $(RTL_SEARCH))
 
 # SYNTHESIS
 export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/scripts/top_synth_keep.tcl
@@ -35,9 +35,9 @@ export TOP_HALO            = 1.0
 export MACRO_ROWS_HALO_X   = $(TOP_HALO)
 export MACRO_ROWS_HALO_Y   = $(TOP_HALO)
 
-# Three core chains and one hclk chain.
+# Five core chains and one hclk chain.
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/top_scan.tcl
-export SCAN_CHAINS         = 4
+export SCAN_CHAINS         = 6
 
 # Each slice has its pins on its own east edge, so every orientation below
 # turns them to the centre column.
