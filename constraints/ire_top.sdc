@@ -70,16 +70,16 @@ set_output_delay {*}$bus_outside -min 0 $bus_outputs
 
 # SCAN
 
-# Chains 0 to 32 are clocked by clk (six for each partition, then three in the
-# top region), and chain 33 is the top's hclk chain.
+# Chains 0 to 40 are clocked by clk (six for each slice, twelve for the
+# project, then five in the top region), and chain 41 is the top's hclk chain.
 set core_scan_inputs {}
 set core_scan_outputs {}
-for {set chain 0} {$chain < 33} {incr chain} {
+for {set chain 0} {$chain < 41} {incr chain} {
   lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
   lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
-set bus_scan_input [get_ports {scan_in[33]}]
-set bus_scan_output [get_ports {scan_out[33]}]
+set bus_scan_input [get_ports {scan_in[41]}]
+set bus_scan_output [get_ports {scan_out[41]}]
 set scan_enable [get_ports scan_en]
 
 set_input_delay {*}$core_outside -max [expr {0.4 * $clk_period}] $core_scan_inputs

@@ -16,9 +16,12 @@ def port_stub(source, stub_folder):
     header = re.search(r"^module\b.*?^\);", text, flags=re.S | re.M)
     if not header:
         sys.exit(f"top_rtl_files: no ANSI module header in {source}")
+    # Without its parameter list, so that the black box carries none into the
+    # netlist. The top keeps every partition parameter at its default.
+    header_text = re.sub(r"^(module\s+\w+)\s*#\s*\(.*?\)\s*\(", r"\1 (", header.group(0), flags=re.S)
     stub_folder.mkdir(parents=True, exist_ok=True)
     stub = stub_folder / source.name
-    content = f"// Port-only copy of {source.name}, written by flow/ire_top/top_rtl_files.py.\n{header.group(0)}\nendmodule\n"
+    content = f"// Port-only copy of {source.name}, written by flow/ire_top/top_rtl_files.py.\n{header_text}\nendmodule\n"
     if not stub.exists() or stub.read_text() != content:
         stub.write_text(content)
     return stub.resolve()

@@ -83,9 +83,11 @@ def main():
     logs = work / "logs" / "asap7" / level / "base"
     config = (Path(__file__).resolve().parents[1] / level / "config.mk").read_text()
 
-    die = [float(value) for value in re.search(r"DIE_AREA\s*=\s*([\d.\s]+)\n", config).group(1).split()[2:4]]
-    routed = float(re.search(r"UTILIZATION_ROUTED\s*=\s*([\d.]+)", config).group(1))
-    growth = float(re.search(r"UTILIZATION_GROWTH\s*=\s*([\d.]+)", config).group(1))
+    # The top works its outline out from the abstracts, so it has no
+    # outline or utilization target here and gets no estimate.
+    die_match = re.search(r"DIE_AREA\s*=\s*([\d.\s]+)\n", config)
+    routed_match = re.search(r"UTILIZATION_ROUTED\s*=\s*([\d.]+)", config)
+    growth_match = re.search(r"UTILIZATION_GROWTH\s*=\s*([\d.]+)", config)
 
     lines = [f"{level}", ""]
     lines += synth_excerpt(reports)
@@ -100,7 +102,10 @@ def main():
         if excerpt:
             lines += [""] + excerpt
             figures = found or figures
-    estimate = outline_estimate(figures, die, routed, growth)
+    estimate = None
+    if die_match and routed_match and growth_match:
+        die = [float(value) for value in die_match.group(1).split()[2:4]]
+        estimate = outline_estimate(figures, die, float(routed_match.group(1)), float(growth_match.group(1)))
     if estimate:
         lines += [""] + estimate
 
