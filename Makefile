@@ -2,7 +2,7 @@ LEVELS := ire_slice ire_project ire_top
 PYTHON ?= python3
 
 .PHONY: test ci-check model-test cases bench function ci-netlists ci-flow early check-floorplan \
-        check-floorplan-bad synth place abstracts trials clean
+        check-floorplan-bad synth place abstracts trials pictures clean
 
 # CI ENTRY
 # The sign-off function checks and the synthesis of every level run side by
@@ -74,3 +74,15 @@ trials:
 
 clean:
 	rm -rf build/flow build/bench build/signoff build/trials
+
+# PICTURES
+# Placement pictures of each level for the run records, coloured by unit.
+pictures:
+	mkdir -p runs/pictures build/pictures
+	for level in $(LEVELS); do \
+	  odb=build/flow/$$level/results/asap7/$$level/base/3_place.odb; \
+	  [ -f $$odb ] || continue; \
+	  PICTURE_ODB=$$odb PICTURE_BOXES=build/pictures/$$level.boxes \
+	    openroad -no_init -no_splash -exit flow/scripts/picture_boxes.tcl > build/pictures/$$level.log 2>&1 || exit 1; \
+	  $(PYTHON) flow/scripts/picture.py build/pictures/$$level.boxes runs/pictures/$${level}_place.png 600 || exit 1; \
+	done

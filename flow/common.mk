@@ -24,6 +24,10 @@ export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(FAKERAM_DIR)/lib/NLDM/$(mac
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
+# Only a partition's typical timing view, which sign-off's power and typical
+# checks read at the top, uses this list.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # With CORNERS set, only synthesis reads LIB_FILES. It maps to the first Vt
 # alone, so LVT and SLVT cells come only from timing repair and the SLVT
 # share stays within its limit.

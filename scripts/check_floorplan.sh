@@ -5,7 +5,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 level=${1:?usage: scripts/check_floorplan.sh LEVEL [PLACED_ODB] [CONFIG_MK]}
 results=$root/build/flow/$level/results/asap7/$level/base
 odb=${2:-}
-config=${3:-$root/flow/$level/config.mk}
+config=$(realpath "${3:-$root/flow/$level/config.mk}")
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 
 # The newest placement of the level, unless one is named.

@@ -9,6 +9,15 @@ ABSTRACT_STAGE = 3_place
 
 placed_db = $(PARTITION_WORK)/$(1)/results/asap7/$(1)/base/$(ABSTRACT_STAGE).odb
 
+# Views are redone when the placed database's content changes. Its digest is
+# rewritten only when it differs, so the views depend on that file rather
+# than on the database's date.
+source_digest = $(ABSTRACT_DIR)/$(1).source
+$(shell mkdir -p $(ABSTRACT_DIR))
+$(foreach p,$(PARTITIONS),$(shell \
+  digest=$$(sha256sum $(call placed_db,$(p)) 2>/dev/null | cut -d' ' -f1); \
+  [ "$$digest" = "$$(cat $(call source_digest,$(p)) 2>/dev/null)" ] || echo "$$digest" > $(call source_digest,$(p))))
+
 # Each view comes from an openroad session of its own with one corner loaded.
 # The session runs in ORFS with the partition's own configuration, so that it
 # reads the same Liberty and SDC as the partition flow, and it keeps its logs
@@ -23,18 +32,26 @@ orfs_run = $(MAKE) --no-print-directory -C $(FLOW_HOME) run \
   ABSTRACT_DIR=$(ABSTRACT_DIR) \
   ABSTRACT_ODB=$(call placed_db,$(1))
 
+$(ABSTRACT_DIR)/%.source:
+	@echo "abstracts: no placed database of $*, run scripts/flow.sh $* place first" >&2
+	@exit 1
+
 .PHONY: abstracts clean-abstracts
-abstracts: $(foreach p,$(PARTITIONS),$(ABSTRACT_DIR)/$(p).lef $(ABSTRACT_DIR)/$(p)_slow.lib $(ABSTRACT_DIR)/$(p)_fast.lib)
+abstracts: $(foreach p,$(PARTITIONS),$(ABSTRACT_DIR)/$(p).lef $(foreach c,slow typical fast,$(ABSTRACT_DIR)/$(p)_$(c).lib))
 
 define abstract_rules
-$(ABSTRACT_DIR)/$(1).lef $(ABSTRACT_DIR)/$(1)_slow.lib &: $(call placed_db,$(1))
+$(ABSTRACT_DIR)/$(1).lef $(ABSTRACT_DIR)/$(1)_slow.lib &: $(call source_digest,$(1))
 	$$(call orfs_run,$(1),slow)
 	test -s $(ABSTRACT_DIR)/$(1).lef
 	test -s $(ABSTRACT_DIR)/$(1)_slow.lib
 
-$(ABSTRACT_DIR)/$(1)_fast.lib: $(call placed_db,$(1))
+$(ABSTRACT_DIR)/$(1)_fast.lib: $(call source_digest,$(1))
 	$$(call orfs_run,$(1),fast)
 	test -s $(ABSTRACT_DIR)/$(1)_fast.lib
+
+$(ABSTRACT_DIR)/$(1)_typical.lib: $(call source_digest,$(1))
+	$$(call orfs_run,$(1),typical)
+	test -s $(ABSTRACT_DIR)/$(1)_typical.lib
 endef
 $(foreach p,$(PARTITIONS),$(eval $(call abstract_rules,$(p))))
 

@@ -1,4 +1,5 @@
 export DESIGN_NAME = ire_top
+export FLOW_THREADS = 8
 MACROS = fakeram_256x128
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk

@@ -20,6 +20,7 @@ PROJECT = {
     "CORNERS": "synth",
     "SLOW_LIB_FILES": "synth",
     "FAST_LIB_FILES": "synth",
+    "TYPICAL_LIB_FILES": None,
     "MACRO_PLAN": "floorplan",
     "PDN_STRAP_PITCH": "floorplan",
     "SCAN_CHAINS": "floorplan",

@@ -1,0 +1,87 @@
+Runs
+====
+
+Each row is one flow run at full size, at the slow corner (SS, 892.8 ps)
+with scan flops, clock gates, 5% derates and clock uncertainty, and ideal
+clocks. Slack and area are from the flow's own placement report
+(``REPORTS_DIR/3_*_summary.rpt``, written by ``flow/scripts/timing_report.tcl``).
+Utilization counts standard cells, taps and macros over the core. Hold,
+global-route overflow and DRC have no figure yet, because no run has reached
+clock tree synthesis or routing. Pictures are in ``runs/pictures``, made by
+``make pictures``.
+
+.. list-table:: Run table
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2)
+     - utilization
+     - outcome
+   * - 2026-12-20 mapping trial
+     - ``ire_slice``
+     - floorplan
+     - -43.7
+     - -4,997
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+     - stopped in global placement; FA cells too slow
+   * - 2026-12-20 slice
+     - ``ire_slice``
+     - global placement
+     - -56.6
+     - -4,687
+     - not run
+     - not run
+     - not run
+     - 5,597
+     - 49.1%
+     - before repair
+   * - 2026-12-20 slice
+     - ``ire_slice``
+     - detailed placement
+     - -5.6
+     - -109
+     - not run
+     - not run
+     - not run
+     - 5,599
+     - 49.1%
+     - within 5% of the period
+   * - 2026-12-20 project
+     - ``ire_project``
+     - global placement
+     - -104.1
+     - -15,683
+     - not run
+     - not run
+     - not run
+     - 8,995
+     - 49.1%
+     - before repair
+   * - 2026-12-20 project
+     - ``ire_project``
+     - detailed placement
+     - -13.7
+     - -130
+     - not run
+     - not run
+     - not run
+     - 9,000
+     - 49.1%
+     - within 5% of the period
+
+Records
+-------
+
+* `2026-12-20, synthesis mapping <2026-12-20-synthesis-mapping.rst>`_
+* `2026-12-20, partition placement <2026-12-20-partition-placement.rst>`_
