@@ -32,7 +32,7 @@ that covers it.
      - ``test=shapes`` (16-128-16) and ``test=relu6_pad`` (pad rows), compared
        with the model. An assertion in the top's sequencer that the fill never
        writes an unreleased slot.
-     - test written, result pending
+     - passing (``make bench``, 12 runs)
    * - R2
      - Pad pixels and the left halo of a row's first tile were written as byte
        0. With a ReLU6 expand output (``zp_e`` = -128) byte 0 stands for about
@@ -42,7 +42,7 @@ that covers it.
      - Pad pixels and the row-start halo are written as ``zp_e``.
      - ``test=relu6_pad``, with a nonzero ``zp_e`` and a ReLU6 clamp, full
        image compared with the model.
-     - test written, result pending
+     - passing (``make bench``, 12 runs)
    * - R3
      - Taps (72 bits), bias (32), multiplier (16), shift (6), zero point (8)
        and clamps (16) come to 150 bits a channel, and the three 32x46
@@ -54,7 +54,7 @@ that covers it.
      - ``test=shapes`` and ``test=relu6_pad``, with per-channel scales and
        per-block zero points. The word layout is given in the Fatwood-IRE
        interface specification, section "Depthwise parameters".
-     - test written, result pending
+     - passing (``make bench``, 12 runs)
    * - R4
      - With toggles and synchronizers cleared by a reset of one domain alone,
        a core reset gave the ``hclk`` side a false block-done (and ``irq``)
@@ -67,7 +67,7 @@ that covers it.
      - ``test=core_reset +blocks=1/2`` and ``test=ahb_reset +blocks=1/2``,
        reset in mid-traffic after an odd and an even number of blocks, with
        no spurious ``irq``, START or done.
-     - test written, result pending
+     - passing (``make bench``, 12 runs)
    * - R5
      - With a reset synchronizer on ``hresetn`` the AHB block stayed in reset
        for two ``hclk`` cycles after release, so a transfer in the first cycle
@@ -77,7 +77,7 @@ that covers it.
        block's synchronous reset and is timed as an AHB input.
      - ``test=ahb_reset +blocks=1/2``, a write and a read-back in the first
        cycle after ``hresetn`` rises.
-     - test written, result pending
+     - passing (``make bench``, 12 runs)
    * - R6
      - ``in_ready`` and ``out_valid`` stayed high for one or two edges after
        ``rst_n`` fell, so beats were taken by logic already in reset. A START
@@ -93,7 +93,7 @@ that covers it.
      - ``test=core_reset +blocks=1/2``, ``rst_n`` asserted with beats in
        flight both ways and START written in the cycle after ``rst_n``
        falls, with no beat taken once a port has closed.
-     - test written, result pending
+     - passing (``make bench``, 12 runs)
    * - R7
      - The first tile of a row expands 90 pixels in 11,520 cycles, above
        11,300. The plan's 10,240 held only for inner tiles.
@@ -102,7 +102,7 @@ that covers it.
        last 70), ``tile_cycles`` is measured that way, and the row-start case
        is derived in the Fatwood-IRE specification, section "Cadence".
      - ``test=workload``, ``FIGURE tile_cycles`` held to 11,300.
-     - test written, result pending
+     - passing (``make bench``, 12 runs)
    * - R8
      - A window buffer of four 10-row columns (2,560 flops) left 0.081 um2
        for each other cell of a slice at 52% in 112 x 120 um, less than a
@@ -113,7 +113,7 @@ that covers it.
        the first placed netlist.
      - Placement utilization of each partition, measured by the floorplan
        check script.
-     - test written, result pending
+     - passing (slice and project at 49.1% placed)
    * - R9
      - With a single feed point per 50 um bump, the top's drop is about 2.2%
        over a slice and 2.9% over the input buffer at 1.3 to 1.7 W/mm2, above
@@ -125,7 +125,7 @@ that covers it.
        buffer is clocked only on loads.
      - ``signoff run`` ir at each level, and the project's own sum of the
        levels. Open, not yet run.
-     - test written, result pending
+     - open
    * - R10
      - Four slice chains held at least 4,288 flops (1,072 each), and the
        project and the top came to about 900 a chain, against the limit of
@@ -135,7 +135,7 @@ that covers it.
        chain in the top, 34 chains in all.
      - Scan shift simulation through every chain, with chain lengths
        reported. Open, not yet run.
-     - test written, result pending
+     - open
 
    * - R11
      - Raised after the first synthesis, against the fix of R10. The project
@@ -167,7 +167,7 @@ that covers it.
        the reset is ERROR or accepted and then dropped, never both.
      - ``test=core_reset +blocks=1/2`` and the reset-race tests of the
        top-level testbench (rst_n swept across the START data phase).
-     - test written, result pending
+     - passing (``make bench``, 12 runs)
    * - R13
      - Two output channels have requantization factors of 0.01 and 0.02 and
        the block input and output scales are equal, so a residual of 50 must
@@ -183,7 +183,7 @@ that covers it.
        model passes 50 on both channels, and a block-wide factor gives 100.
        Every bench run with a residual compares the RTL with the model,
        whose cases draw ``rm`` per channel.
-     - covered
+     - passing (``model.test_model``)
    * - R14
      - START toggles at an ``hclk`` edge and ``hresetn`` is low at the next
        edge, so the configuration registers return to their reset values
@@ -196,7 +196,7 @@ that covers it.
        the core copies from them. An AHB reset alone leaves them unchanged.
      - Reset-race tests of the top-level testbench (``hresetn`` on the edge
        after the START data phase, block compared with the model).
-     - test written, result pending
+     - passing (``make bench``, 12 runs)
    * - R15
      - The block-done toggle is 1, ``hresetn`` is low, and ``rst_n`` falls in
        its last ``hclk`` cycle. The core, seeing both domains in reset,
@@ -213,7 +213,7 @@ that covers it.
        specification, section "Clocks, resets and crossings".
      - Reset-race tests of the top-level testbench (overlapping resets with
        swept offsets, both orders).
-     - test written, result pending
+     - passing (``make bench``, 12 runs)
 
 Also checked and found sound were the memory depths at ``Ce = 128`` and
 ``Cin = 32``, the single-port access rates, the inner-tile cadence, the

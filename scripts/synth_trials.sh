@@ -13,6 +13,7 @@ adders=$FLOW_HOME/platforms/asap7/yoSys/cells_adders_R.v
 mkdir -p "$work"
 
 # TRIALS
+# Settings of a trial are separated by semicolons.
 declare -A trials
 groups=("$@")
 [ ${#groups[@]} -gt 0 ] || groups=(mapping lanes)
@@ -21,8 +22,8 @@ for group in "${groups[@]}"; do
     mapping)
       trials[flow]=""
       trials[speed]="ABC_AREA=0"
-      trials[adders_speed]="ADDER_MAP_FILE=$adders ABC_AREA=0"
-      trials[adders_booth]="ADDER_MAP_FILE=$adders SYNTH_OPERATIONS_ARGS=-booth"
+      trials[adders_speed]="ADDER_MAP_FILE=$adders;ABC_AREA=0"
+      trials[adders_booth]="ADDER_MAP_FILE=$adders;SYNTH_OPERATIONS_ARGS=-booth"
       ;;
     lanes)
       for lanes in 6 7 8 9 10; do
@@ -39,9 +40,10 @@ done
 # SYNTHESIS
 for name in "${!trials[@]}"; do
   (
+    IFS=';' read -r -a settings <<< "${trials[$name]}"
     rm -rf "$work/$name"
     make -C "$FLOW_HOME" --no-print-directory DESIGN_CONFIG="$config" WORK_HOME="$work/$name" NUM_CORES=1 \
-      ${trials[$name]:+"${trials[$name]}"} do-yosys-canonicalize do-yosys > "$work/$name.log" 2>&1
+      "${settings[@]}" do-yosys-canonicalize do-yosys > "$work/$name.log" 2>&1
   ) &
 done
 wait
