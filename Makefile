@@ -1,17 +1,18 @@
 LEVELS := ire_slice ire_project ire_top
 PYTHON ?= python3
 
-.PHONY: test ci-check model-test cases bench function ci-netlists ci-flow early check-floorplan \
+.PHONY: test ci-check model-test cases bench function ci-flow early check-floorplan \
         check-floorplan-bad synth place abstracts trials pictures clean
 
 # CI ENTRY
 # The sign-off function checks and the synthesis of every level run side by
 # side (12 + 3 threads), then the slice's floorplan and global placement
-# (8 threads), then the checks on what they built.
+# (8 threads) beside the early checks of the other two levels, then the
+# checks on the slice.
 test: ci-check model-test
 	$(MAKE) --no-print-directory -O -j4 function ci-netlist-ire_slice ci-netlist-ire_project ci-netlist-ire_top
-	$(MAKE) --no-print-directory ci-flow
-	$(MAKE) --no-print-directory early check-floorplan check-floorplan-bad
+	$(MAKE) --no-print-directory -O -j3 ci-flow early-ire_project early-ire_top
+	$(MAKE) --no-print-directory early-ire_slice check-floorplan check-floorplan-bad
 	@echo "make test: every step passed"
 
 ci-check:
@@ -45,6 +46,9 @@ ci-flow:
 
 early:
 	scripts/signoff_early.sh $(LEVELS)
+
+early-%:
+	scripts/signoff_early.sh $*
 
 check-floorplan:
 	scripts/check_floorplan.sh ire_slice

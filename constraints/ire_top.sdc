@@ -105,6 +105,10 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
   set_false_path -from [get_clocks clk] -through $scan_enable -to [get_clocks hclk]
   # Likewise its hclk edge is not timed to clk registers.
   set_false_path -from [get_clocks hclk] -through $scan_enable -to [get_clocks clk]
+  # Setup from the scan enable is left to sign-off's shift mode, the only
+  # mode in which it switches, at 10 ns. Timed at 892.8 ps, its tree to some
+  # 3,400 flops and the five partitions missed by 93 ps after placement.
+  set_false_path -setup -from $scan_enable
 }
 
 # RESET

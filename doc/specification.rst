@@ -344,66 +344,65 @@ Floorplan
                                                                    north
     +-------------+    +----------------+    +-------------+
     | u_slice0    |    | u_project      |    | u_slice1    |
-    | R0          |    | 140 x 126      |    | MY          |
-    | 112 x 120   |    |                |    |             |
+    | R0          |    | 184 x 166      |    | MY          |
+    | 140 x 144   |    |                |    |             |
     +-------------+    +----------------+    +-------------+
     AHB block
     +-------------+     top region            +-------------+
-    | u_slice2    |     140 x 114             | u_slice3    |
+    | u_slice2    |     184 x 122             | u_slice3    |
     | MX          |     input buffer,         | R180        |
     |             |     sequencer,            |             |
     +-------------+     stream registers      +-------------+
     west: AHB-Lite, irq       south: in_*, clk, out_*, scan
 
-The die is about 404 x 268 um, a ratio of 1.51, close to the 3:2 of the
-requirements. The partitions are at 52% utilization (standard cells, taps and
-macros over core area), and the channels between them are 12 um wide::
+The die is 503.9 x 316.2 um, a ratio of 1.59, about the 3:2 of the
+requirements. The partitions are set for 52% utilization once routed
+(standard cells, taps and macros over core area), and the channels between
+them are 12 um wide less the snap of each partition to the routing tracks
+(11.9 um)::
 
-    width       8 + 112 + 12 + 140 + 12 + 112 + 8   = 404 um
-    height      8 + 120 + 12 + 120 + 8              = 268 um
-    centre      126 + 12 + 114                      = 252 um, as the slice columns
+    width       8.05 + 140 + 11.9 + 184 + 11.9 + 140 + 8.05  = 503.9 um
+    height      8.1 + 144 + 11.9 + 144 + 8.1                 = 316.2 um
+    centre      166 + 12 + 122                               = 300 um, as the slice columns
 
-The outlines come from the planned cells at an average of 0.15 um2 a cell and
-the macro areas::
+The plan sized the outlines from its cell estimates at 0.15 um2 a cell (slice
+112 x 120, project 140 x 126, die 404 x 268). The first synthesis came to
+about twice those cells (doc/synthesis.rst), so the outlines were set again
+from the first placement (runs of 2026-12-20, commit 1ec9f37). The target at
+placement is 52% less an assumed 3 points of growth from the clock tree,
+hold repair and routing, to be measured on the first routed run.
 
-    fakeram_256x64        16.72 x 42.0   =   702.2 um2
-    fakeram_256x128       16.72 x 84.0   = 1,404.5 um2
-    fakeregfile_128x64     8.36 x 33.6   =   280.9 um2
-    fakeram_32x46          6.08 x 11.2   =    68.1 um2
-
-.. list-table:: Outlines
+.. list-table:: Outlines from the first placement
    :header-rows: 1
 
    * - level
-     - cells x 0.15 um2
-     - macros
-     - total
-     - total / 0.52
+     - cells and taps (um2)
+     - macros (um2)
+     - placed utilization
+     - core for 52% routed
      - outline
    * - ``ire_slice``
-     - 3,000
-     - 5 x 702.2 + 280.9 + 3 x 68.1 = 3,996
-     - 6,996
-     - 13,455
-     - 112 x 120 = 13,440
+     - 5,599
+     - 3,996
+     - 49.1%
+     - 19,580 um2
+     - 140 x 144
    * - ``ire_project``
-     - 3,600
-     - 4 x 702.2 + 2 x 1,404.5 = 5,618
-     - 9,218
-     - 17,727
-     - 140 x 126 = 17,640
+     - 9,000
+     - 5,618
+     - 49.1%
+     - 29,827 um2
+     - 184 x 166
    * - top region
-     - 1,350
+     - 2,667 (whole top)
      - 3 x 1,404.5 = 4,213
-     - 5,563
      -
-     - 140 x 114 = 15,960
+     -
+     - 184 x 122
 
-The top region's size follows from the columns beside it, and it is about 35%
-full. The remaining space takes the top's buffers, which are placed only in
-the channels and in this region. All outlines are set again from the first
-placed netlist, so that each routed partition lands at 52%, and the die
-follows.
+The top region's size follows from the columns beside it. The top's own
+cells take 2,667 um2 in all, so the region and the channels are lightly
+filled, and the top's buffers are placed only there.
 
 Placement
 ~~~~~~~~~
@@ -412,9 +411,9 @@ Placement
   has its pins on the edge that faces the centre column. Its macros stand on
   the three other edges with their pins turned inward, and the expand,
   depthwise and arbiter logic sits between them and the pin edge.
-* A slice has 293 pins on its 120 um pin edge, about one on every eighth M4
+* A slice has 293 pins on its 144 um pin edge, about one on every tenth M4
   track. The long sides of its macros add up to 5 x 42 + 33.6 + 3 x 11.2 =
-  277 um against 120 + 2 x (112 - 16.72) = 311 um of free edge.
+  277 um against 144 + 2 x (140 - 16.72) = 391 um of free edge.
 * The project takes the words of ``u_slice0`` and ``u_slice1`` on its west and
   east edges (65 pins each). The words of ``u_slice2`` and ``u_slice3``, the
   residual, the weights, the results and its control come in on the south

@@ -149,16 +149,56 @@ module ire_broadcast (
     endcase
   end
 
+  // NEXT TILE
+  // The shape is static during a block, and tx and ty move only at the end
+  // of a tile, at least a hundred cycles apart. So the comparisons that pick
+  // the next tile and its image edges are registered a cycle after each move.
+  logic [7:0] last_tx;
+  logic [7:0] last_ty;
+  logic       row_end;
+  logic       tx_plus_one_last;
+  logic       tx_plus_one_zero;
+  logic       ty_last;
+  logic       ty_plus_one_last;
+  logic       ty_zero;
+  logic       ty_plus_one_zero;
+  logic       last_tx_zero;
+
+  always_ff @(posedge clk) begin
+    last_tx          <= width_tiles - 8'd1;
+    last_ty          <= height_tiles - 8'd1;
+    row_end          <= (tx == last_tx);
+    tx_plus_one_last <= (tx + 8'd1 == last_tx);
+    tx_plus_one_zero <= (tx == 8'hff);
+    ty_last          <= (ty == last_ty);
+    ty_plus_one_last <= (ty + 8'd1 == last_ty);
+    ty_zero          <= (ty == 8'd0);
+    ty_plus_one_zero <= (ty == 8'hff);
+    last_tx_zero     <= (last_tx == 8'd0);
+  end
+
   logic [7:0] tx_next;
   logic [7:0] ty_next;
+  logic       next_top;
+  logic       next_bottom;
+  logic       next_left;
+  logic       next_right;
 
   always_comb begin
-    if (tx == width_tiles - 8'd1) begin
-      tx_next = 8'd0;
-      ty_next = ty + 8'd1;
+    if (row_end) begin
+      tx_next     = 8'd0;
+      ty_next     = ty + 8'd1;
+      next_top    = ty_plus_one_zero;
+      next_bottom = ty_plus_one_last;
+      next_left   = 1'b1;
+      next_right  = last_tx_zero;
     end else begin
-      tx_next = tx + 8'd1;
-      ty_next = ty;
+      tx_next     = tx + 8'd1;
+      ty_next     = ty;
+      next_top    = ty_zero;
+      next_bottom = ty_last;
+      next_left   = tx_plus_one_zero;
+      next_right  = tx_plus_one_last;
     end
   end
 
@@ -198,10 +238,10 @@ module ire_broadcast (
             slot       <= (slot == 2'd2) ? 2'd0 : slot + 2'd1;
             tx         <= tx_next;
             ty         <= ty_next;
-            pad_top    <= (ty_next == 8'd0);
-            pad_bottom <= (ty_next == height_tiles - 8'd1);
-            pad_left   <= (tx_next == 8'd0);
-            pad_right  <= (tx_next == width_tiles - 8'd1);
+            pad_top    <= next_top;
+            pad_bottom <= next_bottom;
+            pad_left   <= next_left;
+            pad_right  <= next_right;
           end
         end
       endcase

@@ -64,12 +64,14 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/top_fences.tcl
 export PLACE_DENSITY        = 0.55
 
 # Fences are sized for their cells at this density and are never thinner than
-# the minimum, in microns. The density leaves room for timing repair to size
+# the minimum, in microns. A 2 um strip holds one scan flop (1.35 um) a row,
+# and legalization failed on it once repair had resized the flops (DPL-0017);
+# 3 um holds two. The density leaves room for timing repair to size
 # up and clone the registers inside. Legalization keeps other cells out of a
 # fence, so the AHB block leaves a band of the channel free along its north
 # side for the port buffers and the buffers of its pins' nets.
 export TOP_FENCE_DENSITY = 0.35
-export TOP_FENCE_MINIMUM = 2.0
+export TOP_FENCE_MINIMUM = 3.0
 export TOP_AHB_BAND      = 3.0
 
 # FINAL REPORT
