@@ -394,14 +394,14 @@ hold repair and routing, to be measured on the first routed run.
      - 29,827 um2
      - 184 x 166
    * - top region
-     - 2,667 (whole top)
+     - 2,600 (whole top)
      - 3 x 1,404.5 = 4,213
      -
      -
      - 184 x 122
 
 The top region's size follows from the columns beside it. The top's own
-cells take 2,667 um2 in all, so the region and the channels are lightly
+cells take 2,600 um2 in all, so the region and the channels are lightly
 filled, and the top's buffers are placed only there.
 
 Placement

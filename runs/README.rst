@@ -79,9 +79,54 @@ clock tree synthesis or routing. Pictures are in ``runs/pictures``, made by
      - 9,000
      - 49.1%
      - within 5% of the period
+   * - 2026-12-20 top, run 1
+     - ``ire_top``
+     - detailed placement
+     - -93.8
+     - -1,353
+     - not run
+     - not run
+     - not run
+     - 2,667
+     - 80.7% (partitions as macros)
+     - scan enable missed
+   * - 2026-12-20 top, run 2
+     - ``ire_top``
+     - detailed placement
+     - failed
+     - failed
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+     - DPL-0017 in a fence
+   * - 2026-12-20 top, run 3
+     - ``ire_top``
+     - global placement
+     - -229.3
+     - -37,100
+     - not run
+     - not run
+     - not run
+     - 2,570
+     - 80.6%
+     - before repair
+   * - 2026-12-20 top, run 3
+     - ``ire_top``
+     - detailed placement
+     - -25.0
+     - -80
+     - not run
+     - not run
+     - not run
+     - 2,600
+     - 80.6%
+     - within 5% of the period
 
 Records
 -------
 
 * `2026-12-20, synthesis mapping <2026-12-20-synthesis-mapping.rst>`_
 * `2026-12-20, partition placement <2026-12-20-partition-placement.rst>`_
+* `2026-12-20, top placement <2026-12-20-top-placement.rst>`_
