@@ -1,7 +1,7 @@
 LEVELS := ire_slice ire_project ire_top
 PYTHON ?= python3
 
-.PHONY: test ci-check model-test cases bench function ci-flow early check-floorplan \
+.PHONY: test ci-check model-test cases bench function xcheck xcheck-bad ci-flow early check-floorplan \
         check-floorplan-bad synth place abstracts trials pictures clean
 
 # CI ENTRY
@@ -9,7 +9,7 @@ PYTHON ?= python3
 # side (12 + 3 threads), then the slice's floorplan and global placement
 # (8 threads) beside the early checks of the other two levels, then the
 # checks on the slice.
-test: ci-check model-test
+test: ci-check model-test xcheck xcheck-bad
 	$(MAKE) --no-print-directory -O -j4 function ci-netlist-ire_slice ci-netlist-ire_project ci-netlist-ire_top
 	$(MAKE) --no-print-directory -O -j3 ci-flow early-ire_project early-ire_top
 	$(MAKE) --no-print-directory early-ire_slice check-floorplan check-floorplan-bad
@@ -31,6 +31,22 @@ bench:
 
 function:
 	scripts/signoff_function.sh $(LEVELS)
+
+# FOUR-STATE RESET CHECK
+# It must also fail on a copy of the RTL whose result counter has no reset.
+xcheck:
+	scripts/xcheck.sh
+
+xcheck-bad:
+	rm -rf build/xcheck_bad/rtl && mkdir -p build/xcheck_bad && cp -r rtl build/xcheck_bad/rtl
+	sed -i "/count          <= 2'd0;/d" build/xcheck_bad/rtl/ire_result_buffer.sv
+	@if grep -q "count          <= 2'd0;" build/xcheck_bad/rtl/ire_result_buffer.sv; then \
+	  echo "FAIL the bad copy still resets the result counter"; exit 1; fi
+	@if XCHECK_OUT=build/xcheck_bad/out scripts/xcheck.sh build/xcheck_bad/rtl > build/xcheck_bad/log 2>&1; then \
+	  cat build/xcheck_bad/log; echo "FAIL the four-state check passed a counter without reset"; exit 1; \
+	else \
+	  head -n 3 build/xcheck_bad/log; echo "PASS the four-state check fails a counter without reset"; \
+	fi
 
 # IMPLEMENTATION
 # The slice runs to its full netlist, which its floorplan needs. The project

@@ -101,7 +101,12 @@ module ire_fill_control (
       state <= IDLE;
     end else if (take) begin
       case (command_kind)
-        KIND_TILE: state <= command_addr[0] ? HALO : IDLE;
+        KIND_TILE: begin
+          if (command_addr[0])
+            state <= HALO;
+          else
+            state <= IDLE;
+        end
         KIND_PXH:  state <= EXPAND;
         KIND_PAD:  state <= PAD;
         default:   state <= IDLE;

@@ -8,7 +8,7 @@ if ! command -v make >/dev/null || ! command -v git >/dev/null; then
 fi
 
 missing=0
-for tool in signoff verilator yosys openroad sta iverilog klayout python3; do
+for tool in signoff verilator yosys openroad sta iverilog vvp python3; do
   if ! command -v "$tool" >/dev/null; then
     echo "missing tool: $tool"
     missing=1

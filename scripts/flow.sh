@@ -46,8 +46,10 @@ if [ ! -f "$root/constraints/$level.sdc" ]; then
   echo "flow: $level runs on build/flow/sdc/$level.sdc"
 fi
 
+# The stage targets of ORFS have no dependencies among them and must run in
+# order, so a parallel make above this script must not pass its job slots on.
 orfs() {
-  make -C "$FLOW_HOME" --no-print-directory DESIGN_CONFIG="$config" WORK_HOME="$work" \
+  env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -C "$FLOW_HOME" --no-print-directory DESIGN_CONFIG="$config" WORK_HOME="$work" \
     NUM_CORES=$threads "${overrides[@]}" "$@"
 }
 

@@ -1,11 +1,11 @@
 #!/bin/bash
 # Usage: scripts/signoff_function.sh LEVEL...
-# Runs the sign-off tool's lock, design, bench and mutant checks for each level
+# Runs the sign-off tool's lock, design, bench, mutant and coverage checks for each level
 # side by side, each into a folder of its own, and fails if any level fails.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-checks=lock,design,bench,mutants
+checks=lock,design,bench,mutants,coverage
 mkdir -p build/signoff
 pids=()
 for level in "$@"; do

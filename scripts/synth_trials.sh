@@ -42,7 +42,7 @@ for name in "${!trials[@]}"; do
   (
     IFS=';' read -r -a settings <<< "${trials[$name]}"
     rm -rf "$work/$name"
-    make -C "$FLOW_HOME" --no-print-directory DESIGN_CONFIG="$config" WORK_HOME="$work/$name" NUM_CORES=1 \
+    env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -C "$FLOW_HOME" --no-print-directory DESIGN_CONFIG="$config" WORK_HOME="$work/$name" NUM_CORES=1 \
       "${settings[@]}" do-yosys-canonicalize do-yosys > "$work/$name.log" 2>&1
   ) &
 done
