@@ -68,3 +68,14 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/detail_place_post.tcl
 # TIMING REPAIR
 export HOLD_SLACK_MARGIN = 20
 export TNS_END_PERCENT   = 100
+
+# CLOCK TREE
+# The stock repair after the tree runs before the port budgets see the tree,
+# so the hook reads the SDC again and repairs then.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/scripts/cts_post.tcl
+export PROJECT_SDC            = $(PROJECT_ROOT)/constraints/$(DESIGN_NAME).sdc
+
+# FINISHING
+# The kit's fakeregfile has no layout, so the GDS merge must allow it.
+export GDS_ALLOW_EMPTY = fake.*

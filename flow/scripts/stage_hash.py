@@ -35,6 +35,8 @@ PROJECT = {
     "TOP_FENCE_DENSITY": "place",
     "TOP_FENCE_MINIMUM": "place",
     "TOP_AHB_BAND": "place",
+    "PROJECT_SDC": "cts",
+    "GDS_ALLOW_EMPTY": "final",
     "PARTITIONS": None,
     "ABSTRACT_DIR": None,
     "FLOW_DIR": None,
