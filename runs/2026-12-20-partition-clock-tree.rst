@@ -56,5 +56,45 @@ routed unless the hold buffers on shift paths shrink (for example with a
 scan-enable setting that stops shift paths being timed at the core period)
 or its outline grows by about 2%.
 
+Slice routing
+-------------
+
+The slice then ran through global and detailed routing and the flow's
+final report (extracted parasitics, ``6_finish.rpt``).
+
+.. list-table:: ``ire_slice`` routed
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - global route overflow
+     - 0 (M2 27.8%, M3 30.2%, M4 11.3%, M5 6.8% used)
+   * - repair after global route
+     - setup +0.003 ps, hold +20.1 ps
+   * - detailed route
+     - 0 violations, 202,345 um of wire, 412,049 vias, 43 min on 8 threads, 16.3 GB peak
+   * - antennas
+     - 0 net and 0 pin violations
+   * - setup after extraction (flow report)
+     - -16.3 ps worst, -41.7 ps total, 6 endpoints
+   * - hold after extraction
+     - no violation
+   * - slew
+     - 3,268 pins over the limit
+   * - clock latency
+     - up to 413 ps at a flop, against 280 ps for a partition's tree
+
+What this pass shows, for the next one:
+
+* Timing moved by -16 ps from the tree to extraction, so placement needs
+  more margin than the 5% bar, or repair after detailed routing.
+* The tree is far over its 280 ps budget with the stock builder and the
+  platform's clock wire estimate. The sign-off notes report 260 to 300 ps at
+  this size with ``set_wire_rc -clock -layer M5`` and a BUFx12 tree, and
+  the SRAM clock pins hung on the register tree after it is built.
+* The slew misses have not been read yet. The whole ``signoff run`` has
+  not been run on this layout.
+
 The project's routing was stopped before detailed routing: the slice's
-detailed router took 15.7 GB, and the project's would have run beside it.
+detailed router took 16.3 GB at its peak, and the project's would have run
+beside it.

@@ -2,12 +2,14 @@ Runs
 ====
 
 Each row is one flow run at full size, at the slow corner (SS, 892.8 ps)
-with scan flops, clock gates, 5% derates and clock uncertainty, and ideal
-clocks. Slack and area are from the flow's own placement report
-(``REPORTS_DIR/3_*_summary.rpt``, written by ``flow/scripts/timing_report.tcl``).
+with scan flops, clock gates, 5% derates and clock uncertainty. Clocks are
+ideal up to placement and propagated from the clock tree on. Slack and area
+are from the flow's own reports (``REPORTS_DIR/3_*_summary.rpt`` and
+``4_cts_summary.rpt``, written by ``flow/scripts/timing_report.tcl``, and
+``6_finish.rpt`` after routing). Hold is the worst hold slack.
 Utilization counts standard cells, taps and macros over the core. Hold,
-global-route overflow and DRC have no figure yet, because no run has reached
-clock tree synthesis or routing. Pictures are in ``runs/pictures``, made by
+global-route overflow and DRC have figures only for the runs that reached
+the clock tree or routing. Pictures are in ``runs/pictures``, made by
 ``make pictures``.
 
 .. list-table:: Run table
@@ -123,6 +125,50 @@ clock tree synthesis or routing. Pictures are in ``runs/pictures``, made by
      - 2,600
      - 80.6%
      - within 5% of the period
+   * - 2026-12-20 slice, commit 64f9b97
+     - ``ire_slice``
+     - detailed placement
+     - -5.8
+     - -114
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - 49.2%
+     - as commit a897c5e
+   * - 2026-12-20 slice, commit 64f9b97
+     - ``ire_slice``
+     - clock tree
+     - 0.0
+     - 0
+     - +20.0
+     - not run
+     - not run
+     - 6,022
+     - 51.3%
+     - met
+   * - 2026-12-20 slice, commit 64f9b97
+     - ``ire_slice``
+     - detailed route (extracted)
+     - -16.3
+     - -42
+     - met
+     - 0
+     - 0
+     - not recorded
+     - not recorded
+     - 3,268 slew misses
+   * - 2026-12-20 project
+     - ``ire_project``
+     - clock tree
+     - -61.6
+     - -25,103
+     - +20.0
+     - not run
+     - not run
+     - 10,034
+     - 52.6%
+     - scan-enable pins miss
 
 Records
 -------
@@ -130,3 +176,4 @@ Records
 * `2026-12-20, synthesis mapping <2026-12-20-synthesis-mapping.rst>`_
 * `2026-12-20, partition placement <2026-12-20-partition-placement.rst>`_
 * `2026-12-20, top placement <2026-12-20-top-placement.rst>`_
+* `2026-12-20, partition clock trees and slice routing <2026-12-20-partition-clock-tree.rst>`_

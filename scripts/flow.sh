@@ -64,7 +64,7 @@ done < <(orfs $(printf 'print-%s ' $variables) | python3 "$root/flow/scripts/sta
 
 declare -A result=(
   [synth]=1_synth.odb [floorplan]=2_floorplan.odb [place]=3_place.odb
-  [cts]=4_cts.odb [route]=5_route.odb [final]=6_final.odb
+  [cts]=4_cts.odb [route]=5_route.odb [final]=6_final.gds
 )
 declare -A steps=(
   [synth]="do-yosys-canonicalize do-yosys do-1_synth"
@@ -72,7 +72,7 @@ declare -A steps=(
   [place]="do-place"
   [cts]="do-cts"
   [route]="do-route"
-  [final]="do-finish"
+  [final]="do-finish do-gds"
 )
 if [ $ci = 1 ] && [ "$target" = synth ]; then
   # A netlist for the early checks, which at the top needs no partition views.
