@@ -92,8 +92,11 @@ What this pass shows, for the next one:
   platform's clock wire estimate. The sign-off notes report 260 to 300 ps at
   this size with ``set_wire_rc -clock -layer M5`` and a BUFx12 tree, and
   the SRAM clock pins hung on the register tree after it is built.
-* The slew misses have not been read yet. The whole ``signoff run`` has
-  not been run on this layout.
+* The slew misses are the scan inputs. Chains are not stitched yet:
+  ``flow/scripts/scan_replace.tcl`` ties the SI pins of each chain's 576
+  flops to that chain's ``scan_in`` net (``.SI(scan_si_0)`` and so on in
+  ``6_final.v``), so each net has a slew of 6.5 to 7.4 ns. Stitching by
+  placement removes them.
 
 The project's routing was stopped before detailed routing: the slice's
 detailed router took 16.3 GB at its peak, and the project's would have run

@@ -177,3 +177,4 @@ Records
 * `2026-12-20, partition placement <2026-12-20-partition-placement.rst>`_
 * `2026-12-20, top placement <2026-12-20-top-placement.rst>`_
 * `2026-12-20, partition clock trees and slice routing <2026-12-20-partition-clock-tree.rst>`_
+* `2026-12-20, slice sign-off run <2026-12-20-slice-signoff.rst>`_
