@@ -367,7 +367,7 @@ them are 12 um wide less the snap of each partition to the routing tracks
 
 The plan sized the outlines from its cell estimates at 0.15 um2 a cell (slice
 112 x 120, project 140 x 126, die 404 x 268). The first synthesis came to
-about twice those cells (doc/synthesis.rst), so the outlines were set again
+about twice those cells (First synthesis, section Mapping), so the outlines were set again
 from the first placement (runs of 2026-12-20, commit 1ec9f37). The target at
 placement is 52% less an assumed 3 points of growth from the clock tree,
 hold repair and routing, to be measured on the first routed run.

@@ -41,7 +41,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7*
 # SYNTHESIS
 # No full-adder cells, and ABC's area script, which maps for delay here. The
 # kit's FA and HA cells made the slice 28 % smaller but its multipliers and
-# requantizers 550 ps slower before repair (doc/synthesis.rst).
+# requantizers 550 ps slower before repair (First synthesis, section Mapping).
 export ADDER_MAP_FILE          =
 export SYNTH_ARGS              = -noabc
 export ABC_AREA                = 1
