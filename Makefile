@@ -9,7 +9,7 @@ PYTHON ?= python3
 # side (12 + 3 threads), then the slice's floorplan and global placement
 # (8 threads) beside the early checks of the other two levels, then the
 # checks on the slice.
-test: ci-check model-test xcheck xcheck-bad
+test: ci-check model-test bench xcheck xcheck-bad
 	$(MAKE) --no-print-directory -O -j4 function ci-netlist-ire_slice ci-netlist-ire_project ci-netlist-ire_top
 	$(MAKE) --no-print-directory -O -j3 ci-flow early-ire_project early-ire_top
 	$(MAKE) --no-print-directory early-ire_slice check-floorplan check-floorplan-bad
@@ -83,7 +83,7 @@ synth:
 place:
 	scripts/flow.sh ire_slice place
 	scripts/flow.sh ire_project place
-	$(MAKE) abstracts
+	$(MAKE) abstracts ABSTRACT_STAGE=3_place
 	scripts/flow.sh ire_top place
 
 abstracts:

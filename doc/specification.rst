@@ -315,6 +315,12 @@ specification, section Resets. The structure behind it is as follows.
   ports close before any logic behind them enters reset, and every level
   leaves reset on the same edge. All other flops use synchronous reset,
   because the ASAP7 scan flops have no asynchronous reset.
+* The four flops between ``rst_n`` and the logic of each level have no reset,
+  so in the first four ``clk`` cycles after power-up the logic can see its
+  reset level high while its state is still random. The first reset clears
+  that state, so the chip is not affected, but the RTL assertions must not
+  judge it. Each assertion therefore starts only after its reset level has
+  been low on four ``clk`` edges in a row, the shortest reset.
 * ``hresetn`` is released by the fabric on an ``hclk`` edge, so the AHB block
   uses it directly as its synchronous reset and takes a transfer in the first
   cycle after release.

@@ -325,8 +325,20 @@ module ire_broadcast (
     end
   end
 
+  // rst_n comes through flops without reset, which can read high over random
+  // state at power-up. The checks start once rst_n has been low on four
+  // edges in a row, the shortest reset.
+  bit [1:0] reset_edges = '0;
+  bit       reset_seen  = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n)
+    reset_edges <= rst_n ? 2'd0 : reset_edges + 2'd1;
+    if (!rst_n && reset_edges == 2'd3)
+      reset_seen <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && rst_n)
       assert (!(param_valid && read_valid))
         else $error("parameter transfer met a window command at the broadcast register");
   end

@@ -37,8 +37,20 @@ module ire_expand_params (
   assign cache_read          = fetch | halo_read;
   assign cache_read_address  = fetch ? PARAM_BASE + {2'd0, fetch_channel} : halo_read_address;
 
+  // reset_n comes through flops without reset, which can read high over random
+  // state at power-up. The checks start once reset_n has been low on four edges
+  // in a row, the shortest reset.
+  bit [1:0] reset_edges = '0;
+  bit       reset_seen  = 1'b0;
+
+  always @(posedge clk) begin
+    reset_edges <= reset_n ? 2'd0 : reset_edges + 2'd1;
+    if (!reset_n && reset_edges == 2'd3)
+      reset_seen <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_seen && reset_n) begin
       assert (!(load && halo_write))
         else $error("ire_expand_params: parameter and halo writes in one cycle");
       assert (!(fetch && halo_read))

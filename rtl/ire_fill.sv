@@ -38,8 +38,20 @@ module ire_fill (
     end
   end
 
+  // rst_n comes through flops without reset, which can read high over random
+  // state at power-up. The checks start once rst_n has been low on four
+  // edges in a row, the shortest reset.
+  bit [1:0] reset_edges = '0;
+  bit       reset_seen  = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n && (slot_taken != 3'd0))
+    reset_edges <= rst_n ? 2'd0 : reset_edges + 2'd1;
+    if (!rst_n && reset_edges == 2'd3)
+      reset_seen <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && rst_n && (slot_taken != 3'd0))
       assert ((slot_taken & ~slot_released) == 3'd0)
         else $error("input buffer slot %0d filled before its residual reads ended", fill_slot);
   end

@@ -284,8 +284,20 @@ module ire_fill_control (
 
   assign halo_write = fill_grant & fill_halo;
 
+  // reset_n comes through flops without reset, which can read high over random
+  // state at power-up. The checks start once reset_n has been low on four edges
+  // in a row, the shortest reset.
+  bit [1:0] reset_edges = '0;
+  bit       reset_seen  = 1'b0;
+
+  always @(posedge clk) begin
+    reset_edges <= reset_n ? 2'd0 : reset_edges + 2'd1;
+    if (!reset_n && reset_edges == 2'd3)
+      reset_seen <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (reset_n)
+    if (reset_seen && reset_n)
       assert (!(arrival_to_skid && skid_valid && !skid_to_write))
         else $error("ire_fill_control: fill word lost, write and skid registers both occupied");
   end

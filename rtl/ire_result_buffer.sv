@@ -50,8 +50,20 @@ module ire_result_buffer (
     end
   end
 
+  // rst_n comes through flops without reset, which can read high over random
+  // state at power-up. The checks start once rst_n has been low on four
+  // edges in a row, the shortest reset.
+  bit [1:0] reset_edges = '0;
+  bit       reset_seen  = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n && res_valid)
+    reset_edges <= rst_n ? 2'd0 : reset_edges + 2'd1;
+    if (!rst_n && reset_edges == 2'd3)
+      reset_seen <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && rst_n && res_valid)
       assert (count != 2'd2 || move)
         else $error("result beat arrived with both buffer entries held");
   end

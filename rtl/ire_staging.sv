@@ -26,6 +26,18 @@ module ire_staging (
   input  logic [3:0][63:0]     bank_read_data
 );
 
+  // rst_n comes through flops without reset, which can read high over random
+  // state at power-up. The checks start once rst_n has been low on four
+  // edges in a row, the shortest reset.
+  bit [1:0] reset_edges = '0;
+  bit       reset_seen  = 1'b0;
+
+  always @(posedge clk) begin
+    reset_edges <= rst_n ? 2'd0 : reset_edges + 2'd1;
+    if (!rst_n && reset_edges == 2'd3)
+      reset_seen <= 1'b1;
+  end
+
   // WRITE PATH PER SLICE
   logic [3:0]       bank_read;
   logic [3:0]       pending;
@@ -94,7 +106,7 @@ module ire_staging (
     // Words come at most one every eight cycles, so a waiting word is
     // always written before the next one arrives.
     always_ff @(posedge clk) begin
-      if (rst_n && !block_start) begin
+      if (reset_seen && rst_n && !block_start) begin
         assert (!(pending[s] && (dw_valid[s] || bank_read[s])))
           else $error("staging bank %0d: a waiting word met another word or a second read", s);
       end

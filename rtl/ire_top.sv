@@ -261,8 +261,20 @@ module ire_top (
     end
   end
 
+  // core_rst_n comes through flops without reset, which can read high over
+  // random state at power-up. The checks start once core_rst_n has been low on
+  // four edges in a row, the shortest reset.
+  bit [1:0] reset_edges = '0;
+  bit       reset_seen  = 1'b0;
+
   always @(posedge clk) begin
-    if (core_rst_n)
+    reset_edges <= core_rst_n ? 2'd0 : reset_edges + 2'd1;
+    if (!core_rst_n && reset_edges == 2'd3)
+      reset_seen <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && core_rst_n)
       for (int i = 0; i < 3; i++)
         assert ({1'b0, fill_write[i]} + {1'b0, broadcast_read[i]} + {1'b0, residual_read[i]} <= 2'd1)
           else $error("input buffer slot %0d requested by two roles", i);

@@ -119,7 +119,7 @@ done
 
 # BUILD
 rm -rf "$out/obj"
-if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+if ! verilator --binary --timing -j 4 --timescale 1ns/1ps --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
      --top-module "$top" --Mdir "$out/obj" -o ire_bench "${options[@]}" \
      "${sources[@]}" > "$out/logs/build.log" 2>&1; then
   grep -E '^%Error' "$out/logs/build.log" | head -20 >&2
@@ -129,6 +129,20 @@ fi
 
 # RUNS
 # Arguments, if any, keep the runs whose plusargs contain one of them.
+# Every run starts once from zeros and once for each seed of BENCH_SEEDS
+# (empty for none), with every variable that has no initial value, flops and
+# memories included, at random. A start of zeros alone can hide a flop that
+# reset does not clear or a check that reads state before reset.
+seeds=(${BENCH_SEEDS-1 2 3})
+all_runs=()
+for run in "${runs[@]}"; do
+  all_runs+=("$run")
+  for seed in "${seeds[@]}"; do
+    all_runs+=("$run +verilator+rand+reset+2 +verilator+seed+$seed")
+  done
+done
+runs=("${all_runs[@]}")
+
 failures=0
 selected=0
 total_start=$(date +%s%N)
@@ -141,7 +155,7 @@ for run in "${runs[@]}"; do
     [ $keep -eq 1 ] || continue
   fi
   selected=$((selected + 1))
-  name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
+  name=$(echo "$run" | sed 's/ +verilator+rand+reset+2 +verilator+seed+/ +start=/; s/^+//; s/ +/,/g')
   log="$out/logs/$name.log"
   start=$(date +%s%N)
   set +e
