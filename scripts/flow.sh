@@ -57,10 +57,19 @@ orfs() {
 variables=$(sed -nE 's/^\s*(override\s+)?(export\s+)?([A-Z][A-Z0-9_]*)\s*[:?+]?=.*/\3/p' \
   "$root/flow/common.mk" "$config" | sort -u)
 variables="$variables VERILOG_FILES"
-declare -A hash
-while read -r stage value; do
-  hash[$stage]=$value
-done < <(orfs $(printf 'print-%s ' $variables) | python3 "$root/flow/scripts/stage_hash.py")
+settings=$(orfs $(printf 'print-%s ' $variables))
+declare -A hash rtl_hash
+stage_hashes() {
+  local netlist=""
+  if [ -f "$results/1_2_yosys.v" ] && [ -f "$results/1_2_yosys.sdc" ]; then
+    netlist=$(cat "$results/1_2_yosys.v" "$results/1_2_yosys.sdc" | sha256sum | cut -d' ' -f1)
+  fi
+  while read -r stage value by_rtl; do
+    hash[$stage]=$value
+    rtl_hash[$stage]=$by_rtl
+  done < <(echo "$settings" | SYNTH_OUTPUT=$netlist python3 "$root/flow/scripts/stage_hash.py")
+}
+stage_hashes
 
 declare -A result=(
   [synth]=1_synth.odb [floorplan]=2_floorplan.odb [place]=3_place.odb
@@ -84,9 +93,12 @@ if [ $ci = 1 ]; then
   steps[place]="do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp"
 fi
 
+# A result is valid when its recorded hash is either of its stage's hashes.
 valid() {
-  [ -f "$results/${result[$1]}" ] && [ -f "$results/${result[$1]}.hash" ] &&
-    [ "$(cat "$results/${result[$1]}.hash")" = "${hash[$1]}" ]
+  [ -f "$results/${result[$1]}" ] && [ -f "$results/${result[$1]}.hash" ] || return 1
+  local recorded
+  recorded=$(cat "$results/${result[$1]}.hash")
+  [ "$recorded" = "${hash[$1]}" ] || [ "$recorded" = "${rtl_hash[$1]}" ]
 }
 
 # RUN FROM THE FIRST STALE STAGE
@@ -95,7 +107,7 @@ for stage in "${stages[@]}"; do
   if [ $stale = 0 ] && valid "$stage"; then
     echo "flow: $level $stage is up to date"
   else
-    if [ $stale = 0 ]; then
+    if [ $stale = 0 ] && [ "$stage" != synth ]; then
       # Later results rest on this stage, so none of them stays valid.
       invalid=0
       for later in "${stages[@]}"; do
@@ -120,6 +132,11 @@ for stage in "${stages[@]}"; do
       echo "${hash[$stage]}" > "$results/3_3_place_gp.odb.hash"
     fi
     echo "flow: $level $stage done in $(( $(date +%s) - start )) s"
+    if [ "$stage" = synth ]; then
+      # Later stages stay valid if the netlist came out as before.
+      stage_hashes
+      stale=0
+    fi
   fi
   [ "$stage" = "$target" ] && break
 done

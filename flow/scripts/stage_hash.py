@@ -23,8 +23,11 @@ PROJECT = {
     "TYPICAL_LIB_FILES": None,
     "MACRO_PLAN": "floorplan",
     "PDN_STRAP_PITCH": "floorplan",
-    "SCAN_CHAINS": "floorplan",
-    "SCAN_CHAIN_LIMIT": "floorplan",
+    "SCAN_PLAN": "place",
+    "SCAN_CHAIN_LIMIT": "place",
+    "SPARE_PITCH": "place",
+    "SPARE_SHARE": "place",
+    "SPARE_TIE_CELL": "place",
     "PIN_PLAN": "place",
     "PARTITION_PLAN": "floorplan",
     "TOP_MARGIN": "floorplan",
@@ -82,10 +85,27 @@ def tool_versions():
     return "\n".join(lines).encode()
 
 
-# Reads make's print-VAR lines and prints one hash for each stage, chained to
-# the stage before. A variable counts toward the first stage that reads it, a
-# value that names a file adds the file's content, and a Tcl hook adds the
-# helpers that it sources.
+# Reads make's print-VAR lines and prints two hashes for each stage, each
+# chained to the stage before. A variable counts toward the first stage that
+# reads it, a value that names a file adds the file's content, and a Tcl hook
+# adds the helpers that it sources. The first hash of the later stages rests
+# on the netlist that synthesis wrote (its digest in SYNTH_OUTPUT) in place of
+# the RTL, so that an RTL change that leaves the netlist as it was, such as an
+# assertion, keeps the layout stages valid. The second rests on the RTL.
+RTL_VARIABLES = {"VERILOG_FILES", "RTL_SEARCH"}
+
+
+def stage_digest(previous, values):
+    digest = hashlib.sha256(previous.encode())
+    seen = set()
+    for name, value in sorted(values):
+        digest.update(f"{name}={value}\n".encode())
+        for word in value.split():
+            if word.startswith("/") and Path(word).is_file():
+                digest.update(file_digest(Path(word), seen))
+    return digest.hexdigest()
+
+
 def main():
     flow_home = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
     table = yaml.safe_load((flow_home / "scripts" / "variables.yaml").read_text())
@@ -97,17 +117,19 @@ def main():
         if stage is not None:
             values[stage].append((name, value.strip()))
 
-    previous = hashlib.sha256(tool_versions()).hexdigest()
-    for stage in STAGES:
-        digest = hashlib.sha256(previous.encode())
-        seen = set()
-        for name, value in sorted(values[stage]):
-            digest.update(f"{name}={value}\n".encode())
-            for word in value.split():
-                if word.startswith("/") and Path(word).is_file():
-                    digest.update(file_digest(Path(word), seen))
-        previous = digest.hexdigest()
-        print(stage, previous)
+    tools = hashlib.sha256(tool_versions()).hexdigest()
+    by_rtl = stage_digest(tools, values["synth"])
+    netlist = os.environ.get("SYNTH_OUTPUT", "")
+    if netlist:
+        rest = [item for item in values["synth"] if item[0] not in RTL_VARIABLES]
+        by_netlist = stage_digest(tools, rest + [("SYNTH_OUTPUT", netlist)])
+    else:
+        by_netlist = by_rtl
+    print("synth", by_rtl, by_rtl)
+    for stage in STAGES[1:]:
+        by_netlist = stage_digest(by_netlist, values[stage])
+        by_rtl = stage_digest(by_rtl, values[stage])
+        print(stage, by_netlist, by_rtl)
 
 
 if __name__ == "__main__":
