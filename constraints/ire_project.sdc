@@ -24,6 +24,16 @@ if {$mode eq "shift"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  # Setup from the scan enable is left to sign-off's shift mode, the only
+  # mode in which it switches, at 10 ns; func holds it low. Timed at
+  # 892.8 ps with the func share of the period outside, its tree to
+  # about 6,840 scan flops missed by 62 ps after the project's clock tree
+  # (Partition clock trees and slice routing, 2026-12-20). Hold from the
+  # enable stays timed.
+  set_false_path -setup -from [get_ports scan_en]
+}
+
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 

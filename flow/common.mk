@@ -57,7 +57,13 @@ export MACRO_ROWS_HALO_Y   = 2.0
 export MACRO_PIN_CHANNEL   = 8.0
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macro_place.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/scan_replace.tcl
-export SCAN_CHAIN_LIMIT    = 700
+
+# SCAN AND SPARES
+# Chains are stitched and spare groups placed after global placement.
+export SCAN_CHAIN_LIMIT = 700
+export SPARE_PITCH      = 30
+export SPARE_SHARE      = 2.6
+export SPARE_TIE_CELL   = TIELOx1_ASAP7_75t_R L
 
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL  = $(FLOW_DIR)/scripts/pin_place.tcl
@@ -70,8 +76,13 @@ export HOLD_SLACK_MARGIN = 20
 export TNS_END_PERCENT   = 100
 
 # CLOCK TREE
-# The stock repair after the tree runs before the port budgets see the tree,
-# so the hook reads the SDC again and repairs then.
+# BUFx12 in RVT, as the flops, with the wire estimate of the clock layers.
+# The hooks take the memories' clock pins off before the tree and hang them on
+# its register leaves after it. The stock repair after the tree runs before
+# the port budgets see the tree, so the hook reads the SDC again and repairs
+# then.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_R
+export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/cts_post.tcl
 export PROJECT_SDC            = $(PROJECT_ROOT)/constraints/$(DESIGN_NAME).sdc

@@ -32,7 +32,7 @@ top_layer=$(python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1]
 
 export ODB_FILE=$odb FLOW_DIR=$root/flow TOP_LAYER_LIMIT=$top_layer
 for name in MACRO_PLAN PIN_PLAN MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MACRO_PIN_CHANNEL \
-  UTILIZATION_ROUTED UTILIZATION_GROWTH UTILIZATION_WINDOW SCAN_CHAINS SCAN_CHAIN_LIMIT; do
+  UTILIZATION_ROUTED UTILIZATION_GROWTH UTILIZATION_WINDOW SCAN_PLAN SCAN_CHAIN_LIMIT; do
   value=$(setting $name)
   if [ -z "$value" ]; then
     echo "FAIL setting $name is empty in $config"

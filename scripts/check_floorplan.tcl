@@ -210,26 +210,103 @@ foreach net [$block getNets] {
 verdict routing_layers $problems "MAX_ROUTING_LAYER $::env(MAX_ROUTING_LAYER), pins and grid at or below $::env(TOP_LAYER_LIMIT)"
 
 # SCAN
+# Every flop but those of the reset synchronizers is a scan flop, and each
+# chain of the plan runs from its scan_in port to its scan_out port on one
+# clock, within the length limit.
+source $::env(FLOW_DIR)/scripts/scan_clock.tcl
+
 set problems {}
-set scan_flops 0
+set scan_flops {}
 foreach inst $cells {
   set master [[$inst getMaster] getName]
   if { [string match SDF* $master] } {
-    incr scan_flops
-    foreach pin {SE SI} {
-      if { [[$inst findITerm $pin] getNet] == "NULL" } {
-        lappend problems "[$inst getName]/$pin is unconnected"
-      }
+    if { ![string match spare_* [$inst getName]] } {
+      dict set scan_flops [$inst getName] 0
     }
-  } elseif { [regexp {^(DFF|DHL|DLL)} $master] } {
+  } elseif { [regexp {^(DFF|DHL|DLL)} $master] && ![string match *reset_sync* [$inst getName]] } {
     lappend problems "[$inst getName] is a $master, not a scan flop"
   }
 }
-set chain_length [expr { ($scan_flops + $::env(SCAN_CHAINS) - 1) / $::env(SCAN_CHAINS) }]
-if { $chain_length > $::env(SCAN_CHAIN_LIMIT) } {
-  lappend problems "$scan_flops flops need chains of $chain_length, over $::env(SCAN_CHAIN_LIMIT)"
+
+set chains 0
+set longest 0
+foreach plan $::env(SCAN_PLAN) {
+  lassign $plan clock first count
+  for { set port $first } { $port < $first + $count } { incr port } {
+    incr chains
+    set scan_in [$block findBTerm "scan_in\[$port\]"]
+    if { $scan_in == "NULL" || [$scan_in getNet] == "NULL" } {
+      lappend problems "scan_in\[$port\] is not connected"
+      continue
+    }
+    set net [$scan_in getNet]
+    set length 0
+    set end ""
+    while { $length <= [dict size $scan_flops] } {
+      # The next stage is the one scan input or the port behind this net and
+      # the buffers and inverters that repair put on it.
+      set next {}
+      set found_port 0
+      set nets [list $net]
+      while { [llength $nets] > 0 } {
+        set current [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach bterm [$current getBTerms] {
+          if { [$bterm getName] == "scan_out\[$port\]" } {
+            set found_port 1
+          }
+        }
+        foreach iterm [$current getITerms] {
+          if { ![$iterm isInputSignal] } {
+            continue
+          }
+          set inst [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          if { [[$iterm getMTerm] getName] == "SI" && [dict exists $scan_flops [$inst getName]] } {
+            lappend next $inst
+          } elseif { [regexp {^(BUF|HB|INV)} $master] } {
+            set output [[$inst findITerm Y] getNet]
+            if { $output != "NULL" } {
+              lappend nets $output
+            }
+          }
+        }
+      }
+      if { $found_port && [llength $next] == 0 } {
+        set end done
+        break
+      }
+      if { [llength $next] != 1 || $found_port } {
+        set end "branches to [llength $next] scan inputs"
+        break
+      }
+      set inst [lindex $next 0]
+      dict incr scan_flops [$inst getName]
+      incr length
+      if { [scan_clock_of [$inst findITerm CLK]] != $clock } {
+        lappend problems "[$inst getName] in chain $port is not on $clock"
+      }
+      set net [[$inst findITerm QN] getNet]
+      if { $net == "NULL" } {
+        set end "ends on an open output"
+        break
+      }
+    }
+    if { $end != "done" } {
+      lappend problems "chain $port breaks after $length flops: $end"
+    }
+    if { $length > $::env(SCAN_CHAIN_LIMIT) } {
+      lappend problems "chain $port holds $length flops, over $::env(SCAN_CHAIN_LIMIT)"
+    }
+    set longest [expr { max($longest, $length) }]
+  }
 }
-verdict scan $problems "$scan_flops scan flops, $::env(SCAN_CHAINS) chains of at most $chain_length"
+dict for {name visits} $scan_flops {
+  if { $visits != 1 } {
+    lappend problems "$name is in $visits chains"
+  }
+}
+verdict scan $problems "[dict size $scan_flops] scan flops in $chains chains of at most $longest"
 
 puts "$failures checks failed"
 exit [expr { $failures > 0 }]

@@ -39,7 +39,8 @@ export PDN_TCL           = $(FLOW_DIR)/scripts/pdn.tcl
 export PDN_STRAP_PITCH   = 3.24
 
 # SCAN
-export SCAN_CHAINS = 12
+# Clock, first scan port and number of chains.
+export SCAN_PLAN = {clk 0 12}
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62

@@ -40,7 +40,8 @@ export PDN_TCL           = $(FLOW_DIR)/scripts/pdn.tcl
 export PDN_STRAP_PITCH   = 3.24
 
 # SCAN
-export SCAN_CHAINS = 6
+# Clock, first scan port and number of chains.
+export SCAN_PLAN = {clk 0 6}
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62

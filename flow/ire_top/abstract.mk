@@ -5,7 +5,8 @@ NUM_CORES    ?= 2
 PARTITIONS     = ire_slice ire_project
 PARTITION_WORK = $(PROJECT_ROOT)/build/flow
 ABSTRACT_DIR   = $(PROJECT_ROOT)/build/flow/abstracts
-ABSTRACT_STAGE = 3_place
+# Routed views by default. The top's early placement can run on placed ones.
+ABSTRACT_STAGE ?= 6_final
 
 placed_db = $(PARTITION_WORK)/$(1)/results/asap7/$(1)/base/$(ABSTRACT_STAGE).odb
 
@@ -33,7 +34,7 @@ orfs_run = $(MAKE) --no-print-directory -C $(FLOW_HOME) run \
   ABSTRACT_ODB=$(call placed_db,$(1))
 
 $(ABSTRACT_DIR)/%.source:
-	@echo "abstracts: no placed database of $*, run scripts/flow.sh $* place first" >&2
+	@echo "abstracts: no $(ABSTRACT_STAGE) database of $*, run scripts/flow.sh $* first" >&2
 	@exit 1
 
 .PHONY: abstracts clean-abstracts

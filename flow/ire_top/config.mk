@@ -36,9 +36,10 @@ export TOP_HALO            = 1.0
 export MACRO_ROWS_HALO_X   = $(TOP_HALO)
 export MACRO_ROWS_HALO_Y   = $(TOP_HALO)
 
-# Five core chains and one hclk chain.
+# Five core chains and one hclk chain. Ports 0 to 35 belong to the
+# partitions' chains.
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/top_scan.tcl
-export SCAN_CHAINS         = 6
+export SCAN_PLAN           = {clk 36 5} {hclk 41 1}
 
 # Each slice has its pins on its own east edge, so every orientation below
 # turns them to the centre column.

@@ -52,11 +52,18 @@ puts $sdc_copy [join $sdc_lines "\n"]
 close $sdc_copy
 read_sdc $view_sdc
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
-
-# Clocks stay ideal at placement. The model must not carry a source latency
+# PARASITICS AND CLOCKS
+# A routed partition is extracted and its tree propagated, so that the view
+# carries the tree's latency for the top to balance against. A placed one has
+# estimated wires and ideal clocks. The model must not carry a source latency
 # of its own, because the top adds the latency to the clock pin.
+source $::env(PLATFORM_DIR)/setRC.tcl
+if { [string match 6_* [file tail $::env(ABSTRACT_ODB)]] } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 # VIEWS

@@ -1,4 +1,11 @@
-source [file join [file dirname [info script]] timing_report.tcl]
+set hooks [file dirname [info script]]
+source [file join $hooks timing_report.tcl]
+
+# SCAN CHAINS AND SPARES
+# Both need cell locations, and the later placement steps legalize them.
+source [file join $hooks scan_stitch.tcl]
+source [file join $hooks spares.tcl]
+estimate_parasitics -placement
 
 # Port buffers and timing-driven repair add cells after the grid was built.
 global_connect

@@ -1,42 +1,37 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# SCAN ENABLE AND TIE-OFFS
+# SCAN ENABLE AND TIE-OFF
 set scan_en_net [[$block findBTerm scan_en] getNet]
 if { $scan_en_net == "NULL" } {
   set scan_en_net [odb::dbNet_create $block scan_en]
   [$block findBTerm scan_en] connect $scan_en_net
 }
 
+# The flops of the reset synchronizers stay plain flops, since a scan mux in
+# front of them would let the scan enable reach the reset of the domain.
 set flops {}
+set kept 0
 foreach inst [$block getInsts] {
   if { [regexp {^DFFHQNx([0-9])_ASAP7_75t_([A-Z]+)$} [[$inst getMaster] getName] -> drive vt] } {
+    if { [string match *reset_sync* [$inst getName]] } {
+      incr kept
+      continue
+    }
     lappend flops [list $inst $drive $vt]
   }
 }
 
-set flop_count [llength $flops]
-set chain_length [expr { ($flop_count + $::env(SCAN_CHAINS) - 1) / $::env(SCAN_CHAINS) }]
-if { $chain_length > $::env(SCAN_CHAIN_LIMIT) } {
-  utl::warn FLW 900 "$flop_count flops need chains of $chain_length, over $::env(SCAN_CHAIN_LIMIT)"
-}
-
-# Each future chain gets one tie-low on its SI pins until the chains are
-# stitched. The nets are dont_touch so that repair does not buffer them.
+# Every SI pin waits on one tie-low until the chains are stitched after global
+# placement. The net is dont_touch so that repair does not buffer it.
 set tie_master [$db findMaster [lindex $::env(TIELO_CELL_AND_PORT) 0]]
-set tie_port [lindex $::env(TIELO_CELL_AND_PORT) 1]
-set tie_nets {}
-for { set chain 0 } { $chain < $::env(SCAN_CHAINS) } { incr chain } {
-  set tie [odb::dbInst_create $block $tie_master scan_tie_$chain]
-  set net [odb::dbNet_create $block scan_si_$chain]
-  [$tie findITerm $tie_port] connect $net
-  lappend tie_nets $net
-}
+set tie [odb::dbInst_create $block $tie_master scan_tie]
+set tie_net [odb::dbNet_create $block scan_si_tie]
+[$tie findITerm [lindex $::env(TIELO_CELL_AND_PORT) 1]] connect $tie_net
 
 # SWAP TO SCAN FLOPS
 # SDFH has the same QN function as DFFHQN when SE is low, but two more pins,
 # so swapMaster refuses it and each flop is rebuilt under its own name.
-set index 0
 foreach flop $flops {
   lassign $flop inst drive vt
   set name [$inst getName]
@@ -55,12 +50,8 @@ foreach flop $flops {
     }
   }
   [$scan_flop findITerm SE] connect $scan_en_net
-  [$scan_flop findITerm SI] connect [lindex $tie_nets [expr { $index / $chain_length }]]
-  incr index
+  [$scan_flop findITerm SI] connect $tie_net
 }
+set_dont_touch [get_nets scan_si_tie]
 
-foreach net $tie_nets {
-  set_dont_touch [get_nets [$net getName]]
-}
-
-puts "Scan: $flop_count flops replaced, $::env(SCAN_CHAINS) chains of at most $chain_length"
+puts "Scan: [llength $flops] flops replaced, $kept reset synchronizer flops kept"
