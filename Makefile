@@ -2,7 +2,8 @@ LEVELS := ire_slice ire_project ire_top
 PYTHON ?= python3
 
 .PHONY: test ci-check model-test cases bench function xcheck xcheck-bad ci-flow early check-floorplan \
-        check-floorplan-bad synth place abstracts trials pictures clean
+        check-floorplan-bad synth place abstracts trials pictures clean scan-check scan-demo scan-check-bad \
+        signoff
 
 # CI ENTRY
 # The sign-off function checks and the synthesis of every level run side by
@@ -12,7 +13,7 @@ PYTHON ?= python3
 test: ci-check model-test bench xcheck xcheck-bad
 	$(MAKE) --no-print-directory -O -j4 function ci-netlist-ire_slice ci-netlist-ire_project ci-netlist-ire_top
 	$(MAKE) --no-print-directory -O -j3 ci-flow early-ire_project early-ire_top
-	$(MAKE) --no-print-directory early-ire_slice check-floorplan check-floorplan-bad
+	$(MAKE) --no-print-directory early-ire_slice check-floorplan check-floorplan-bad scan-demo scan-check-bad
 	@echo "make test: every step passed"
 
 ci-check:
@@ -76,6 +77,25 @@ check-floorplan-bad:
 	else \
 	  grep -E '^FAIL' build/check_floorplan_bad.log; echo "PASS the floorplan check fails a bad configuration"; \
 	fi
+
+# SCAN
+# The shift simulation flushes every chain of a level's routed netlist. The
+# top's chains run through the partitions' netlists.
+final_netlist = build/flow/$(1)/results/asap7/$(1)/base/6_final.v
+
+scan-check:
+	$(PYTHON) scripts/scan_check.py ire_slice $(call final_netlist,ire_slice)
+	$(PYTHON) scripts/scan_check.py ire_project $(call final_netlist,ire_project)
+	$(PYTHON) scripts/scan_check.py ire_top $(call final_netlist,ire_top) $(call final_netlist,ire_slice) \
+	  $(call final_netlist,ire_project)
+
+# A small stitched netlist with two levels, and copies of it with a cut
+# chain and a flop outside shift mode, which the check must fail.
+scan-demo:
+	$(PYTHON) scripts/scan_check.py demo_top tests/scan/demo_top.v tests/scan/demo_part.v --rtl rtl --rtl tests/scan/rtl
+
+scan-check-bad:
+	tb/scan/scan_check_bad.sh demo_top tests/scan/demo_top.v tests/scan/demo_part.v -- --rtl rtl --rtl tests/scan/rtl
 
 synth:
 	for level in $(LEVELS); do scripts/flow.sh $$level synth || exit 1; done

@@ -76,16 +76,24 @@ export HOLD_SLACK_MARGIN = 20
 export TNS_END_PERCENT   = 100
 
 # CLOCK TREE
-# BUFx12 in RVT, as the flops, with the wire estimate of the clock layers.
-# The hooks take the memories' clock pins off before the tree and hang them on
-# its register leaves after it. The stock repair after the tree runs before
-# the port budgets see the tree, so the hook reads the SDC again and repairs
-# then.
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_R
+# BUFx12 in LVT, with the wire estimate of the clock layers. On the slice,
+# RVT buffers gave 300 to 380 ps of latency at the flops, LVT 235 to 320 and
+# LVT with sinks clustered 30 at a time within 60 um 234 to 304. The hooks
+# take the memories' clock pins off before the tree and hang them on its
+# register leaves after it. The stock repair after the tree runs before the
+# port budgets see the tree, so the hook reads the SDC again and repairs then.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE       = 30
+export CTS_CLUSTER_DIAMETER   = 60
 export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/cts_post.tcl
 export PROJECT_SDC            = $(PROJECT_ROOT)/constraints/$(DESIGN_NAME).sdc
+
+# Setup is repaired to a margin from the tree on, because extraction after
+# detailed routing cost the first routed slice 16 ps.
+export REPAIR_SETUP_MARGIN    = 15
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/scripts/global_route_pre.tcl
 
 # FINISHING
 # The kit's fakeregfile has no layout, so the GDS merge must allow it.

@@ -60,8 +60,10 @@ export TOP_MEMORY_LIFT = 10.0
 export PDN_TCL = $(FLOW_DIR)/scripts/top_pdn.tcl
 
 # PLACEMENT
-export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/top_pins.tcl
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/top_fences.tcl
+export PRE_IO_PLACEMENT_TCL  = $(FLOW_DIR)/scripts/top_pins.tcl
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/top_fences.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/top_place_post.tcl
+export SPARE_REACH           = 20
 export PLACE_DENSITY        = 0.55
 
 # Fences are sized for their cells at this density and are never thinner than

@@ -63,6 +63,12 @@ foreach entry $::memory_clock_pins {
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 estimate_parasitics -placement
+
+# Hold repair may use the kit's delay cells, which the platform bars with the
+# other xp cells. On the stitched chains nearly every shift hop needs delay,
+# and one delay cell stands for two or three buffers.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+set ::env(SETUP_SLACK_MARGIN) $::env(REPAIR_SETUP_MARGIN)
 repair_timing_helper
 
 detailed_placement

@@ -1,0 +1,148 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# The top's cells lie in the channels, the fences and the top region, so a
+# regular grid puts most of its groups on the partitions. Groups are chosen
+# greedily instead, among free spots between the cells, until every cell is
+# within SPARE_REACH of one.
+set bin [expr { 4.0 * $dbu }]
+set reach [expr { $::env(SPARE_REACH) * $dbu }]
+
+# BLOCKED AREAS
+# Partitions and memories with their halo, and the fences of other units.
+# Cells that global placement left on a macro are legalized off it later, so
+# only the cells elsewhere need a group.
+set macros {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] == "BLOCK" } {
+    set box [$inst getBBox]
+    set halo [expr { $::env(TOP_HALO) * $dbu }]
+    lappend macros [list [expr { [$box xMin] - $halo }] [expr { [$box yMin] - $halo }] \
+      [expr { [$box xMax] + $halo }] [expr { [$box yMax] + $halo }]]
+  }
+}
+set blocked $macros
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc ::spare_inside { x y boxes } {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if { $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# CELLS BY BIN
+set cell_area 0.0
+set occupied {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master getType] != "CORE" } {
+    continue
+  }
+  set cell_area [expr { $cell_area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu) }]
+  set box [$inst getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  if { ![spare_inside $x $y $macros] } {
+    dict incr occupied "[expr { int($x / $bin) }] [expr { int($y / $bin) }]"
+  }
+}
+
+# CANDIDATES
+# A candidate is a free bin of the core. It covers every occupied bin whose
+# centre lies within the reach.
+set core [$block getCoreArea]
+set span [expr { int(ceil($reach / $bin)) }]
+set candidates {}
+for { set column [expr { int([$core xMin] / $bin) + 1 }] } { ($column + 1) * $bin < [$core xMax] } { incr column } {
+  for { set row [expr { int([$core yMin] / $bin) + 1 }] } { ($row + 1) * $bin < [$core yMax] } { incr row } {
+    set x [expr { ($column + 0.5) * $bin }]
+    set y [expr { ($row + 0.5) * $bin }]
+    if { [spare_inside $x $y $blocked] } {
+      continue
+    }
+    set covers {}
+    for { set i -$span } { $i <= $span } { incr i } {
+      for { set j -$span } { $j <= $span } { incr j } {
+        set key "[expr { $column + $i }] [expr { $row + $j }]"
+        if { [dict exists $occupied $key] && hypot($i * $bin, $j * $bin) <= $reach } {
+          lappend covers $key
+        }
+      }
+    }
+    if { [llength $covers] > 0 } {
+      lappend candidates [list $x $y $covers]
+    }
+  }
+}
+
+# GREEDY COVER
+# Gains only fall, so a candidate whose last gain is below the best so far
+# is skipped without counting again.
+set uncovered $occupied
+set gains {}
+foreach candidate $candidates {
+  lappend gains [llength [lindex $candidate 2]]
+}
+set sites {}
+while { [dict size $uncovered] > 0 } {
+  set best -1
+  set best_gain 0
+  for { set k 0 } { $k < [llength $candidates] } { incr k } {
+    if { [lindex $gains $k] <= $best_gain } {
+      continue
+    }
+    set gain 0
+    foreach key [lindex $candidates $k 2] {
+      if { [dict exists $uncovered $key] } {
+        incr gain
+      }
+    }
+    lset gains $k $gain
+    if { $gain > $best_gain } {
+      set best $k
+      set best_gain $gain
+    }
+  }
+  if { $best < 0 } {
+    utl::error FLW 930 "[dict size $uncovered] bins of cells, first at [lindex [dict keys $uncovered] 0], have no free spot within reach"
+  }
+  foreach key [lindex $candidates $best 2] {
+    dict unset uncovered $key
+  }
+  lappend sites [list [expr { int([lindex $candidates $best 0]) }] [expr { int([lindex $candidates $best 1]) }]]
+}
+
+# GROUP CONTENTS
+# A unit is one scan flop, NAND2, NOR2, XOR2, AOI22, AO22 (a mux with an
+# inverter on its select) and two inverters. Every group has one unit, and
+# the first groups a second one until the spares reach SPARE_SHARE of the
+# cell area.
+set unit {SDFHx1 NAND2x1 NOR2x1 XOR2x1 AOI22x1 AO22x1 INVx1 INVx1}
+set unit_area 0.0
+foreach cell $unit {
+  set master [$db findMaster ${cell}_ASAP7_75t_R]
+  set unit_area [expr { $unit_area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu) }]
+}
+set extra [expr { max(0, int(round($::env(SPARE_SHARE) / 100.0 * $cell_area / $unit_area)) - [llength $sites]) }]
+
+source [file join [file dirname [info script]] spare_group.tcl]
+
+set group 0
+set spare_area 0.0
+foreach site $sites {
+  set units [expr { $group < $extra ? 2 : 1 }]
+  set spare_area [expr { $spare_area + [spare_group $group {*}$site $unit $units] }]
+  incr group
+}
+
+puts [format "Spares: %d groups within %.0f um of every cell, %.1f um2, %.2f%% of %.0f um2 of cells" \
+  $group $::env(SPARE_REACH) $spare_area [expr { 100.0 * $spare_area / $cell_area }] $cell_area]
