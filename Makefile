@@ -3,7 +3,7 @@ PYTHON ?= python3
 
 .PHONY: test ci-check model-test cases bench function xcheck xcheck-bad ci-flow early check-floorplan \
         check-floorplan-bad synth place abstracts trials pictures clean scan-check scan-demo scan-check-bad \
-        signoff
+        flat-timing targets targets-bad signoff
 
 # CI ENTRY
 # The sign-off function checks and the synthesis of every level run side by
@@ -96,6 +96,28 @@ scan-demo:
 
 scan-check-bad:
 	tb/scan/scan_check_bad.sh demo_top tests/scan/demo_top.v tests/scan/demo_part.v -- --rtl rtl --rtl tests/scan/rtl
+
+# FLAT TIMING AND TARGETS
+# Both read the sign-off runs' netlists, parasitics and reports.
+flat-timing:
+	scripts/flat_timing.sh
+	scripts/flat_timing.sh --mode shift
+
+targets:
+	scripts/targets.py
+
+# The targets check must fail on a copy of the slice's placed figures with
+# every cell in SLVT and ten spare groups renamed.
+targets-bad:
+	scripts/targets.py --stage place --level ire_slice --out build/targets/place > /dev/null || true
+	mkdir -p build/targets/bad
+	sed -e 's/_ASAP7_75t_R"/_ASAP7_75t_SL"/g' -e 's/"spare_1\([0-9]\)_/"unused_1\1_/g' \
+	  build/targets/place/dumps/ire_slice.place.json > build/targets/bad/ire_slice.place.json
+	@if scripts/targets.py --stage place --level ire_slice --dumps build/targets/bad --out build/targets/bad > build/targets/bad.log 2>&1; then \
+	  cat build/targets/bad.log; echo "FAIL the targets check passed SLVT cells and missing spares"; exit 1; \
+	else \
+	  grep -E 'FAIL' build/targets/bad.log; echo "PASS the targets check fails SLVT cells and missing spares"; \
+	fi
 
 synth:
 	for level in $(LEVELS); do scripts/flow.sh $$level synth || exit 1; done

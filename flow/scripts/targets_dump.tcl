@@ -25,10 +25,10 @@ set masters {}
 foreach inst [$block getInsts] {
   dict set masters [[$inst getMaster] getName] [$inst getMaster]
 }
+set dbu [$block getDbUnitsPerMicron]
 set entries {}
 foreach name [dict keys $masters] {
   set master [dict get $masters $name]
-  set dbu [$block getDbUnitsPerMicron]
   lappend entries [format {%s: {"type": "%s", "width": %.4f, "height": %.4f}} [json_string $name] \
     [$master getType] [expr { [$master getWidth] / double($dbu) }] [expr { [$master getHeight] / double($dbu) }]]
 }
