@@ -1,4 +1,5 @@
 LEVELS := ire_slice ire_project ire_top
+FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 
 .PHONY: test ci-check model-test cases bench function xcheck xcheck-bad ci-flow early check-floorplan \
@@ -78,6 +79,23 @@ check-floorplan-bad:
 	  grep -E '^FAIL' build/check_floorplan_bad.log; echo "PASS the floorplan check fails a bad configuration"; \
 	fi
 
+# SIGN-OFF
+# Every level from its RTL to GDS, the partitions' routed views, the whole
+# sign-off run of each level and the project's own checks. It runs outside
+# CI, for about four hours on 15 cores. Every step runs, and the target fails
+# at the end if any step failed.
+signoff:
+	scripts/flow.sh ire_slice final
+	scripts/flow.sh ire_project final
+	$(MAKE) abstracts
+	scripts/flow.sh ire_top final
+	status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j 4 --out build/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) --no-print-directory -k scan-check flat-timing targets || status=1; \
+	exit $$status
+
 # SCAN
 # The shift simulation flushes every chain of a level's routed netlist. The
 # top's chains run through the partitions' netlists.
@@ -138,7 +156,8 @@ clean:
 	rm -rf build/flow build/bench build/signoff build/trials
 
 # PICTURES
-# Placement pictures of each level for the run records, coloured by unit.
+# Placement pictures of each level for the run records, coloured by unit,
+# and pictures of the routed layouts drawn from their GDS.
 pictures:
 	mkdir -p runs/pictures build/pictures
 	for level in $(LEVELS); do \
@@ -147,4 +166,10 @@ pictures:
 	  PICTURE_ODB=$$odb PICTURE_BOXES=build/pictures/$$level.boxes \
 	    openroad -no_init -no_splash -exit flow/scripts/picture_boxes.tcl > build/pictures/$$level.log 2>&1 || exit 1; \
 	  $(PYTHON) flow/scripts/picture.py build/pictures/$$level.boxes runs/pictures/$${level}_place.png 600 || exit 1; \
+	done
+	for level in $(LEVELS); do \
+	  gds=build/flow/$$level/results/asap7/$$level/base/6_final.gds; \
+	  [ -f $$gds ] || continue; \
+	  $(PYTHON_EXE) flow/scripts/layout_picture.py $$gds $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	    runs/pictures/$${level}_layout.png 800 || exit 1; \
 	done

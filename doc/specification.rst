@@ -496,6 +496,13 @@ Clock tree
   balanced to the partitions' leaves.
 * ``hclk`` reaches only the AHB block and its synchronizers, and has no
   insertion target.
+* Each partition's tree is built of LVT ``BUFx12`` with sinks clustered 30 at
+  a time within 60 um, on the wire estimate of the clock layers (M4 and M5).
+  With RVT buffers the slice's flops saw 300 to 380 ps at placement against
+  234 to 304 ps in LVT with the clustering, port driver included, so the tree
+  buffers are the one exception to RVT below. The memories' clock pins are
+  taken off before the tree is built and joined to the nearest register leaf
+  after it, so that they are clocked with the flops around them.
 
 Timing
 ------
@@ -514,8 +521,9 @@ Timing
   partition edges the rest of that cycle is taken by the wire to the capture
   register.
 * The bank arbiter's request registers, grant and address mux fit one cycle.
-* Flops and clock buffers are RVT. LVT and SLVT are used only by repair, and
-  SLVT stays at or below 25% of the cells of each level and of the engine.
+* Flops are RVT, and clock buffers LVT (see Clock tree). LVT and SLVT are
+  otherwise used only by repair, and SLVT stays at or below 25% of the cells
+  of each level and of the engine.
 
 .. list-table:: Top-level port budgets
    :header-rows: 1
@@ -559,9 +567,12 @@ flavours.
 Scan and spares
 ---------------
 
-* Every flop except those of the reset synchronizers is a scan flop. Chains
-  are stitched by placement, never mix clock domains and hold at most 700
-  flops::
+* Every flop except those of the reset synchronizers is a scan flop. The
+  reset synchronizers are ``u_core_reset_sync`` (``rst_n`` on ``clk``),
+  ``u_ahb/u_core_reset_sync`` (the core reset level on ``hclk``) and
+  ``u_control/u_ahb_reset_sync`` (the AHB reset level on ``clk``), six flops
+  in all. Chains are stitched by placement, never mix clock domains and hold
+  at most 700 flops::
 
       slices     4 x 6            = 24 chains, up to 4,200 flops a slice
       project    12               = 12 chains, up to 8,400 flops
@@ -577,15 +588,35 @@ Scan and spares
 
 * The partition chains come out on top-level ports. Scan ports are declared in
   the RTL with their outputs tied low and are listed as inserted.
+* After global placement each clock's flops are walked in horizontal bands
+  about two flop pitches high, alternately west to east and east to west, and
+  the walk is cut into that clock's chains. A chain that would end on a
+  synchronizer's first stage or on a flop whose output is already a port
+  ends on an earlier flop instead. The chain's last output replaces the RTL's
+  tie-off on ``scan_out``. The SDFH scan flop has only QN, so every stage
+  inverts the shifted bit.
 * Clock gates are ICG cells whose SE pin is driven by ``scan_en``.
 * Spare groups hold scan flops (clocked from the nearest existing leaf),
   NAND2, NOR2, XOR2, AOI22, AO22 with an inverter (used as a mux, since the
   library has no mux cell) and inverters.
 * Every standard cell of every level lies within 25 um of a group. A square
-  grid of 35 um pitch meets this (half its diagonal is 25 um), which gives at
-  most 4 x 4 groups in a slice or in the project.
-* Spares take 2 to 3% of each level's cell area, about 60 to 90 um2 in a
-  slice, 72 to 108 um2 in the project and 27 to 41 um2 in the top.
+  grid of 35 um pitch would just meet this (half its diagonal is 25 um), but
+  legalization and the tree move the spares by a few microns. In a partition
+  the core is cut into equal squares of at most 30 um, and a group goes to
+  the centre of each square that holds cells, or to the nearest cell of the
+  square when the centre lies on a memory or its keep-out. In the top, whose
+  cells lie in the channels and the top region, groups are chosen greedily
+  among free spots until every cell is within 20 um of one.
+* A unit is one scan flop, NAND2, NOR2, XOR2, AOI22, AO22 and two inverters,
+  1.08 um2. Spares take 2 to 3% of each level's cell area. A partition's
+  groups hold as many units each as bring the spares to 2.6% of the cell
+  area after global placement, and the top's groups hold one unit, with a
+  second in the first groups up to the same share. The tree and repair add
+  about 10% of cells afterwards, so the share ends near 2.3%.
+* Spare inputs are tied low by a tie cell of their own group. Spare flops
+  take the clock port of the nearest functional flop, so the tree hangs them
+  on the leaf of their neighbours. Gates and ties are dont_touch; flops are
+  not, since the tree builder stops on a dont_touch sink.
 
 Revision A1 provisions
 ----------------------

@@ -40,6 +40,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The flow swaps in scan flops after floorplanning and stitches the chains by placement. The RTL only declares the scan ports and ties scan_out low."
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["cfg_ce"]
+reason = "Ce is a multiple of 32 in every shape that the core accepts at START, so the slice reads only Ce/32, cfg_ce[7:5], for its group count. The low bits are part of the block configuration that every partition receives."
+
 # PORT BUDGETS
 # Every port crosses the 12 um channel as register, wire, register, with the
 # top's register in the channel. We give 300 ps of the 892.8 ps period to the

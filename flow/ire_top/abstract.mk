@@ -5,18 +5,20 @@ NUM_CORES    ?= 2
 PARTITIONS     = ire_slice ire_project
 PARTITION_WORK = $(PROJECT_ROOT)/build/flow
 ABSTRACT_DIR   = $(PROJECT_ROOT)/build/flow/abstracts
-# Routed views by default. The top's early placement can run on placed ones.
+# Routed views by default. The top's early placement can run on placed ones,
+# and ABSTRACT_STAGE_<partition> sets the stage of one partition alone.
 ABSTRACT_STAGE ?= 6_final
 
-placed_db = $(PARTITION_WORK)/$(1)/results/asap7/$(1)/base/$(ABSTRACT_STAGE).odb
+placed_db = $(PARTITION_WORK)/$(1)/results/asap7/$(1)/base/$(or $(ABSTRACT_STAGE_$(1)),$(ABSTRACT_STAGE)).odb
 
-# Views are redone when the placed database's content changes. Its digest is
-# rewritten only when it differs, so the views depend on that file rather
-# than on the database's date.
+# Views are redone when the content of the database, this script or the
+# partition's SDC changes. Their digest is rewritten only when it differs, so
+# the views depend on that file rather than on the inputs' dates.
 source_digest = $(ABSTRACT_DIR)/$(1).source
 $(shell mkdir -p $(ABSTRACT_DIR))
 $(foreach p,$(PARTITIONS),$(shell \
-  digest=$$(sha256sum $(call placed_db,$(p)) 2>/dev/null | cut -d' ' -f1); \
+  digest=$$(test -f $(call placed_db,$(p)) && cat $(call placed_db,$(p)) $(PROJECT_ROOT)/flow/scripts/abstract.tcl \
+    $(PROJECT_ROOT)/constraints/$(p).sdc | sha256sum | cut -d' ' -f1); \
   [ "$$digest" = "$$(cat $(call source_digest,$(p)) 2>/dev/null)" ] || echo "$$digest" > $(call source_digest,$(p))))
 
 # Each view comes from an openroad session of its own with one corner loaded.

@@ -64,6 +64,11 @@ export PRE_IO_PLACEMENT_TCL  = $(FLOW_DIR)/scripts/top_pins.tcl
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/top_fences.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/top_place_post.tcl
 export SPARE_REACH           = 20
+
+# The chains' horizontal bands cross the partitions, so a few scan hops span
+# a partition and repair buffers them at points over it. Legalization must
+# reach the nearest channel, up to 90 um away, to place those buffers.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {100 100}
 export PLACE_DENSITY        = 0.55
 
 # Fences are sized for their cells at this density and are never thinner than
@@ -76,6 +81,10 @@ export PLACE_DENSITY        = 0.55
 export TOP_FENCE_DENSITY = 0.35
 export TOP_FENCE_MINIMUM = 3.0
 export TOP_AHB_BAND      = 3.0
+
+# FINISHING
+# The partitions' own GDS stand in for their abstracts in the merge.
+export ADDITIONAL_GDS = $(foreach p,$(PARTITIONS),$(PROJECT_ROOT)/build/flow/$(p)/results/asap7/$(p)/base/6_final.gds)
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/top_layer_rc.tcl

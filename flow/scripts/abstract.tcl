@@ -53,16 +53,20 @@ close $sdc_copy
 read_sdc $view_sdc
 
 # PARASITICS AND CLOCKS
-# A routed partition is extracted and its tree propagated, so that the view
-# carries the tree's latency for the top to balance against. A placed one has
-# estimated wires and ideal clocks. The model must not carry a source latency
-# of its own, because the top adds the latency to the clock pin.
+# A routed partition is extracted, and from the tree on the tree is
+# propagated, so that the view carries its latency for the top to balance
+# against. A placed one has estimated wires and ideal clocks. The model must
+# not carry a source latency of its own, because the top adds the latency to
+# the clock pin.
 source $::env(PLATFORM_DIR)/setRC.tcl
-if { [string match 6_* [file tail $::env(ABSTRACT_ODB)]] } {
+set stage [file tail $::env(ABSTRACT_ODB)]
+if { [string match 6_* $stage] } {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set_propagated_clock [all_clocks]
 } else {
   estimate_parasitics -placement
+}
+if { [regexp {^[456]_} $stage] } {
+  set_propagated_clock [all_clocks]
 }
 set_clock_latency -source 0 [all_clocks]
 
