@@ -170,6 +170,6 @@ pictures:
 	for level in $(LEVELS); do \
 	  gds=build/flow/$$level/results/asap7/$$level/base/6_final.gds; \
 	  [ -f $$gds ] || continue; \
-	  $(PYTHON_EXE) flow/scripts/layout_picture.py $$gds $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	  $(PYTHON_EXE) flow/scripts/layout_picture.py $$gds \
 	    runs/pictures/$${level}_layout.png 800 || exit 1; \
 	done

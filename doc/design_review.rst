@@ -32,7 +32,7 @@ that covers it.
      - ``test=shapes`` (16-128-16) and ``test=relu6_pad`` (pad rows), compared
        with the model. An assertion in the top's sequencer that the fill never
        writes an unreleased slot.
-     - passing (``make bench``, 12 runs)
+     - passing (``make bench``, 48 runs)
    * - R2
      - Pad pixels and the left halo of a row's first tile were written as byte
        0. With a ReLU6 expand output (``zp_e`` = -128) byte 0 stands for about
@@ -42,7 +42,7 @@ that covers it.
      - Pad pixels and the row-start halo are written as ``zp_e``.
      - ``test=relu6_pad``, with a nonzero ``zp_e`` and a ReLU6 clamp, full
        image compared with the model.
-     - passing (``make bench``, 12 runs)
+     - passing (``make bench``, 48 runs)
    * - R3
      - Taps (72 bits), bias (32), multiplier (16), shift (6), zero point (8)
        and clamps (16) come to 150 bits a channel, and the three 32x46
@@ -54,7 +54,7 @@ that covers it.
      - ``test=shapes`` and ``test=relu6_pad``, with per-channel scales and
        per-block zero points. The word layout is given in the Fatwood-IRE
        interface specification, section "Depthwise parameters".
-     - passing (``make bench``, 12 runs)
+     - passing (``make bench``, 48 runs)
    * - R4
      - With toggles and synchronizers cleared by a reset of one domain alone,
        a core reset gave the ``hclk`` side a false block-done (and ``irq``)
@@ -67,7 +67,7 @@ that covers it.
      - ``test=core_reset +blocks=1/2`` and ``test=ahb_reset +blocks=1/2``,
        reset in mid-traffic after an odd and an even number of blocks, with
        no spurious ``irq``, START or done.
-     - passing (``make bench``, 12 runs)
+     - passing (``make bench``, 48 runs)
    * - R5
      - With a reset synchronizer on ``hresetn`` the AHB block stayed in reset
        for two ``hclk`` cycles after release, so a transfer in the first cycle
@@ -77,7 +77,7 @@ that covers it.
        block's synchronous reset and is timed as an AHB input.
      - ``test=ahb_reset +blocks=1/2``, a write and a read-back in the first
        cycle after ``hresetn`` rises.
-     - passing (``make bench``, 12 runs)
+     - passing (``make bench``, 48 runs)
    * - R6
      - ``in_ready`` and ``out_valid`` stayed high for one or two edges after
        ``rst_n`` fell, so beats were taken by logic already in reset. A START
@@ -93,7 +93,7 @@ that covers it.
      - ``test=core_reset +blocks=1/2``, ``rst_n`` asserted with beats in
        flight both ways and START written in the cycle after ``rst_n``
        falls, with no beat taken once a port has closed.
-     - passing (``make bench``, 12 runs)
+     - passing (``make bench``, 48 runs)
    * - R7
      - The first tile of a row expands 90 pixels in 11,520 cycles, above
        11,300. The plan's 10,240 held only for inner tiles.
@@ -102,7 +102,7 @@ that covers it.
        last 70), ``tile_cycles`` is measured that way, and the row-start case
        is derived in the Fatwood-IRE specification, section "Cadence".
      - ``test=workload``, ``FIGURE tile_cycles`` held to 11,300.
-     - passing (``make bench``, 12 runs)
+     - passing (``make bench``, 48 runs)
    * - R8
      - A window buffer of four 10-row columns (2,560 flops) left 0.081 um2
        for each other cell of a slice at 52% in 112 x 120 um, less than a
@@ -167,7 +167,7 @@ that covers it.
        the reset is ERROR or accepted and then dropped, never both.
      - ``test=core_reset +blocks=1/2`` and the reset-race tests of the
        top-level testbench (rst_n swept across the START data phase).
-     - passing (``make bench``, 12 runs)
+     - passing (``make bench``, 48 runs)
    * - R13
      - Two output channels have requantization factors of 0.01 and 0.02 and
        the block input and output scales are equal, so a residual of 50 must
@@ -196,7 +196,7 @@ that covers it.
        the core copies from them. An AHB reset alone leaves them unchanged.
      - Reset-race tests of the top-level testbench (``hresetn`` on the edge
        after the START data phase, block compared with the model).
-     - passing (``make bench``, 12 runs)
+     - passing (``make bench``, 48 runs)
    * - R15
      - The block-done toggle is 1, ``hresetn`` is low, and ``rst_n`` falls in
        its last ``hclk`` cycle. The core, seeing both domains in reset,
@@ -213,7 +213,21 @@ that covers it.
        specification, section "Clocks, resets and crossings".
      - Reset-race tests of the top-level testbench (overlapping resets with
        swept offsets, both orders).
-     - passing (``make bench``, 12 runs)
+     - passing (``make bench``, 48 runs)
+
+   * - R16
+     - Raised by the first clock tree of the first full pass. With RVT
+       ``BUFx12``, as the plan has it, the slice's flops saw 301 to 383 ps of
+       insertion at placement and a memory clock pin 448 ps, against 280 ps
+       inside a partition. The tree builder also put the memories on a tree of
+       their own.
+     - moderate
+     - Tree buffers are LVT ``BUFx12`` with sinks clustered 30 at a time
+       within 60 um (234 to 304 ps on the same placement), and the memories'
+       clock pins hang on the nearest register leaf. Flops stay RVT.
+     - Flat timing of the routed levels (``make flat-timing``), which
+       measures insertion and skew at every flop and memory clock pin.
+     - open, see the first full pass in runs/
 
 Also checked and found sound were the memory depths at ``Ce = 128`` and
 ``Cin = 32``, the single-port access rates, the inner-tile cadence, the

@@ -96,5 +96,8 @@ export REPAIR_SETUP_MARGIN    = 15
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/scripts/global_route_pre.tcl
 
 # FINISHING
-# The kit's fakeregfile has no layout, so the GDS merge must allow it.
-export GDS_ALLOW_EMPTY = fake.*
+# The kit's fakeregfile has no layout, so the GDS merge must allow it. The
+# hook ties the supply pins of the dont_touch spare cells, which the flow's
+# own global_connect leaves alone.
+export GDS_ALLOW_EMPTY      = fake.*
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_pre.tcl

@@ -46,6 +46,11 @@ what = "unread_input"
 names = ["cfg_ce"]
 reason = "Ce is a multiple of 32 in every shape that the core accepts at START, so the slice reads only Ce/32, cfg_ce[7:5], for its group count. The low bits are part of the block configuration that every partition receives."
 
+[[allow]]
+what = "unread_input"
+names = ["cfg_cin[5]"]
+reason = "The slice uses Cin only as its last input channel, Cin - 1 modulo 32, which for the accepted Cin of 8, 16, 24 and 32 depends on cfg_cin[4:0] alone."
+
 # PORT BUDGETS
 # Every port crosses the 12 um channel as register, wire, register, with the
 # top's register in the channel. We give 300 ps of the 892.8 ps period to the

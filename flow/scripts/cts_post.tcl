@@ -1,14 +1,26 @@
 # MEMORY CLOCK PINS
-# Each pin set aside before the tree joins the leaf net of its old clock net's
-# tree whose driver is nearest, without passing a clock gate.
+# Each memory set aside before the tree gets a buffer of its own beside its
+# clock pin, driven from the net that feeds the nearest register leaf buffer
+# under its old clock net, without passing a clock gate. Its latency then
+# matches the leaves around it, and its pin load and wire stay off the
+# leaf nets (hung on a leaf directly, the pins slowed the leaf's other sinks
+# past the clock slew limit and missed hold by 190 ps after global routing).
 set block [ord::get_db_block]
+set memories {}
 foreach entry $::memory_clock_pins {
   lassign $entry iterm root_name
-  set leaves {}
+  dict lappend memories [[$iterm getInst] getName] $entry
+}
+set index 0
+dict for {name entries} $memories {
+  lassign [lindex $entries 0] iterm root_name
   set root [$block findNet $root_name]
   if { $root == "NULL" } {
     utl::error FLW 921 "clock net $root_name is gone after the tree"
   }
+
+  # LEAF BUFFERS UNDER THE OLD NET
+  set leaf_buffers {}
   set nets [list $root]
   while { [llength $nets] > 0 } {
     set net [lindex $nets 0]
@@ -30,32 +42,45 @@ foreach entry $::memory_clock_pins {
       }
     }
     if { $leaf } {
-      lappend leaves $net
-    }
-  }
-  if { [llength $leaves] == 0 } {
-    utl::error FLW 920 "no register leaf under $root_name for [[$iterm getInst] getName]"
-  }
-  lassign [$iterm getAvgXY] - pin_x pin_y
-  set best ""
-  foreach net $leaves {
-    set driver $root_name
-    foreach candidate [$net getITerms] {
-      if { [$candidate isOutputSignal] } {
-        lassign [[$candidate getInst] getLocation] x y
-        set distance [expr { hypot($x - $pin_x, $y - $pin_y) }]
-        if { $best == "" || $distance < [lindex $best 0] } {
-          set best [list $distance $net]
+      foreach candidate [$net getITerms] {
+        if { [$candidate isOutputSignal] } {
+          lappend leaf_buffers [$candidate getInst]
         }
       }
     }
   }
-  if { $best == "" } {
-    set best [list 0 [lindex $leaves 0]]
+  if { [llength $leaf_buffers] == 0 } {
+    utl::error FLW 920 "no register leaf under $root_name for $name"
   }
-  $iterm connect [lindex $best 1]
-  puts "Clock tree: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [[lindex $best 1] getName]"
+
+  # NEAREST LEAF BUFFER
+  lassign [$iterm getAvgXY] - pin_x pin_y
+  set best ""
+  foreach buffer $leaf_buffers {
+    lassign [$buffer getLocation] x y
+    set distance [expr { hypot($x - $pin_x, $y - $pin_y) }]
+    if { $best == "" || $distance < [lindex $best 0] } {
+      set best [list $distance $buffer]
+    }
+  }
+  set leaf_buffer [lindex $best 1]
+  set feed [[$leaf_buffer findITerm A] getNet]
+
+  # OWN BUFFER
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_memory_$index]
+  set net [odb::dbNet_create $block clknet_memory_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  foreach entry $entries {
+    [lindex $entry 0] connect $net
+  }
+  $buffer setLocation [expr { int($pin_x) }] [expr { int($pin_y) }]
+  $buffer setPlacementStatus PLACED
+  puts "Clock tree: $name on clkbuf_memory_$index, fed beside [$leaf_buffer getName]"
+  incr index
 }
+detailed_placement
 
 # Port budgets count from the mean clock arrival at the port registers, which
 # the SDC reads from the built tree, so it is read again here and timing is

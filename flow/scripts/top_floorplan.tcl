@@ -37,6 +37,43 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 set ::env(MACRO_PLAN) $plan
 source [file join [file dirname [info script]] macro_place.tcl]
 
+# PARTITION PINS ON TRACKS
+# The plan snaps each macro by its first signal pin, which for the project is
+# an M5 pin on its south edge, so its M4 pins missed the tracks (DRT-0073 on
+# u_project/dw0_data[0]). Each partition moves again by less than a pitch so
+# that its M4 pins lie on the M4 tracks and its M5 pins on the M5 tracks.
+proc track_shift { centre origin pitch } {
+  set offset [expr { ($centre - $origin) % $pitch }]
+  return [expr { 2 * $offset <= $pitch ? -$offset : $pitch - $offset }]
+}
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0] m4_origin - m4_pitch
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridPatternX 0] m5_origin - m5_pitch
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ni {ire_slice ire_project} } {
+    continue
+  }
+  set shift_x 0
+  set shift_y 0
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if { [$mterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
+    set pin [$iterm getBBox]
+    if { [$layer getName] == "M4" } {
+      set shift_y [track_shift [expr { ([$pin yMin] + [$pin yMax]) / 2 }] $m4_origin $m4_pitch]
+    } elseif { [$layer getName] == "M5" } {
+      set shift_x [track_shift [expr { ([$pin xMin] + [$pin xMax]) / 2 }] $m5_origin $m5_pitch]
+    }
+  }
+  set box [$inst getBBox]
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr { [$box xMin] + $shift_x }] [expr { [$box yMin] + $shift_y }]
+  $inst setPlacementStatus FIRM
+  puts [format "Partition %s moved by %d, %d on to the M5 and M4 tracks" [$inst getName] $shift_x $shift_y]
+}
+
 # PIN EDGES
 # Every partition pin must face a channel or the top region, never the die
 # edge. This catches a wrong orientation or an abstract with pins on the wrong

@@ -3,3 +3,5 @@
 # extraction rules.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+source [file join [file dirname [info script]] final_pre.tcl]
