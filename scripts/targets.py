@@ -76,8 +76,11 @@ def dump(level, stage, out):
     odb = database(level, stage)
     if not odb.is_file():
         return None, f"no database {shown(odb)}"
-    if not Path(f"{odb}.hash").is_file():
-        return None, f"{shown(odb)} has no .hash file, so its stage did not complete"
+    # The flow marks a finished stage by a hash beside its last result, which
+    # for the final stage is the GDS.
+    marker = odb.with_name("6_final.gds.hash") if stage == "final" else Path(f"{odb}.hash")
+    if not marker.is_file():
+        return None, f"{shown(marker)} is missing, so the stage of {odb.name} did not complete"
     target = out / "dumps" / f"{level}.{stage}.json"
     target.unlink(missing_ok=True)
     log = out / "dumps" / f"{level}.{stage}.log"
