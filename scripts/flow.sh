@@ -60,7 +60,7 @@ variables="$variables VERILOG_FILES"
 settings=$(orfs $(printf 'print-%s ' $variables))
 declare -A hash rtl_hash
 stage_hashes() {
-  local netlist=""
+  local netlist="" stage value by_rtl
   if [ -f "$results/1_2_yosys.v" ] && [ -f "$results/1_2_yosys.sdc" ]; then
     netlist=$(cat "$results/1_2_yosys.v" "$results/1_2_yosys.sdc" | sha256sum | cut -d' ' -f1)
   fi
