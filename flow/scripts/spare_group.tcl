@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] scan_clock.tcl]
 
 # Functional flops with their clock nets, for the spare flops' clocks.
+set ::spare_held {}
 set ::spare_clock_sources {}
 foreach inst [[ord::get_db_block] getInsts] {
   if { [string match SDFH* [[$inst getMaster] getName]] } {
@@ -15,8 +16,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 # ONE GROUP
 # Inputs are tied low by the group's own tie cell. Spare flops take the
 # clock port of the nearest functional flop, and the tree then gives them the
-# leaf of their neighbours. Gates and ties are dont_touch; flops are not,
-# because the tree builder stops on a dont_touch sink. Returns the area.
+# leaf of their neighbours. Gates, ties and tie nets go on ::spare_held, to
+# be made dont_touch once their supplies are tied; flops stay free, because
+# the tree builder stops on a dont_touch sink. Returns the area.
 proc ::spare_group { group x y unit units } {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -27,7 +29,7 @@ proc ::spare_group { group x y unit units } {
   [$tie findITerm [lindex $::env(SPARE_TIE_CELL) 1]] connect $low
   $tie setLocation $x $y
   $tie setPlacementStatus PLACED
-  $tie setDoNotTouch 1
+  lappend ::spare_held $tie
 
   set nearest ""
   foreach source $::spare_clock_sources {
@@ -57,11 +59,11 @@ proc ::spare_group { group x y unit units } {
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
       if { ![string match SDF* $cell] } {
-        $inst setDoNotTouch 1
+        lappend ::spare_held $inst
       }
       set area [expr { $area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu) }]
     }
   }
-  $low setDoNotTouch 1
+  lappend ::spare_held $low
   return $area
 }

@@ -97,6 +97,7 @@ set tie_master [$db findMaster [lindex $::env(SPARE_TIE_CELL) 0]]
 set tie_port [lindex $::env(SPARE_TIE_CELL) 1]
 set group 0
 set spare_area 0.0
+set held {}
 foreach site $sites {
   lassign $site x y
   set tie [odb::dbInst_create $block $tie_master spare_${group}_tie]
@@ -104,7 +105,7 @@ foreach site $sites {
   [$tie findITerm $tie_port] connect $tie_net
   $tie setLocation $x $y
   $tie setPlacementStatus PLACED
-  $tie setDoNotTouch 1
+  lappend held $tie
 
   set nearest ""
   foreach flop $flops {
@@ -132,13 +133,20 @@ foreach site $sites {
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
       if { ![string match SDF* $cell] } {
-        $inst setDoNotTouch 1
+        lappend held $inst
       }
       set spare_area [expr { $spare_area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu) }]
     }
   }
-  $tie_net setDoNotTouch 1
+  lappend held $tie_net
   incr group
+}
+
+# The supplies are tied before the gates and ties become dont_touch, since
+# global_connect leaves dont_touch cells alone.
+global_connect
+foreach object $held {
+  $object setDoNotTouch 1
 }
 
 puts [format "Spares: %d groups of %d units on a %dx%d grid, %.1f um2, %.2f%% of %.0f um2 of cells" \

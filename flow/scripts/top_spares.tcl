@@ -144,5 +144,12 @@ foreach site $sites {
   incr group
 }
 
+# The supplies are tied before the gates and ties become dont_touch, since
+# global_connect leaves dont_touch cells alone.
+global_connect
+foreach object $::spare_held {
+  $object setDoNotTouch 1
+}
+
 puts [format "Spares: %d groups within %.0f um of every cell, %.1f um2, %.2f%% of %.0f um2 of cells" \
   $group $::env(SPARE_REACH) $spare_area [expr { 100.0 * $spare_area / $cell_area }] $cell_area]
