@@ -169,6 +169,94 @@ the clock tree or routing. Pictures are in ``runs/pictures``, made by
      - 10,034
      - 52.6%
      - scan-enable pins miss
+   * - 2026-12-20 full pass, commit c8f62f2
+     - ``ire_slice``
+     - detailed placement
+     - -9.6
+     - -252
+     - not run
+     - not run
+     - not run
+     - 5,730
+     - 49.8%
+     - scan stitched, spares placed
+   * - 2026-12-20 full pass, commit c8f62f2
+     - ``ire_slice``
+     - clock tree
+     - +15.0
+     - 0
+     - +17.0
+     - not run
+     - not run
+     - 6,000
+     - 51.2%
+     - LVT tree, delay cells for hold
+   * - 2026-12-20 full pass, commit c8f62f2
+     - ``ire_slice``
+     - detailed route (extracted)
+     - +8.5
+     - 0
+     - met
+     - 0
+     - 0
+     - 6,031
+     - 51.3%
+     - GDS written; whole sign-off run
+   * - 2026-12-20 full pass, commit c8f62f2
+     - ``ire_project``
+     - detailed placement
+     - -9.4
+     - -78
+     - not run
+     - not run
+     - not run
+     - 9,196
+     - 49.8%
+     - scan stitched, spares placed
+   * - 2026-12-20 full pass, commit c8f62f2
+     - ``ire_project``
+     - clock tree
+     - +14.2
+     - 0
+     - +20.0
+     - not run
+     - not run
+     - 9,978
+     - 52.4%
+     - memories hung on leaves
+   * - 2026-12-20 full pass, commit c8f62f2
+     - ``ire_project``
+     - global route
+     - +14.5
+     - 0
+     - -191.5
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+     - stopped: memory inputs miss hold
+   * - 2026-12-20 full pass, placed views
+     - ``ire_top``
+     - detailed placement
+     - -21.3
+     - -63
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+     - two tries stopped in legalization
+   * - 2026-12-20 full pass, placed views
+     - ``ire_top``
+     - clock tree
+     - -3,264
+     - -2,295,602
+     - -3,258
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+     - views without a tree, 5 ns latency
 
 Records
 -------
@@ -178,3 +266,4 @@ Records
 * `2026-12-20, top placement <2026-12-20-top-placement.rst>`_
 * `2026-12-20, partition clock trees and slice routing <2026-12-20-partition-clock-tree.rst>`_
 * `2026-12-20, slice sign-off run <2026-12-20-slice-signoff.rst>`_
+* `2026-12-20, first full pass <2026-12-20-first-full-pass.rst>`_
