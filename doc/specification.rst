@@ -406,6 +406,11 @@ hold repair and routing, to be measured on the first routed run.
      -
      - 184 x 122
 
+These outlines stand at RTL freeze (commit 6e03b17). In the first full pass
+of 2026-12-20 the routed slice came to 51.3% with its spares and its clock
+tree and hold cells, and the project to 52.3% after its tree, so the 3 points
+of growth held and the outlines and the die stay as above.
+
 The top region's size follows from the columns beside it. The top's own
 cells take 2,600 um2 in all, so the region and the channels are lightly
 filled, and the top's buffers are placed only there.
