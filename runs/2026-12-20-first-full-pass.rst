@@ -194,3 +194,66 @@ Own checks on the routed slice: ``scripts/scan_check.py`` passed (6
 chains, 576 flops at most, 208 to 341 buffers and delay cells a chain, 73 s),
 and ``scripts/targets.py`` passed (utilization 51.33%, SLVT 9.65%, spares
 2.29% of the cell area, every cell within 19.9 um of a group).
+
+Project routing, first try
+--------------------------
+
+The project's first global route, on the tree that hung its memories on
+register leaves, needed a repair to hold that did not end:
+
+::
+
+   [INFO RSZ-0046] Found 294 endpoints with hold violations.
+   Iteration | Resized | Buffers | Cloned Gates |   Area   |   WNS   |   TNS   | Endpoint
+           0 |       0 |       0 |            0 |    +0.0% | -191.541 | -32279.250 | u_weights1/u_macro/wd_in[61]
+
+The weight and staging memories' clock pins sat on the same leaf nets as
+nearby flops, whose wire to the memories' pin columns and the pins' own
+load made the memories' clocks late once the wires had their global-route
+parasitics. The run was stopped after 50 minutes of hold repair. The tree
+stage now gives each memory a buffer of its own beside its clock pin, fed
+from the net of the nearest leaf buffer (commit ab64ef2). On the rebuilt
+tree the project came to +15.0 ps of setup and +19.1 ps of hold at 52.3%.
+Its second global route had no overflow (M2 32.2%, M3 31.3%, M4 11.7%, M5
+5.7%), and its repair took 34 minutes, to a worst hold slack of +8.7 ps at a
+scan input. Its detailed route had not finished when this record was
+written.
+
+Top
+---
+
+The top first ran on the partitions' placed views to try its hooks. Two
+of its runs stopped in legalization (``DPL-0036``): first a spare group that
+the grid had put on the project, then three repair buffers of long scan
+hops over the project (see Scan stitching). Its tree on those views put the
+top's flops at 5.0 ns of latency, because a placed view has no tree and its
+clock pin's path to the registers runs through one unbuffered net of 3,400
+sinks; the tree builder balanced the top's flops to that.
+
+The top then ran on the slice's routed view and the project's tree-stage
+view (``make abstracts ABSTRACT_STAGE_ire_project=4_cts``), which carry
+their trees' latency (``min_clock_tree_path`` and ``max_clock_tree_path``).
+Its first global route stopped in pin access:
+
+::
+
+   [ERROR DRT-0073] No access point for u_project/dw0_data[0] (ire_project).
+
+The plan snaps each macro to the M4 tracks by its first signal pin, which
+for the project is an M5 pin on its south edge, and left its M4 pins 18
+database units off the tracks. The top now moves each partition on to both
+its M4 and M5 tracks (commit ab64ef2). On that run the tree gave 7.5 ps of
+setup at SS after repair, with the top's flops at about 433 ps of latency
+and the project's clock pin at 156 ps.
+
+The shift simulation of the whole engine, on the top's netlist after its
+tree, the routed slice's netlist in the four slices and the project's
+netlist after its tree, flushed all 42 chains (645 s in Icarus):
+
+::
+
+   SCAN PASS level ire_top: 42 chains, 24058 flops, longest 620, 0 failures
+
+Not run in this pass: the routed top and project, their GDS and whole
+sign-off runs, flat timing across the levels and the top's targets. They
+wait for the project's detailed route.
