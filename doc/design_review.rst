@@ -134,8 +134,8 @@ that covers it.
      - Six chains in each partition, and three core chains and one ``hclk``
        chain in the top, 34 chains in all.
      - Scan shift simulation through every chain, with chain lengths
-       reported. Open, not yet run.
-     - open
+       reported (``scripts/scan_check.py``).
+     - passing (whole engine, 42 chains, first full pass)
 
    * - R11
      - Raised after the first synthesis, against the fix of R10. The project
@@ -149,8 +149,9 @@ that covers it.
        chains in all. The slices keep six chains after their expand
        parameters moved into the halo cache (3,449 flops a slice).
      - Scan shift simulation through every chain, with chain lengths
-       reported. Open, not yet run.
-     - open
+       reported (``scripts/scan_check.py``).
+     - passing (whole engine, 42 chains of at most 620 flops, first full
+       pass)
    * - R12
      - A START write is in its data phase when ``rst_n`` falls close to an
        ``hclk`` edge. The asynchronously asserted core reset level feeds the
