@@ -254,6 +254,11 @@ netlist after its tree, flushed all 42 chains (645 s in Icarus):
 
    SCAN PASS level ire_top: 42 chains, 24058 flops, longest 620, 0 failures
 
+The top's global route had no overflow (7.4% of the resources used), its
+repair took 277 s (hold on 197 endpoints), and its detailed router went from 7,193 violations after
+its first pass to 685 after its sixth (403,240 um of wire); it was still
+running, as was the project's, when this pass stopped.
+
 Not run in this pass: the routed top and project, their GDS and whole
 sign-off runs, flat timing across the levels and the top's targets. They
 wait for the project's detailed route.

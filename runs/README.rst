@@ -257,6 +257,50 @@ the clock tree or routing. Pictures are in ``runs/pictures``, made by
      - not recorded
      - not recorded
      - views without a tree, 5 ns latency
+   * - 2026-12-20 full pass, commit ab64ef2
+     - ``ire_project``
+     - clock tree
+     - +15.0
+     - 0
+     - +19.1
+     - not run
+     - not run
+     - 9,949
+     - 52.3%
+     - memories on buffers of their own
+   * - 2026-12-20 full pass, commit ab64ef2
+     - ``ire_project``
+     - global route
+     - +15 margin met
+     - 0
+     - +8.7
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+     - detailed route stopped with the session
+   * - 2026-12-20 full pass, commit ab64ef2
+     - ``ire_top``
+     - clock tree
+     - +7.5
+     - 0
+     - +20.0
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+     - on the project's tree-stage view
+   * - 2026-12-20 full pass, commit ab64ef2
+     - ``ire_top``
+     - detailed route, 6th pass
+     - not reported
+     - not reported
+     - not reported
+     - 0
+     - 685 router violations
+     - not recorded
+     - not recorded
+     - stopped with the session
 
 Records
 -------
