@@ -61,6 +61,7 @@ export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/scan_replace.tcl
 # SCAN AND SPARES
 # Chains are stitched and spare groups placed after global placement.
 export SCAN_CHAIN_LIMIT = 700
+export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_R
 export SPARE_PITCH      = 30
 export SPARE_SHARE      = 2.6
 export SPARE_TIE_CELL   = TIELOx1_ASAP7_75t_R L

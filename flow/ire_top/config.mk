@@ -40,6 +40,9 @@ export MACRO_ROWS_HALO_Y   = $(TOP_HALO)
 # partitions' chains.
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/top_scan.tcl
 export SCAN_PLAN           = {clk 36 5} {hclk 41 1}
+# The top's flops stand in the upright channels and the centre column, so
+# its chains are walked in vertical bands and seldom hop over a partition.
+export SCAN_BANDS          = vertical
 
 # Each slice has its pins on its own east edge, so every orientation below
 # turns them to the centre column.
@@ -65,9 +68,9 @@ export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/top_fences.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/top_place_post.tcl
 export SPARE_REACH           = 20
 
-# The chains' horizontal bands cross the partitions, so a few scan hops span
-# a partition and repair buffers them at points over it. Legalization must
-# reach the nearest channel, up to 90 um away, to place those buffers.
+# A few scan hops still span a partition, and repair buffers them at points
+# over it. Legalization must reach the nearest channel, up to 90 um away, to
+# place those buffers.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {100 100}
 export PLACE_DENSITY        = 0.55
 

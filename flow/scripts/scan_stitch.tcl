@@ -22,10 +22,54 @@ foreach inst [$block getInsts] {
   dict lappend domains $clock [list $inst [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
 }
 
+# PORT BUFFERS
+# The flow buffers ports before global placement, when the scan ports drive
+# nothing or are tied, so the stitch gives each scan port its own buffer:
+# scan_in drives only a buffer, and scan_out is driven only by one. Sign-off's
+# electrical check wants a buffer at each port that switches. The buffer
+# starts at the port, moved just inside the core, and is legalized later.
+set scan_port_master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+if { $scan_port_master == "NULL" } {
+  utl::error FLW 916 "no cell $::env(SCAN_PORT_BUFFER) for the scan port buffers"
+}
+proc scan_port_buffer { block master bterm name } {
+  set core [$block getCoreArea]
+  set box [$bterm getBBox]
+  set x [expr { max([$core xMin], min([$core xMax] - [$master getWidth], ([$box xMin] + [$box xMax]) / 2)) }]
+  set y [expr { max([$core yMin], min([$core yMax] - [$master getHeight], ([$box yMin] + [$box yMax]) / 2)) }]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+proc scan_port_pins { master } {
+  set in ""
+  set out ""
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getSigType] != "SIGNAL" } {
+      continue
+    }
+    if { [$mterm getIoType] == "INPUT" } {
+      set in [$mterm getName]
+    } elseif { [$mterm getIoType] == "OUTPUT" } {
+      set out [$mterm getName]
+    }
+  }
+  return [list $in $out]
+}
+lassign [scan_port_pins $scan_port_master] scan_buffer_in scan_buffer_out
+
 # ORDER BY PLACEMENT
-# Each domain's flops are walked in horizontal bands, alternately west to east
-# and east to west, and the walk is cut into the domain's chains, so that a
-# chain covers a few neighbouring bands. A band is about two flop pitches high.
+# Each domain's flops are walked in bands, alternately one way and back, and
+# the walk is cut into the domain's chains, so that a chain covers a few
+# neighbouring bands. A band is about two flop pitches wide. SCAN_BANDS is
+# horizontal (the default) or vertical: at the top the flops stand in
+# upright channels between the partitions, and vertical bands keep a chain
+# in its channel rather than hopping over a partition.
+set vertical [expr { [info exists ::env(SCAN_BANDS)] && $::env(SCAN_BANDS) == "vertical" }]
+if { [info exists ::env(SCAN_BANDS)] && $::env(SCAN_BANDS) ni {horizontal vertical} } {
+  utl::error FLW 917 "SCAN_BANDS is $::env(SCAN_BANDS), not horizontal or vertical"
+}
 set core [$block getCoreArea]
 set core_area [expr { [$core dx] * double([$core dy]) / ($dbu * $dbu) }]
 set summary {}
@@ -42,6 +86,9 @@ foreach plan $::env(SCAN_PLAN) {
   set keyed {}
   foreach flop $flops {
     lassign $flop inst x y
+    if { $vertical } {
+      lassign [list $y [expr { $x - ([$core xMin] - [$core yMin]) / double($dbu) }]] x y
+    }
     set row [expr { int(($y - [$core yMin] / double($dbu)) / $band) }]
     set key [expr { $row % 2 ? -$x : $x }]
     lappend keyed [list $row $key $inst]
@@ -82,11 +129,21 @@ foreach plan $::env(SCAN_PLAN) {
     if { $scan_in == "NULL" || $scan_out == "NULL" } {
       utl::error FLW 913 "no ports scan_in\[$port\] and scan_out\[$port\]"
     }
-    set previous [$scan_in getNet]
-    if { $previous == "NULL" } {
-      set previous [odb::dbNet_create $block "scan_in_$port"]
-      $scan_in connect $previous
+    set port_net [$scan_in getNet]
+    if { $port_net == "NULL" } {
+      set port_net [odb::dbNet_create $block "scan_in_$port"]
+      $scan_in connect $port_net
     }
+    foreach iterm [$port_net getITerms] {
+      utl::error FLW 918 "scan_in\[$port\] already drives [[$iterm getInst] getName]"
+    }
+    set buffer [scan_port_buffer $block $scan_port_master $scan_in "scan_in_buf_$port"]
+    [$buffer findITerm $scan_buffer_in] connect $port_net
+    set previous [odb::dbNet_create $block "scan_in_${port}_buffered"]
+    if { $previous == "NULL" } {
+      utl::error FLW 919 "a net scan_in_${port}_buffered exists already"
+    }
+    [$buffer findITerm $scan_buffer_out] connect $previous
     foreach inst $members {
       set si [$inst findITerm SI]
       $si disconnect
@@ -102,7 +159,14 @@ foreach plan $::env(SCAN_PLAN) {
     # logic is removed and the port moves onto the last flop's output.
     set old [$scan_out getNet]
     $scan_out disconnect
-    $scan_out connect $previous
+    set buffer [scan_port_buffer $block $scan_port_master $scan_out "scan_out_buf_$port"]
+    [$buffer findITerm $scan_buffer_in] connect $previous
+    set port_net [odb::dbNet_create $block "scan_out_$port"]
+    if { $port_net == "NULL" } {
+      utl::error FLW 919 "a net scan_out_$port exists already"
+    }
+    [$buffer findITerm $scan_buffer_out] connect $port_net
+    $scan_out connect $port_net
     if { $old != "NULL" } {
       set dead [list $old]
       while { [llength $dead] > 0 } {

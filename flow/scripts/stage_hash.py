@@ -25,6 +25,8 @@ PROJECT = {
     "PDN_STRAP_PITCH": "floorplan",
     "SCAN_PLAN": "place",
     "SCAN_CHAIN_LIMIT": "place",
+    "SCAN_PORT_BUFFER": "place",
+    "SCAN_BANDS": "place",
     "SPARE_PITCH": "place",
     "SPARE_SHARE": "place",
     "SPARE_TIE_CELL": "place",
