@@ -56,9 +56,12 @@ export PARTITION_PLAN = \
 
 # A memory's 270 pins leave its west edge on M4. A 10 um gap gives about 480
 # vertical tracks on M3 and M5 for them and room for five hold buffers on each
-# input. The lift leaves the stream registers and their wires a strip below.
+# input. The lift leaves the input stream's port buffers, registers and hold
+# buffers a strip below. With a 10 um strip the first routed top still had
+# 840 violations after five detailed-route passes, every one of them in that
+# strip and four in five on u_stream_in nets, so the strip is 24 um.
 export TOP_MEMORY_GAP  = 10.0
-export TOP_MEMORY_LIFT = 10.0
+export TOP_MEMORY_LIFT = 24.0
 
 export PDN_TCL = $(FLOW_DIR)/scripts/top_pdn.tcl
 
