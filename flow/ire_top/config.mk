@@ -62,6 +62,7 @@ export PARTITION_PLAN = \
 # strip and four in five on u_stream_in nets, so the strip is 24 um.
 export TOP_MEMORY_GAP  = 10.0
 export TOP_MEMORY_LIFT = 24.0
+export TOP_MEMORY_HEADROOM = 12.0
 
 export PDN_TCL = $(FLOW_DIR)/scripts/top_pdn.tcl
 

@@ -38,6 +38,7 @@ PROJECT = {
     "TOP_HALO": "floorplan",
     "TOP_MEMORY_GAP": "floorplan",
     "TOP_MEMORY_LIFT": "floorplan",
+    "TOP_MEMORY_HEADROOM": "floorplan",
     "TOP_FENCE_DENSITY": "place",
     "TOP_FENCE_MINIMUM": "place",
     "TOP_AHB_BAND": "place",

@@ -46,7 +46,7 @@ set die_height [expr { $core_height + 2 * $margin_y }]
 # The input buffer memories stand in the region under the project, with room
 # for the stream registers below them and the broadcast logic above.
 set region_height [expr { $core_height - $project_height - $channel }]
-set region_need [expr { $memory_height + 2 * $::env(TOP_MEMORY_LIFT) }]
+set region_need [expr { $memory_height + $::env(TOP_MEMORY_LIFT) + $::env(TOP_MEMORY_HEADROOM) }]
 if { $region_height < $region_need } {
   error [format "top region is %.1f um high, the input buffer needs %.1f" $region_height $region_need]
 }
