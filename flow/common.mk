@@ -90,6 +90,8 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/cts_post.tcl
 export PROJECT_SDC            = $(PROJECT_ROOT)/constraints/$(DESIGN_NAME).sdc
+export CTS_MEMORY_BUFFER        = BUFx4_ASAP7_75t_L
+export CTS_MEMORY_BUFFER_OFFSET = 3.0
 
 # Setup is repaired to a margin from the tree on, because extraction after
 # detailed routing cost the first routed slice 16 ps.

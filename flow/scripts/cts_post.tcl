@@ -1,18 +1,19 @@
-# MEMORY CLOCK PINS
-# Each memory set aside before the tree gets a buffer of its own beside its
-# clock pin, driven from the net that feeds the nearest register leaf buffer
-# under its old clock net, without passing a clock gate. Its latency then
-# matches the leaves around it, and its pin load and wire stay off the
-# leaf nets (hung on a leaf directly, the pins slowed the leaf's other sinks
-# past the clock slew limit and missed hold by 190 ps after global routing).
+# MEMORY AND SPARE CLOCK PINS
+# Each memory, and each spare group, set aside before the tree gets a buffer
+# of its own beside its clock pins, driven from the net that feeds the
+# nearest register leaf buffer under its old clock net, without passing a
+# clock gate. Its latency then matches the leaves around it, and its pin load
+# and wire stay off the leaf nets (hung on a leaf directly, the memory pins
+# slowed the leaf's other sinks past the clock slew limit and missed hold by
+# 190 ps after global routing).
 set block [ord::get_db_block]
-set memories {}
-foreach entry $::memory_clock_pins {
-  lassign $entry iterm root_name
-  dict lappend memories [[$iterm getInst] getName] $entry
+set groups {}
+foreach entry $::aside_clock_pins {
+  dict lappend groups [lindex $entry 2] $entry
 }
 set index 0
-dict for {name entries} $memories {
+dict for {name entries} $groups {
+  set kind [expr { [string match spare_* $name] ? "spare" : "memory" }]
   lassign [lindex $entries 0] iterm root_name
   set root [$block findNet $root_name]
   if { $root == "NULL" } {
@@ -67,17 +68,32 @@ dict for {name entries} $memories {
   set feed [[$leaf_buffer findITerm A] getNet]
 
   # OWN BUFFER
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_memory_$index]
-  set net [odb::dbNet_create $block clknet_memory_$index]
+  # A leaf-sized buffer at the row end beside the memory, where the rails are
+  # fed from one side only, read 0.63% of static drop on the routed slice
+  # against its 0.5% limit. The buffer drives one pin, so it is smaller
+  # (CTS_MEMORY_BUFFER) and stands CTS_MEMORY_BUFFER_OFFSET into the rows.
+  set master [[ord::get_db] findMaster $::env(CTS_MEMORY_BUFFER)]
+  if { $master == "NULL" } {
+    utl::error FLW 922 "no cell $::env(CTS_MEMORY_BUFFER) for the memory clock buffers"
+  }
+  set buffer [odb::dbInst_create $block $master clkbuf_${kind}_$index]
+  set net [odb::dbNet_create $block clknet_${kind}_$index]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   foreach entry $entries {
     [lindex $entry 0] connect $net
   }
-  $buffer setLocation [expr { int($pin_x) }] [expr { int($pin_y) }]
+  set macro_box [[$iterm getInst] getBBox]
+  set offset [expr { int($::env(CTS_MEMORY_BUFFER_OFFSET) * [$block getDbUnitsPerMicron]) }]
+  if { $pin_x >= ([$macro_box xMin] + [$macro_box xMax]) / 2 } {
+    set x [expr { int($pin_x) + $offset }]
+  } else {
+    set x [expr { int($pin_x) - $offset - [$master getWidth] }]
+  }
+  $buffer setLocation $x [expr { int($pin_y) }]
   $buffer setPlacementStatus PLACED
-  puts "Clock tree: $name on clkbuf_memory_$index, fed beside [$leaf_buffer getName]"
+  puts "Clock tree: $name on clkbuf_${kind}_$index, fed beside [$leaf_buffer getName]"
   incr index
 }
 detailed_placement

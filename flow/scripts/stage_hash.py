@@ -43,6 +43,8 @@ PROJECT = {
     "TOP_FENCE_MINIMUM": "place",
     "TOP_AHB_BAND": "place",
     "PROJECT_SDC": "cts",
+    "CTS_MEMORY_BUFFER": "cts",
+    "CTS_MEMORY_BUFFER_OFFSET": "cts",
     "REPAIR_SETUP_MARGIN": "cts",
     "GDS_ALLOW_EMPTY": "final",
     "PARTITIONS": None,
