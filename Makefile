@@ -82,7 +82,7 @@ check-floorplan-bad:
 # SIGN-OFF
 # Every level from its RTL to GDS, the partitions' routed views, the whole
 # sign-off run of each level and the project's own checks. It runs outside
-# CI, for about four hours on 15 cores. Every step runs, and the target fails
+# CI, for about nine hours on 15 cores. Every step runs, and the target fails
 # at the end if any step failed.
 signoff:
 	scripts/flow.sh ire_slice final

@@ -301,6 +301,105 @@ the clock tree or routing. Pictures are in ``runs/pictures``, made by
      - not recorded
      - not recorded
      - stopped with the session
+   * - 2026-12-20 second pass, commit e2eb799
+     - ``ire_slice``
+     - clock tree
+     - +13.9
+     - 0
+     - not reported
+     - not run
+     - not run
+     - not recorded
+     - 51.1%
+     - scan ports buffered
+   * - 2026-12-20 second pass, commit e2eb799
+     - ``ire_slice``
+     - routed, sign-off run
+     - +25.4
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0
+     - 5,924
+     - 51.3%
+     - SIGNOFF FAIL: IR drop 0.63%, clock slew 69.9 ps
+   * - 2026-12-20 second pass, commit c406ab1
+     - ``ire_slice``
+     - clock tree
+     - +14.4
+     - 0
+     - not reported
+     - not run
+     - not run
+     - 6,018
+     - 51.3%
+     - memory and spare clock buffers
+   * - 2026-12-20 second pass, commit c406ab1
+     - ``ire_slice``
+     - routed, sign-off run
+     - +26.3
+     - 0
+     - +12.0 (FF)
+     - 0
+     - 0
+     - 5,951
+     - 51.4%
+     - SIGNOFF PASS, 27 checks
+   * - 2026-12-20 second pass, commit e2eb799
+     - ``ire_project``
+     - clock tree
+     - +15.0
+     - 0
+     - not reported
+     - not run
+     - not run
+     - 9,953
+     - 52.3%
+     - +15 ps margin met
+   * - 2026-12-20 second pass, commit e2eb799
+     - ``ire_project``
+     - global route
+     - +7.4
+     - not reported
+     - repaired (119 buffers)
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+     - hold repaired; detailed route next
+   * - 2026-12-20 second pass, commit e2eb799
+     - ``ire_project``
+     - detailed route
+     - not reported
+     - not reported
+     - not reported
+     - 0
+     - 4 router violations after the 8th pass
+     - not recorded
+     - not recorded
+     - still routing at the stop
+   * - 2026-12-20 second pass, commit 1da2924
+     - ``ire_top``
+     - clock tree
+     - +5.1
+     - 0
+     - not reported
+     - not run
+     - not run
+     - 2,858
+     - 80.8% with partitions
+     - on the slice's first view and the project's tree view
+   * - 2026-12-20 second pass, commit 1da2924
+     - ``ire_top``
+     - routed, flow report
+     - -3.1
+     - -9.0
+     - no violation
+     - 0
+     - 0
+     - not recorded
+     - not recorded
+     - GDS merge waits for the project's GDS
 
 Records
 -------
@@ -311,3 +410,4 @@ Records
 * `2026-12-20, partition clock trees and slice routing <2026-12-20-partition-clock-tree.rst>`_
 * `2026-12-20, slice sign-off run <2026-12-20-slice-signoff.rst>`_
 * `2026-12-20, first full pass <2026-12-20-first-full-pass.rst>`_
+* `2026-12-20, second full pass <2026-12-20-second-pass.rst>`_
