@@ -40,6 +40,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The flow swaps in scan flops after floorplanning and stitches the chains by placement. The RTL only declares the scan ports and ties scan_out low."
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["cfg_ce[0]", "cfg_ce[1]", "cfg_ce[7]"]
+reason = "The project counts Ce/4 - 1 in five bits. For the accepted Ce of 32, 64, 96 and 128 that needs cfg_ce[6:2] alone, since the two low bits are 0 and Ce = 128 wraps to 31. The full byte is part of the block configuration that every partition receives."
+
+[[allow]]
+what = "constant_output"
+names = ["st_spare"]
+reason = "Revision A0 ties the spare status output low. Revision A1 drives it from spare cells as the sticky saturation flag, as the Fatwood-IRE specification describes under Revision A1 provisions."
+
 # PORT BUDGETS
 # Every port crosses the 12 um channel as register, wire, register, with the
 # top's register in the channel. We give 300 ps of the 892.8 ps period to the

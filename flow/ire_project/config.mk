@@ -38,6 +38,10 @@ export MAX_ROUTING_LAYER = M5
 export PDN_TCL           = $(FLOW_DIR)/scripts/pdn.tcl
 export PDN_STRAP_PITCH   = 3.24
 
+# The repair after global routing keeps a slew margin, in percent.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route_slew.tcl
+export REPAIR_SLEW_MARGIN   = 20
+
 # SCAN
 # Clock, first scan port and number of chains.
 export SCAN_PLAN = {clk 0 12}

@@ -46,6 +46,7 @@ PROJECT = {
     "CTS_MEMORY_BUFFER": "cts",
     "CTS_MEMORY_BUFFER_OFFSET": "cts",
     "REPAIR_SETUP_MARGIN": "cts",
+    "REPAIR_SLEW_MARGIN": "route",
     "GDS_ALLOW_EMPTY": "final",
     "PARTITIONS": None,
     "ABSTRACT_DIR": None,

@@ -1,0 +1,6 @@
+source [file join [file dirname [info script]] global_route_pre.tcl]
+
+# The estimate of global routing passed scan hops of about 40 um on an
+# SDFHx1 output that read up to 338 ps after extraction, against the 320 ps
+# limit, so the repair here aims below the limit.
+set ::env(SLEW_MARGIN) $::env(REPAIR_SLEW_MARGIN)
