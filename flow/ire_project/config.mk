@@ -38,6 +38,10 @@ export MAX_ROUTING_LAYER = M5
 export PDN_TCL           = $(FLOW_DIR)/scripts/pdn.tcl
 export PDN_STRAP_PITCH   = 3.24
 
+# Leaves longer than CTS_LEAF_SPAN, in um, are split after the tree.
+export POST_CTS_TCL  = $(FLOW_DIR)/scripts/cts_leaf_split.tcl
+export CTS_LEAF_SPAN = 60
+
 # The repair after global routing keeps a slew margin, in percent.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route_slew.tcl
 export REPAIR_SLEW_MARGIN   = 20

@@ -45,6 +45,7 @@ PROJECT = {
     "PROJECT_SDC": "cts",
     "CTS_MEMORY_BUFFER": "cts",
     "CTS_MEMORY_BUFFER_OFFSET": "cts",
+    "CTS_LEAF_SPAN": "cts",
     "REPAIR_SETUP_MARGIN": "cts",
     "REPAIR_SLEW_MARGIN": "route",
     "GDS_ALLOW_EMPTY": "final",
