@@ -89,6 +89,14 @@ export TOP_FENCE_DENSITY = 0.35
 export TOP_FENCE_MINIMUM = 3.0
 export TOP_AHB_BAND      = 3.0
 
+# GLOBAL ROUTE
+# The first routed top on routed partition views read up to 382 ps of slew
+# after extraction, against the 320 ps limit, on 150 um channel nets driven
+# by BUFx2 repair buffers, which the global route's estimate had passed. Its
+# repair keeps a slew margin, in percent, as the project's does.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route_slew.tcl
+export REPAIR_SLEW_MARGIN   = 20
+
 # FINISHING
 # The partitions' own GDS stand in for their abstracts in the merge.
 export ADDITIONAL_GDS = $(foreach p,$(PARTITIONS),$(PROJECT_ROOT)/build/flow/$(p)/results/asap7/$(p)/base/6_final.gds)
