@@ -1,5 +1,7 @@
 include = "signoff/ire_top.limits.toml"
 design = "design.json"
+# The top streams all partitions flat, so the layout checks need longer than a block.
+patience = 3
 
 [vars]
 results = "build/flow/ire_top/results/asap7/ire_top/base"
@@ -52,6 +54,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The flow swaps in scan flops after floorplanning and stitches the chains by placement. The RTL only declares the scan ports, passes the partition chains through and ties the top's own scan_out bits low."
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "An AHB-Lite slave acts on NONSEQ and SEQ alike and answers IDLE and BUSY with a zero-wait OKAY, so the register block decodes a transfer from htrans[1] alone."
 
 # CROSSINGS
 [[crossing]]
