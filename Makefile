@@ -118,8 +118,10 @@ scan-check-bad:
 # FLAT TIMING AND TARGETS
 # Both read the sign-off runs' netlists, parasitics and reports.
 flat-timing:
-	scripts/flat_timing.sh
-	scripts/flat_timing.sh --mode shift
+	status=0; \
+	scripts/flat_timing.sh || status=1; \
+	scripts/flat_timing.sh --mode shift --out build/flat_timing_shift || status=1; \
+	exit $$status
 
 targets:
 	scripts/targets.py

@@ -40,7 +40,7 @@ declare -A signoff_dir=(
   [ire_slice]=${FLAT_SLICE_DIR:-$root/build/signoff/ire_slice}
   [ire_project]=${FLAT_PROJECT_DIR:-$root/build/signoff/ire_project}
 )
-declare -A extraction=([ss]=slow [ff]=fast)
+declare -A extraction=([ss]=SS [ff]=FF)
 declare -A netlist spef
 mkdir -p "$out"
 
