@@ -400,6 +400,61 @@ the clock tree or routing. Pictures are in ``runs/pictures``, made by
      - not recorded
      - not recorded
      - GDS merge waits for the project's GDS
+   * - 2026-12-20 third pass, commit e2eb799
+     - ``ire_project``
+     - routed, sign-off run
+     - +29.4
+     - 0
+     - +11.4 (FF)
+     - 0
+     - 0
+     - 9,998
+     - 52.5%
+     - SIGNOFF FAIL: clock slew 229.8 ps, slew 338 ps, structure
+   * - 2026-12-20 third pass, commit 2697172
+     - ``ire_project``
+     - clock tree
+     - +15.0
+     - 0
+     - not reported
+     - not run
+     - not run
+     - 9,964
+     - 52.4%
+     - one long leaf split
+   * - 2026-12-20 third pass, commit 2697172
+     - ``ire_project``
+     - global route
+     - not reported
+     - not reported
+     - repaired (139 buffers)
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+     - 88 slew buffers; detailed route running at the stop
+   * - 2026-12-20 third pass, commit 41b3a9f
+     - ``ire_top``
+     - routed, sign-off run
+     - +1.4 (flow), -15.0 (sign-off)
+     - -18.6 (sign-off)
+     - -0.9 (flow)
+     - 0
+     - 0
+     - 2,924
+     - 80.9% with partitions
+     - SIGNOFF run stopped in drc: slew, setup, port skew, IR, rtl, structure
+   * - 2026-12-20 third pass, commit 66a0322
+     - ``ire_top``
+     - routed, sign-off run
+     - +11.8 (flow), -2.9 (sign-off)
+     - -4.6 (sign-off)
+     - +14.1 (sign-off)
+     - 0
+     - 0
+     - 2,960
+     - 80.9% with partitions
+     - SIGNOFF FAIL, 23 checks pass: slew, setup, port skew, IR, rtl, levels
 
 Records
 -------
@@ -411,3 +466,4 @@ Records
 * `2026-12-20, slice sign-off run <2026-12-20-slice-signoff.rst>`_
 * `2026-12-20, first full pass <2026-12-20-first-full-pass.rst>`_
 * `2026-12-20, second full pass <2026-12-20-second-pass.rst>`_
+* `2026-12-20, third pass: every level routed and signed off <2026-12-20-third-pass.rst>`_
