@@ -52,7 +52,14 @@ its own cause:
   2697172 the project's tree stage splits any leaf wider than 60 um into
   strips, each with a leaf buffer of its own.
 
-Both slew rows are in ``signoff/pending`` with their figures.
+Both slew rows are in ``signoff/pending`` with their figures. A second
+whole run with the allowances and the pending rows, on the same layout,
+ended:
+
+::
+
+   SIGNOFF OPEN ire_project (not signed off): 26 passed; open: clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
 ``scripts/scan_check.py`` passed the project's 12 chains (6,842 flops,
 longest 571) and ``scripts/targets.py`` passed its utilization (52.49%),
 SLVT share (14.04%), spare area (2.307%) and spare reach (19.78 um).
@@ -166,7 +173,13 @@ The ``rtl`` check is not decided. With the tied-off bits under
 random runs, and those never start a block, since a START needs a valid
 configuration written over AHB-Lite. The bits must stay in the netlist, or
 get a reset in the RTL, for the check to prove them. The ``levels`` check
-reads the project's own run, which fails.
+reads the project's own run, which failed at the time; run alone after the
+project's second run, it is open:
+
+::
+
+   OPEN  levels       1 of 2 items passed, 9 s
+         fail ire_project: build/signoff/ire_project/report.json says OPEN
 
 Port skew. The input stream's 256 registers ``u_stream_in/beat_data`` are
 clocked about 60 ps after the mean of the 545 port registers at every
@@ -285,5 +298,5 @@ Not done in this pass
 - No own IR analysis with the partitions' current spread over their pins.
 - The ``rtl`` check of the top is not decided for 14 registers of the
   input stream.
-- The top's ``levels`` check reads the project's run, which fails, so the
-  top cannot pass before the project does.
+- The top's ``levels`` check reads the project's run, which is open, so
+  the top cannot pass before the project does.

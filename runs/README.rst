@@ -410,7 +410,7 @@ the clock tree or routing. Pictures are in ``runs/pictures``, made by
      - 0
      - 9,998
      - 52.5%
-     - SIGNOFF FAIL: clock slew 229.8 ps, slew 338 ps, structure
+     - SIGNOFF FAIL on structure, then OPEN: clock slew 229.8 ps, slew 338 ps
    * - 2026-12-20 third pass, commit 2697172
      - ``ire_project``
      - clock tree
