@@ -67,7 +67,7 @@ stage_hashes() {
   while read -r stage value by_rtl; do
     hash[$stage]=$value
     rtl_hash[$stage]=$by_rtl
-  done < <(echo "$settings" | SYNTH_OUTPUT=$netlist python3 "$root/flow/scripts/stage_hash.py")
+  done < <(echo "$settings" | SYNTH_OUTPUT=$netlist PROJECT_ROOT=$root python3 "$root/flow/scripts/stage_hash.py")
 }
 stage_hashes
 

@@ -46,6 +46,11 @@ PROJECT = {
     "CTS_MEMORY_BUFFER": "cts",
     "CTS_MEMORY_BUFFER_OFFSET": "cts",
     "CTS_LEAF_SPAN": "cts",
+    "CTS_GATE_LEAF": "cts",
+    "CTS_GATE_SPAN": "cts",
+    "CTS_GATE_CELL": "cts",
+    "CTS_GATE_PROXY": "cts",
+    "GRT_LAYER_ADJUSTMENTS": "route",
     "REPAIR_SETUP_MARGIN": "cts",
     "REPAIR_SLEW_MARGIN": "route",
     "GDS_ALLOW_EMPTY": "final",
@@ -104,11 +109,20 @@ def tool_versions():
 RTL_VARIABLES = {"VERILOG_FILES", "RTL_SEARCH"}
 
 
+# Paths inside the checkout count relative to it, so that a clone at another
+# path keeps its results valid.
+ROOT = os.environ.get("PROJECT_ROOT") or str(Path(__file__).resolve().parents[2])
+
+
+def relative(value):
+    return re.sub(rf"{re.escape(ROOT)}(?=/|$)", "<root>", value)
+
+
 def stage_digest(previous, values):
     digest = hashlib.sha256(previous.encode())
     seen = set()
     for name, value in sorted(values):
-        digest.update(f"{name}={value}\n".encode())
+        digest.update(f"{name}={relative(value)}\n".encode())
         for word in value.split():
             if word.startswith("/") and Path(word).is_file():
                 digest.update(file_digest(Path(word), seen))
