@@ -230,6 +230,167 @@ that covers it.
        measures insertion and skew at every flop and memory clock pin.
      - open, see the first full pass in runs/
 
+   * - R17
+     - Raised by the review of the Revision A1 section, like R18 to R29. A
+       fill word for bank 1 waits on ``slot_busy`` while a window read of
+       banks 0 to 2 meets it at ``window_columns`` = 3. Neither is granted,
+       and if ``slot_busy`` waits for the depthwise the slice deadlocks.
+     - moderate as raised, does not occur in A0
+     - None to the rule. ``slot_busy`` is ``tile_open & slot_full[fill_slot]``.
+       A tile is opened only after the previous one has drained (write and
+       skid registers empty), and nothing is loaded while ``fill_wait`` is
+       1, so ``fill_valid`` is 0 whenever ``slot_busy`` is 1. The section now
+       defines ``slot_busy``, states this, and has the A1 RTL assert it.
+     - The assertion in every A1 run, and the A1 test Row-start conflict.
+     - open: A1 testbench not yet written
+   * - R18
+     - "A step needs three columns" let RTL that steps at a count of three
+       issue the first step in cycle 5 instead of 4, and a release on the
+       edge of a row-start clear was left open. The test placed a fill word
+       in each of cycles 1 to 3, which cannot happen, because the first word
+       holds the only fill write register until cycle 4.
+     - moderate
+     - The step condition is given exactly (the count, plus one for a read
+       granted in the cycle before, at least three), the clear takes
+       priority over a release, and no capture is pending at a row end. The
+       test is now three runs with one word first offered in cycle 1, 2 or
+       3, each granted in cycle 4.
+     - Row-start conflict, in the slice testbench.
+     - open: A1 testbench not yet written
+   * - R19
+     - The A1 cost of up to 384 cycles a tile was set against the
+       1,060-cycle margin, which the requirements also charge with the
+       conflicts of A0.
+     - minor
+     - The section quotes the A0 measurement instead (10,005 in the
+       workload run). Reading the workload test showed that the figure spans
+       a last tile with a pad row (81 pixels instead of 90), so it reads up
+       to about 384 cycles low for an inner row. With both, a tile takes
+       about 10,800 cycles against 11,300, and the A1 measurement decides.
+     - Revision and throughput (``test=workload`` on A1).
+     - open: not yet run on A1
+   * - R20
+     - A START queued while ``BUSY`` would clear the flag about 14 ``clk``
+       edges after it was set, so a read after ``BLOCK_DONE`` could return
+       0 and the flag could read 1 while ``PENDING`` is 1.
+     - moderate as raised, does not occur in A0
+     - None needed. The AHB block answers START with ERROR while the start
+       toggle differs from the synchronized finish toggle or ack toggle
+       (``PENDING`` or ``BUSY``), as the Fatwood-IRE interface
+       specification, section Responses, gives, so no START is queued. The
+       section now says so, and the 20 ns level stands outside a core reset.
+     - ``test=ahb_errors`` (START while ``BUSY`` and while ``PENDING``) for
+       A0, not run again for this review. Flag across two blocks for A1.
+     - open: A1 testbench not yet written
+   * - R21
+     - The project test drove the block-start port in the cycle whose ending
+       edge registers a saturating value. The project's input register
+       delays it, so the clear lands one edge after the set and the flag
+       reads 0 whichever has priority.
+     - moderate
+     - The port is pulsed one cycle earlier, so that the registered
+       block-start is high in that cycle, and the flag must be 0 after the
+       edge.
+     - Saturation on the last beat, its project testbench part.
+     - open: A1 testbench not yet written
+   * - R22
+     - ``rst_n`` falls with the flag at 0, and a saturating value registered
+       just before the project's reset sets it for one ``clk`` cycle, which
+       the synchronizer may pass before ``CORE_RESET`` reads 1. The reset
+       tests did not require the flag to be 1 first, so a flag without reset
+       could pass them, and an ``hresetn`` released before the first
+       saturation had crossed would fail a correct design. The overlap order
+       was not given.
+     - moderate
+     - Reads before the first read that returns ``CORE_RESET`` = 1 may
+       return either value, and the claim of no missed change is limited to
+       outside a core reset. The 0 after the release holds from the
+       ``CORE_RESET`` timing and the shortest ``rst_n`` of the Fatwood-IRE
+       interface specification, sections Status and Resets, which the
+       section now cites. Each reset case first reads ``SATURATED`` = 1, the
+       core reset uses the shortest ``rst_n`` with a read in every cycle
+       across the release, and both overlap orders are run.
+     - Flag across resets, in the top-level testbench.
+     - open: A1 testbench not yet written
+   * - R23
+     - The bound of five ``hclk`` cycles from ``BUSY`` to the clear, and
+       the flag crossing no later than block done, held only at 1.12 GHz
+       and 400 MHz. At a ``clk`` of 1.0 GHz the bound is six cycles, and
+       below 224 MHz ``hclk`` the flag can cross after block done.
+     - moderate
+     - The clear is given in edges, the bound as ``1 + ceil(11 x Tclk /
+       Thclk)`` ``hclk`` cycles (five at the nominal clocks), and the
+       block-done order as holding while five ``clk`` periods are at least
+       one ``hclk`` period.
+     - Flag across two blocks, at the nominal clocks.
+     - open: A1 testbench not yet written
+   * - R24
+     - The latency rule counts from the ``clk`` edge that changes the flag,
+       which a top-level testbench cannot see at the ports, and
+       ``ire_ahb_tb``, where ``st_spare`` can be driven, ties it low.
+     - moderate
+     - The latency test runs in ``ire_ahb_tb`` with ``st_spare`` driven from
+       a register on an asynchronous clock at several phases, and the
+       top-level testbench does not check the latency read by read.
+     - Synchronizer latency, in ``ire_ahb_tb``.
+     - open: A1 testbench not yet written
+   * - R25
+     - The new crossing through ``st_spare`` had no max-delay bound and no
+       crossing entry, and ``st_spare`` was constant in A0, so an ECO route
+       through spare buffers longer than an ``hclk`` period would break the
+       latency rule without a sign-off check.
+     - moderate
+     - The A1 top constraints bound the path by one ``clk`` period
+       (892.8 ps) with a written reason, as for the other crossings from
+       ``clk`` to ``hclk``, and the A1 sign-off configuration of the top
+       lists the synchronizer under its crossings.
+     - A1 sign-off of ``ire_top``.
+     - open: A1 constraints not yet written
+   * - R26
+     - "STATUS with the block still running" compared bit 4 with the
+       model's flag, but a read made before the first saturating output is
+       requantized returns 0 on a correct design. "STATUS after the
+       interrupted block" is read after the block has finished and is not
+       affected.
+     - moderate
+     - The model reports the first saturating beat. The check expects 0
+       before that output is requantized, 1 from the fourth ``hclk`` edge
+       after its beat is taken, and either value in between.
+     - That check of ``test=ahb_reset``, changed for A1.
+     - open: A1 testbench not yet written
+   * - R27
+     - The section said ``SATURATED`` has no meaning while ``SHAPE_ERROR``
+       is 1, while its test required it to read 1 after a rejected START.
+     - moderate
+     - A START rejected for its shape starts no block, so the flag keeps the
+       previous block's value. The test stands, and the point is listed for
+       the customer to agree to.
+     - Outputs at the bound.
+     - open: A1 testbench not yet written
+   * - R28
+     - The requirements list two changes, but A1 also changes ``ID`` from
+       0x49524530 to 0x49524531, so A0 software that compares the whole word
+       rejects A1.
+     - moderate
+     - Kept, because A0 reads ``STATUS`` bit 4 as 0, which on A1 would mean
+       that no output saturated, so software must tell the revisions apart.
+       The section names it a third metal edit and lists it for the customer
+       to agree to.
+     - Revision and throughput.
+     - open: customer agreement, A1 testbench not yet written
+   * - R29
+     - The section said the model returns only clamped values, yet quoted
+       14 to 461 saturating outputs a case, and an output equal to ``hi_p``
+       cannot be told from a clamped one.
+     - minor
+     - The counts were made again from the model's project accumulators
+       requantized without the clamp, which gives 14 to 461 (and 3 to 37
+       outputs a case that equal a bound without saturating), and the
+       section says how. For A1 the model reports the flag and the first
+       saturating beat of each case.
+     - Every A1 test of the flag, through the model.
+     - open: model change not yet made
+
 Also checked and found sound were the memory depths at ``Ce = 128`` and
 ``Cin = 32``, the single-port access rates, the inner-tile cadence, the
 broadcast latency and its credit loop, the absence of a circular wait between

@@ -640,5 +640,341 @@ cells, so A0 carries the nets and ports that the two changes need.
   saturates, cleared when the next block starts, and read in STATUS bit 4. In
   A0 the project output ``st_spare`` is driven by a tie-low cell and routed in
   the top to the AHB block, and STATUS bit 4 reads 0. The flag, its clear at
-  START, its two-flop synchronizer on ``hclk`` and the read-mux term are built
-  from spares in A1.
+  the block start, its two-flop synchronizer on ``hclk`` and the read-mux term
+  are built from spares in A1.
+
+The routed A0 databases must keep every bit of ``bank_conflict``,
+``fill_wait``, the output requantizer's saturation condition and
+``st_spare`` with its wire to the AHB block's input, and the top must hold
+an adjacent pair of spare flops on ``hclk`` beside the AHB block.
+
+Revision A1
+-----------
+
+Revision A1 belongs to the next stepping and is delivered beside A0. It
+makes the two changes of the requirements. In each slice a window read wins
+a bank conflict while the window buffer holds fewer than two columns. In the
+project a sticky flag records that an output of the block saturated, and
+software reads it in ``STATUS`` bit 4. A third metal edit, beyond the two
+changes of the requirements, sets the revision in ``ID``. It is made because
+A0 reads ``STATUS`` bit 4 as 0, which on A1 would mean that no output
+saturated, so software must tell A1 from A0. The edit flips bit 0 of the
+``ID`` read term in the top's ECO, beside the ``STATUS`` term. Each change is an
+ECO script on the routed database of its level (``ire_slice`` for the
+arbiter, ``ire_project`` and ``ire_top`` for the flag and ``ID``), proved
+equivalent to the patched RTL and signed off again.
+
+We wrote this section from the A0 RTL and the reference model, ahead of the
+A1 RTL patch. None of it has been simulated or implemented yet.
+
+.. list-table:: Register fields changed in A1
+   :header-rows: 1
+
+   * - register
+     - field
+     - A0
+     - A1
+   * - ``ID`` (0x000)
+     - [31:8] block code 0x495245 ("IRE"), [7:0] revision as an ASCII
+       digit (new fields)
+     - 0x49524530
+     - 0x49524531
+   * - ``STATUS`` (0x008)
+     - [4] ``SATURATED``, RO
+     - reserved, reads 0
+     - saturation flag of the last block that ran, 0 after a core reset
+
+Bank conflicts
+~~~~~~~~~~~~~~
+
+A conflict on bank ``n`` of a slice is a ``clk`` cycle in which the fill
+write register holds a word for bank ``n`` (``fill_valid``) and the
+depthwise requests a window read that includes bank ``n``
+(``bank_conflict[n]``). A fill write uses one bank and a window read three,
+so at most one bank is in conflict in a cycle. The read is granted on all
+three of its banks or on none, and each slice decides for itself.
+
+The decision uses ``window_columns``, the registered column count of the
+slice's window buffer, as it stands in the conflict cycle. The count rises
+two edges after a read is granted (grant, capture register, count), so a
+column granted in the conflict cycle or in the cycle before is not yet
+counted. It falls when a step on the last channel of a column releases that
+column. It is cleared at a row start, and the clear takes priority over a
+release on the same edge. No capture is pending then, because the last read
+of a row is captured at least seven cycles before the row ends.
+
+.. list-table:: Winner of a bank conflict
+   :header-rows: 1
+
+   * - ``window_columns`` in the conflict cycle
+     - A0
+     - A1
+   * - 0 or 1
+     - fill write
+     - window read
+   * - 2 to 4
+     - fill write
+     - fill write
+
+In A1 the arbiter computes::
+
+    read_first = (bank_conflict != 0) && (window_columns < 2)
+    fill_wait  = slot_busy || read_first
+    read_grant = read_request && ((bank_conflict == 0) || read_first)
+
+``fill_grant`` stays ``fill_valid && !fill_wait``, so a losing write leaves
+its bank to the read address. ``slot_busy`` is the wait of A0. It is 1 while
+the fill has opened a tile whose slot the depthwise has not yet released.
+The fill opens a tile only after every word of the previous tile has been
+written, and loads nothing while ``slot_busy`` holds ``fill_wait``, so the
+fill write register is empty whenever ``slot_busy`` is 1 and no conflicting
+write ever waits for it. The A1 RTL asserts that ``fill_valid`` and
+``slot_busy`` are never 1 together.
+
+* A step issues in a cycle in which ``window_columns``, plus one if a read
+  was granted in the cycle before, is at least three. A column is released
+  only by a step, so inside a row the count does not fall below two and the
+  new rule acts only while a row loads.
+* Counting the row start as cycle 0, the first three reads of a row are
+  granted in cycles 1, 2 and 3 at counts 0, 0 and 1, and the first step
+  issues in cycle 4 (count 2 plus the read of cycle 3) whatever the fill
+  does. The fourth read (the column fetched ahead) sees a count of 2 in
+  cycle 4 and loses a conflict as in A0.
+* A losing fill write keeps its word, bank and address in the fill write
+  register and is written in the first cycle in which it does not lose,
+  which is cycle 4 at the latest. While it waits, ``fill_wait`` also holds
+  back the next command, halo read and padding word. An expand word that
+  arrives meanwhile is parked in the skid register. Expand words come at
+  least eight cycles apart and a halo read is issued only when a register is
+  free for its data, so no fill write is lost, and the assertion on a lost
+  fill word stays in place.
+* The depthwise no longer stalls while a row loads. Inside a row it can
+  still wait for the column fetched ahead when fill writes hold its banks,
+  as in A0.
+* The expand can now lose a cycle when a pixel take falls in a wait. That is
+  at most three cycles at each depthwise row start, or ``3 x 8 x Ce/32``
+  cycles a tile in a slice (96 at ``Ce = 128``), and 384 if the delays of
+  the four slices add up through the broadcast credits.
+
+The tile margin of 1,060 cycles (section Cadence) already has to cover the
+conflict cycles of A0, so the room left for A1 is taken from measurement.
+A0 gives ``FIGURE tile_cycles`` 10,005 in the workload run. The run takes
+that figure between the first beats of tile rows 1 and 2 of a three-row
+image, and the first tile of row 2 has a pad row and expands 81 pixels
+instead of 90, so an inner tile row can take up to about 384 cycles a tile
+more (``9 x 128 / 3``). With that and the 384 cycles of A1, a tile takes
+about 10,800 cycles against the limit of 11,300. The figure is measured
+again on A1, and that measurement decides.
+
+At the ports A1 gives the same result beats in the same order as A0. The
+depthwise reads the slot of tile ``t`` while the fill writes the slot of
+tile ``t+1``, so the order of a read and a write in one bank cannot change a
+value. Only the cycle timing within a block may move.
+
+Saturation flag
+~~~~~~~~~~~~~~~
+
+A project output ``y[o](y,x)`` saturates when its value before the clamp
+(``v`` in ``RQ``, Fatwood-IRE interface specification, section
+Requantization) lies outside the block's range, that is ``v < lo_p`` or
+``v > hi_p``. These are the cases in which the clamp changes the value, and
+an output equal to ``lo_p`` or ``hi_p`` does not saturate. Only output
+channels ``o < Cout`` count. The project also computes channels ``Cout`` to
+31 from stale weights and parameters and sends them as zero, and they must
+not set the flag. Clamps in the expand and depthwise stages do not count.
+The requantizer limits its shifted value to 10 bits before the zero point is
+added, and a value so limited always ends outside ``lo_p`` to ``hi_p``, so
+the limit adds no case.
+
+The flag is one register in the project, on ``clk``.
+
+* Set. A saturating output sets the flag on the edge at which the output
+  requantizer registers its clamped value. Only values of a pixel whose
+  drain is outstanding count, as for the project's ``res_valid``, so a value
+  left in the requantizer by a reset or a block start does not set it. The
+  last channel of a pixel is registered one cycle before ``res_valid``
+  rises, so the flag is set at least three ``clk`` edges before the pixel is
+  offered on ``out_data``.
+* Clear. The next block starts when the project takes the core's
+  block-start pulse. The flag is cleared on the edge that ends the cycle in
+  which the project's registered block-start input is high, which is the
+  eleventh ``clk`` edge after the core copies the configuration (the copy
+  that turns ``PENDING`` into ``BUSY``). A START rejected for its shape
+  starts no block and makes no block-start pulse, so the flag keeps the
+  previous block's value while ``SHAPE_ERROR`` is 1.
+* A START written while ``PENDING`` or ``BUSY`` is 1 gets ERROR (Fatwood-IRE
+  interface specification, section Responses), so a START is never queued
+  behind a running block. The next block starts only after the last beat of
+  the previous one has been taken and ``BUSY`` has fallen.
+* Set and clear in one cycle. The clear wins and the flag is 0 after the
+  edge, because a value in the requantizer at a block start belongs to no
+  pixel of the new block. The two do not meet in operation.
+
+``st_spare`` carries the flag to the AHB block, where it passes a two-flop
+synchronizer on ``hclk`` without reset. ``SATURATED`` is the synchronizer
+output while ``CORE_RESET`` is 0, and reads 0 while ``CORE_RESET`` is 1, as
+``BUSY`` and ``PENDING`` do. The A1 top constraints bound the path from the
+project's flag register through ``st_spare`` to the first synchronizer stage
+by one ``clk`` period (892.8 ps), as for the other crossings from ``clk`` to
+``hclk``, with the written reason that the latency below holds only if the
+flag reaches the synchronizer within one ``hclk`` period. The A1 sign-off
+configuration of the top lists the new synchronizer under its crossings.
+
+* A change of the flag reaches the synchronizer output on the second or
+  third ``hclk`` edge after the ``clk`` edge that made it. ``hrdata``
+  returns ``STATUS`` as it stood in the address phase. A read whose address
+  phase ends on the second edge or earlier returns the old value, one that
+  ends on the third edge may return either, and one that ends on the fourth
+  edge or later returns the new value. Once a read has returned the new
+  value, later reads return it too.
+* Outside a core reset the flag changes at most twice a block, and each
+  level holds for more than 20 ns, so the synchronizer misses no change.
+* The last saturation of a block sets the flag at least five ``clk`` edges
+  before the core toggles block done. While that is at least one ``hclk``
+  period (4.46 ns against 2.5 ns at the nominal clocks, and true for
+  ``hclk`` down to 224 MHz), the synchronizer output of the flag changes no
+  later than that of block done. A ``STATUS`` read made after
+  ``BLOCK_DONE`` has been read as 1, or one that returns ``BUSY`` = 0 after
+  the block, then returns the block's final flag.
+* After an accepted START, ``SATURATED`` keeps the previous block's value
+  while ``PENDING`` is 1. The clear reaches the reads whose address phase
+  ends on the fourth ``hclk`` edge after the clear or later. Counted from
+  the first read that returns ``BUSY`` = 1, that is at most
+  ``1 + ceil(11 x Tclk / Thclk)`` ``hclk`` cycles, five at the nominal
+  clocks. From then on it reads 0 until the new block saturates. Software
+  reads ``SATURATED`` after ``BLOCK_DONE`` and before the next START.
+
+.. list-table:: Saturation flag at a reset
+   :header-rows: 1
+
+   * - event
+     - flag
+     - ``SATURATED``
+   * - ``rst_n`` low (core reset)
+     - cleared by the project's reset on the fifth or sixth ``clk`` edge
+       after ``rst_n`` falls, then 0 until a later block saturates
+     - either value in the reads before the first read that returns
+       ``CORE_RESET`` = 1, then 0 in that read and every read after it,
+       until a later block saturates
+   * - ``hresetn`` low (AHB reset)
+     - kept, and still set by outputs of the running block
+     - no transfer is taken during the reset, and from the first transfer
+       after the release it reads the flag again
+   * - both overlapping, in either order
+     - as for the core reset
+     - as for the core reset
+
+A saturating output registered in the cycles before the project's reset can
+set the flag for as little as one ``clk`` cycle, which the synchronizer may
+pass or miss, so the reads before ``CORE_RESET`` = 1 are not defined. A
+read whose address phase ends on the fourth ``hclk`` edge after the sixth
+``clk`` edge after ``rst_n`` falls, or later, sees the cleared flag (15.4 ns
+after the fall at most).
+``CORE_RESET`` reads 1 until the sixth or seventh ``hclk`` edge after
+``rst_n`` rises (Fatwood-IRE interface specification, section Status),
+which is later for every ``rst_n`` of at least the shortest width given in
+section Resets of that document. The first read that returns
+``CORE_RESET`` = 0 therefore returns ``SATURATED`` = 0 as well.
+
+Points for the customer
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The customer must agree to the points below, where A1 goes beyond the two
+changes of the requirements or reads them in one of several ways.
+
+* The ``ID`` edit. A0 software that compares the whole ``ID`` word with
+  0x49524530 rejects A1.
+* A START rejected for its shape starts no block, so ``SATURATED`` keeps the
+  previous block's flag beside ``SHAPE_ERROR`` = 1.
+* A core reset clears the flag, and the reads made between the fall of
+  ``rst_n`` and the first read that returns ``CORE_RESET`` = 1 can return
+  either value.
+
+Open points for the ECO
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* The set term is the clamp comparison of the output requantizer, which may
+  have been merged with the output multiplexer in synthesis. It must be kept
+  as a net in A0 (section Revision A1 provisions), or else rebuilt beside
+  the routed netlist.
+* The synchronizer needs an adjacent pair of spare flops on ``hclk`` beside
+  the AHB block, which A0 must provide.
+* The new wait term runs from ``window_columns`` and the read request
+  through ``fill_wait`` to the command take and the halo cache read enable
+  in one cycle. The slice's timing is signed off again on that path.
+
+A1 testbench
+~~~~~~~~~~~~
+
+The reference model returns only clamped values today. For the A1
+testbench it must also report, for each case, whether any project output
+saturates and which result beat holds the first saturating output. We
+counted the saturating outputs of the present cases from the model's
+project accumulators, requantized without the clamp. Every supported case
+saturates (14 to 461 project outputs a case), so the tests below that need a
+block without saturation, or with it only in the last pixel, need new
+generated cases.
+
+* Row-start conflict, in the slice testbench. Three runs, in each of which
+  one fill word for a read bank is first offered in cycle 1, 2 or 3 after a
+  row start. In every run the reads are granted in cycles 1 to 3, the write
+  waits with its word and address held and is granted in cycle 4 against
+  the fourth read, the first step issues in cycle 4 and the fourth read is
+  granted in cycle 5. The bank contents and depthwise words match the
+  model.
+* Flag across two blocks, in the top-level testbench. Block A saturates and
+  block B does not. ``SATURATED`` reads 1 after ``BLOCK_DONE`` of A, keeps 1
+  while ``PENDING`` is 1, reads 0 within the bound given above after the
+  first read that returns ``BUSY`` = 1, and reads 0 at ``BLOCK_DONE`` of B.
+* Outputs at the bound. A block whose outputs reach ``lo_p`` and ``hi_p``
+  but never pass them, and a block with ``Cout`` below 32 after one that
+  leaves saturating parameters in the channels above ``Cout``, both end with
+  ``SATURATED`` = 0. A START rejected for its shape after a saturating block
+  reads ``SHAPE_ERROR`` and ``SATURATED`` both 1.
+* Flag across resets, in the top-level testbench. Each case first reads
+  ``SATURATED`` = 1 in a running block and only then asserts its reset. With
+  ``rst_n`` alone, held low for the shortest time, ``SATURATED`` reads 0 from
+  the first read that returns ``CORE_RESET`` = 1. ``STATUS`` is read in every
+  ``hclk`` cycle across the release, and the first read that returns
+  ``CORE_RESET`` = 0 also returns ``SATURATED`` = 0. With ``hresetn`` alone
+  it reads 1 in the first transfer after the release, and the block ends
+  with ``SATURATED`` = 1. With both overlapping, once with ``rst_n`` first
+  and once with ``hresetn`` first, it behaves as for ``rst_n``.
+* Saturation on the last beat. The only saturating output is channel
+  ``Cout - 1`` of the last pixel, and START is written in the first cycle
+  after ``BUSY`` reads 0. The read before the START returns ``SATURATED`` = 1,
+  and the reads after it follow the rule above. In the project testbench
+  the block-start port is pulsed one cycle before the cycle whose ending
+  edge registers a saturating value, so that the registered block-start is
+  high in that cycle, and the flag must be 0 after that edge.
+* Synchronizer latency, in the AHB block testbench (``ire_ahb_tb``).
+  ``st_spare`` is driven from a register on a clock asynchronous to
+  ``hclk``, at several phases, and ``STATUS`` is read in every ``hclk``
+  cycle across a set and a clear. The values read follow the latency given
+  above, and no read returns the old value after one has returned the new.
+  The top-level testbench does not check the latency read by read, because
+  the edge that sets the flag is not seen at the ports.
+* Revision and throughput. ``ID`` reads 0x49524531, and the workload run
+  gives ``FIGURE tile_cycles`` of at most 11,300.
+
+What A1 leaves unchanged
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ports, the stream format, the arithmetic, the result beats, the other
+registers and fields, the resets and the crossings of A0 are unchanged, and
+the flag adds one crossing. The A0 tests must pass on A1 except the checks
+below, which read ``STATUS`` bit 4 or ``ID``. We found them by reading the
+testbenches.
+
+* ``ire_tb``: ``ID`` in the reset-value check and after the AHB reset, and
+  the whole-word ``STATUS`` checks that follow a block with no core reset in
+  between. "STATUS at BLOCK_DONE", "STATUS after block A", "STATUS after
+  block B" and "STATUS after the interrupted block" are read after their
+  block has finished and compare bit 4 with the model's flag. "STATUS with
+  the block still running" is read during the block. It expects 0 in reads
+  made before the first saturating output is requantized, 1 in reads whose
+  address phase ends on the fourth ``hclk`` edge after the beat that holds
+  it is taken or later, and either value in between.
+* ``ire_ahb_tb``: the two ``ID`` reads. Its A0 checks keep ``st_spare`` low,
+  so their ``STATUS`` values hold.
+* ``ire_project_tb``: the check that ``st_spare`` stays low.
