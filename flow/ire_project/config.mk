@@ -38,6 +38,9 @@ export MAX_ROUTING_LAYER = M5
 export PDN_TCL           = $(FLOW_DIR)/scripts/pdn.tcl
 export PDN_STRAP_PITCH   = 3.24
 
+# Global routing keeps M2 and M3 for short and pin-access wires.
+export GRT_LAYER_ADJUSTMENTS = M2 0.6 M3 0.45 M4 0.15 M5 0.15
+
 # Leaves longer than CTS_LEAF_SPAN, in um, are split after the tree.
 export POST_CTS_TCL  = $(FLOW_DIR)/scripts/cts_leaf_split.tcl
 export CTS_LEAF_SPAN = 60

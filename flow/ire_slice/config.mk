@@ -39,6 +39,9 @@ export MAX_ROUTING_LAYER = M5
 export PDN_TCL           = $(FLOW_DIR)/scripts/pdn.tcl
 export PDN_STRAP_PITCH   = 3.24
 
+# Global routing keeps M2 and M3 for short and pin-access wires.
+export GRT_LAYER_ADJUSTMENTS = M2 0.6 M3 0.45 M4 0.15 M5 0.15
+
 # SCAN
 # Clock, first scan port and number of chains.
 export SCAN_PLAN = {clk 0 6}

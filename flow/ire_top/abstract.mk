@@ -9,6 +9,9 @@ ABSTRACT_DIR   = $(PROJECT_ROOT)/build/flow/abstracts
 # and ABSTRACT_STAGE_<partition> sets the stage of one partition alone.
 ABSTRACT_STAGE ?= 6_final
 
+# Slew of the top's buffer at each partition clock pin, in ps.
+ABSTRACT_CLOCK_SLEW ?= 15
+
 placed_db = $(PARTITION_WORK)/$(1)/results/asap7/$(1)/base/$(or $(ABSTRACT_STAGE_$(1)),$(ABSTRACT_STAGE)).odb
 
 # Views are redone when the content of the database, this script or the
@@ -17,7 +20,7 @@ placed_db = $(PARTITION_WORK)/$(1)/results/asap7/$(1)/base/$(or $(ABSTRACT_STAGE
 source_digest = $(ABSTRACT_DIR)/$(1).source
 $(shell mkdir -p $(ABSTRACT_DIR))
 $(foreach p,$(PARTITIONS),$(shell \
-  digest=$$(test -f $(call placed_db,$(p)) && cat $(call placed_db,$(p)) $(PROJECT_ROOT)/flow/scripts/abstract.tcl \
+  digest=$$(test -f $(call placed_db,$(p)) && cat $(call placed_db,$(p)) $(PROJECT_ROOT)/flow/scripts/abstract.tcl $(PROJECT_ROOT)/flow/ire_top/abstract.mk \
     $(PROJECT_ROOT)/constraints/$(p).sdc | sha256sum | cut -d' ' -f1); \
   [ "$$digest" = "$$(cat $(call source_digest,$(p)) 2>/dev/null)" ] || echo "$$digest" > $(call source_digest,$(p))))
 
@@ -33,6 +36,7 @@ orfs_run = $(MAKE) --no-print-directory -C $(FLOW_HOME) run \
   RUN_LOG_NAME_STEM=abstract_$(2) \
   ABSTRACT_CORNER=$(2) \
   ABSTRACT_DIR=$(ABSTRACT_DIR) \
+  ABSTRACT_CLOCK_SLEW=$(ABSTRACT_CLOCK_SLEW) \
   ABSTRACT_ODB=$(call placed_db,$(1))
 
 $(ABSTRACT_DIR)/%.source:
@@ -47,6 +51,7 @@ $(ABSTRACT_DIR)/$(1).lef $(ABSTRACT_DIR)/$(1)_slow.lib &: $(call source_digest,$
 	$$(call orfs_run,$(1),slow)
 	test -s $(ABSTRACT_DIR)/$(1).lef
 	test -s $(ABSTRACT_DIR)/$(1)_slow.lib
+	test -s $(ABSTRACT_DIR)/$(1)_slow.latency
 
 $(ABSTRACT_DIR)/$(1)_fast.lib: $(call source_digest,$(1))
 	$$(call orfs_run,$(1),fast)

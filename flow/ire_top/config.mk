@@ -89,6 +89,19 @@ export TOP_FENCE_DENSITY = 0.35
 export TOP_FENCE_MINIMUM = 3.0
 export TOP_AHB_BAND      = 3.0
 
+# CLOCK TREE
+# The partitions' clock pins get branches of their own from the port, and
+# every leaf of clk is then delayed to the latest, partitions with their view
+# latency. The flat tree had the top's registers at 344 to 451 ps against 414
+# to 541 ps inside the partitions.
+export CTS_ROOT_BUFFER      = BUFx16f_ASAP7_75t_L
+export CTS_PARTITION_BUFFER = BUFx12_ASAP7_75t_L
+export CTS_DELAY_CELL       = BUFx4_ASAP7_75t_L
+export CTS_DELAY_ESTIMATE   = 30
+export CTS_BRANCH_STEP      = 70
+export CTS_BALANCE_CLOCKS   = clk
+export ABSTRACT_DIR
+
 # GLOBAL ROUTE
 # The first routed top on routed partition views read up to 382 ps of slew
 # after extraction, against the 320 ps limit, on 150 um channel nets driven

@@ -70,6 +70,28 @@ if { [regexp {^[456]_} $stage] } {
 }
 set_clock_latency -source 0 [all_clocks]
 
+# The top drives each partition clock pin from a buffer at the pin, so the
+# port gets that buffer's slew in place of the driving cell dropped above.
+foreach clock [all_clocks] {
+  set_input_transition $::env(ABSTRACT_CLOCK_SLEW) [get_property $clock sources]
+}
+
+# LATENCY
+# The mean arrival at the registers and memories, which the top's tree
+# balances against.
+if { [regexp {^[456]_} $stage] } {
+  set sinks [all_registers -clock_pins -edge_triggered]
+  set sum 0.0
+  foreach pin $sinks {
+    set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
+  }
+  set mean [format %.1f [expr { $sum / [llength $sinks] }]]
+  set handle [open $out_dir/${design}_$corner.latency w]
+  puts $handle $mean
+  close $handle
+  puts "Abstract: mean clock latency $mean ps over [llength $sinks] clock pins"
+}
+
 # VIEWS
 write_timing_model -library_name ${design}_$corner $out_dir/${design}_$corner.lib
 puts "Abstract: wrote $out_dir/${design}_$corner.lib"

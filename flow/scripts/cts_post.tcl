@@ -1,3 +1,45 @@
+# GATED LEAVES
+# Each clock gate takes the place of its proxy's leaf buffer: it is fed from
+# the net that feeds that buffer. A leaf buffer left with no load goes.
+set block [ord::get_db_block]
+set emptied {}
+foreach entry $::gate_proxies {
+  lassign $entry proxy gate
+  set leaf [[$proxy findITerm CLK] getNet]
+  set feed $leaf
+  foreach iterm [$leaf getITerms] {
+    if { [$iterm isOutputSignal] && [regexp {^(BUF|CLKBUF)} [[[$iterm getInst] getMaster] getName]] } {
+      set feed [[[$iterm getInst] findITerm A] getNet]
+      lappend emptied $leaf
+    }
+  }
+  odb::dbInst_destroy $proxy
+  [$gate findITerm CLK] connect $feed
+}
+set removed 0
+foreach leaf [lsort -unique $emptied] {
+  set loads {}
+  set driver ""
+  foreach iterm [$leaf getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    } elseif { ![string match clkload* [[$iterm getInst] getName]] } {
+      lappend loads $iterm
+    }
+  }
+  if { [llength $loads] == 0 && $driver != "" } {
+    foreach iterm [$leaf getITerms] {
+      if { [string match clkload* [[$iterm getInst] getName]] } {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $leaf
+    incr removed
+  }
+}
+puts "Clock tree: [llength $::gate_proxies] clock gates on the tree, $removed empty leaf buffers removed"
+
 # MEMORY AND SPARE CLOCK PINS
 # Each memory, and each spare group, set aside before the tree gets a buffer
 # of its own beside its clock pins, driven from the net that feeds the
@@ -6,7 +48,6 @@
 # and wire stay off the leaf nets (hung on a leaf directly, the memory pins
 # slowed the leaf's other sinks past the clock slew limit and missed hold by
 # 190 ps after global routing).
-set block [ord::get_db_block]
 set groups {}
 foreach entry $::aside_clock_pins {
   dict lappend groups [lindex $entry 2] $entry
@@ -95,6 +136,9 @@ dict for {name entries} $groups {
   $buffer setPlacementStatus PLACED
   puts "Clock tree: $name on clkbuf_${kind}_$index, fed beside [$leaf_buffer getName]"
   incr index
+}
+if { [info exists ::env(CTS_BALANCE_CLOCKS)] } {
+  source [file join [file dirname [info script]] cts_balance.tcl]
 }
 detailed_placement
 
