@@ -134,6 +134,24 @@ if { [catch { read_sdc $::env(FLAT_SDC) } message] } {
 }
 set_propagated_clock [all_clocks]
 
+# SHIFT MODE
+# OpenSTA passes no clock edge through a clock gate whose SE is held at 1,
+# which left 10,328 gated registers with no clock arrival. Shift mode holds
+# the scan enable at the scan flops' own SE pins instead, and the gates'
+# SE pins stay free, so that the clock passes every gate as it does when
+# the enable is high.
+if { $::env(SIGNOFF_MODE) eq "shift" } {
+  unset_case_analysis [get_ports scan_en]
+  set held 0
+  foreach pin [get_pins -hierarchical */SE] {
+    if { ![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]] } {
+      set_case_analysis 1 $pin
+      incr held
+    }
+  }
+  puts "FLAT shift scan_en held at $held SE pins, clock gates left free"
+}
+
 # ANNOTATION
 # A driver with no load has nothing to annotate, so the unannotated drivers
 # are counted only when they drive a wire. Every listed name must resolve.
