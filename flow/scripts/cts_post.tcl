@@ -109,10 +109,12 @@ dict for {name entries} $groups {
   set feed [[$leaf_buffer findITerm A] getNet]
 
   # OWN BUFFER
-  # A leaf-sized buffer at the row end beside the memory, where the rails are
-  # fed from one side only, read 0.63% of static drop on the routed slice
-  # against its 0.5% limit. The buffer drives one pin, so it is smaller
-  # (CTS_MEMORY_BUFFER) and stands CTS_MEMORY_BUFFER_OFFSET into the rows.
+  # The buffer stands beside the leaf buffer whose feed it shares, and drives
+  # the wire to the pins itself, so that it arrives with the leaf around it.
+  # Placed at the memory pin, it hung a 50 to 65 um branch on the feed net,
+  # and the slice's top-edge memories came 100 ps after its registers. A
+  # leaf-sized buffer at the row end beside a memory also read 0.63% of
+  # static drop against the 0.5% limit.
   set master [[ord::get_db] findMaster $::env(CTS_MEMORY_BUFFER)]
   if { $master == "NULL" } {
     utl::error FLW 922 "no cell $::env(CTS_MEMORY_BUFFER) for the memory clock buffers"
@@ -125,14 +127,8 @@ dict for {name entries} $groups {
   foreach entry $entries {
     [lindex $entry 0] connect $net
   }
-  set macro_box [[$iterm getInst] getBBox]
-  set offset [expr { int($::env(CTS_MEMORY_BUFFER_OFFSET) * [$block getDbUnitsPerMicron]) }]
-  if { $pin_x >= ([$macro_box xMin] + [$macro_box xMax]) / 2 } {
-    set x [expr { int($pin_x) + $offset }]
-  } else {
-    set x [expr { int($pin_x) - $offset - [$master getWidth] }]
-  }
-  $buffer setLocation $x [expr { int($pin_y) }]
+  lassign [$leaf_buffer getLocation] x y
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   puts "Clock tree: $name on clkbuf_${kind}_$index, fed beside [$leaf_buffer getName]"
   incr index
