@@ -139,12 +139,13 @@ set_propagated_clock [all_clocks]
 # which left 10,328 gated registers with no clock arrival. Shift mode holds
 # the scan enable at the scan flops' own SE pins instead, and the gates'
 # SE pins stay free, so that the clock passes every gate as it does when
-# the enable is high.
+# the enable is high. Spare flops keep their SE tied low.
 if { $::env(SIGNOFF_MODE) eq "shift" } {
   unset_case_analysis [get_ports scan_en]
   set held 0
   foreach pin [get_pins -hierarchical */SE] {
-    if { ![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]] } {
+    set cell [get_cells -of_objects $pin]
+    if { ![string match ICG* [get_property $cell ref_name]] && ![string match *spare_* [get_full_name $cell]] } {
       set_case_analysis 1 $pin
       incr held
     }
