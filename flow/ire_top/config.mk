@@ -110,6 +110,9 @@ export ABSTRACT_DIR
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route_slew.tcl
 export REPAIR_SLEW_MARGIN   = 20
 
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route_post.tcl
+export REPAIR_MAX_WIRE       = 60
+
 # FINISHING
 # The partitions' own GDS stand in for their abstracts in the merge.
 export ADDITIONAL_GDS = $(foreach p,$(PARTITIONS),$(PROJECT_ROOT)/build/flow/$(p)/results/asap7/$(p)/base/6_final.gds)

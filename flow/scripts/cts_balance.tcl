@@ -242,13 +242,14 @@ set target [tcl::mathfunc::max {*}$values]
 puts [format "Clock tree: %d groups from %.1f to %.1f ps before balancing" [llength $groups] \
   [tcl::mathfunc::min {*}$values] $target]
 
-# Three rounds: the first with a high estimate of the cell's delay, so that
+# Four rounds: the first with a high estimate of the cell's delay, so that
 # no group passes the target, the later ones with the delay each group's
-# chain measured, taking cells out of a group that passed it.
+# chain measured (held to 12 to 40 ps), taking cells out of a group that
+# passed it.
 set estimate $::env(CTS_DELAY_ESTIMATE)
 set units {}
 set start $arrivals
-for { set round 1 } { $round <= 3 } { incr round } {
+for { set round 1 } { $round <= 4 } { incr round } {
   dict for {name arrival} $arrivals {
     set unit [expr { [dict exists $units $name] ? [dict get $units $name] : $estimate }]
     set count [expr { int(floor(($target - $arrival) / $unit + ($round == 1 ? 0.0 : 0.5))) }]
@@ -266,7 +267,7 @@ for { set round 1 } { $round <= 3 } { incr round } {
     set cells [llength $chain]
     if { $cells > 0 } {
       set shift [expr { [dict get $arrivals $name] - [dict get $start $name] }]
-      dict set units $name [expr { max(5.0, $shift / $cells) }]
+      dict set units $name [expr { min(40.0, max(12.0, $shift / $cells)) }]
       set all_shift [expr { $all_shift + $shift }]
       incr all_cells $cells
     }

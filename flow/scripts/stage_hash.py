@@ -58,6 +58,7 @@ PROJECT = {
     "CTS_BALANCE_CLOCKS": "cts",
     "REPAIR_SETUP_MARGIN": "cts",
     "REPAIR_SLEW_MARGIN": "route",
+    "REPAIR_MAX_WIRE": "route",
     "GDS_ALLOW_EMPTY": "final",
     "PARTITIONS": None,
     "ABSTRACT_DIR": None,
