@@ -65,6 +65,10 @@ Dataflow
    and the project, and writes each window into one of three input buffer
    slots (one macro each) as two 128-bit words per beat. ``in_ready`` is
    therefore high at most every other cycle while a window is filled.
+   ``in_data`` and the handshake land in a port register that loads every
+   cycle, and the beat moves on one cycle later, so each port drives one
+   flop. ``in_ready`` rises only when the beat register will be free when the
+   beat arrives, and falls for the cycle after each accepted beat.
 2. The three slots rotate through the roles fill (tile ``t+2``), expand (tile
    ``t+1``) and residual (tile ``t``). Every slot carries a release flag, set
    by the project's last residual read of its tile, and the fill takes a slot

@@ -39,13 +39,15 @@ module ire_stream_in (
   localparam logic [6:0] WINDOW_LAST = 7'd99;
 
   // SECTION LENGTHS
-  // Last beat index of each section, held for the block.
+  // Last beat index of each section, held for the block. Every limit but the
+  // window's is a multiple of 2, 4 or 32 less one, so only its upper bits are
+  // stored and the low bits are supplied as ones where the limit is read.
   logic [5:0] units_product;
-  logic [6:0] ew_last;
-  logic [6:0] ep_last;
-  logic [6:0] dp_last;
-  logic [6:0] pw_last;
-  logic [6:0] pp_last;
+  logic [6:1] ew_last;
+  logic [6:1] ep_last;
+  logic [6:2] dp_last;
+  logic [6:5] pw_last;
+  logic [6:2] pp_last;
   logic [7:0] width_last;
   logic [7:0] height_last;
 
@@ -53,20 +55,30 @@ module ire_stream_in (
 
   always_ff @(posedge clk) begin
     if (block_start) begin
-      ew_last     <= {units_product, 1'b0} - 7'd1;
-      ep_last     <= {3'd0, ce_units, 1'b0} - 7'd1;
-      dp_last     <= {2'd0, ce_units, 2'd0} - 7'd1;
-      pw_last     <= {ce_units[1:0], 5'd0} - 7'd1;   // Ce = 128 wraps to 0 and ends at 127
-      pp_last     <= {2'd0, cin_units, 2'd0} - 7'd1;
+      ew_last     <= units_product - 6'd1;
+      ep_last     <= {3'd0, ce_units} - 6'd1;
+      dp_last     <= {2'd0, ce_units} - 5'd1;
+      pw_last     <= ce_units[1:0] - 2'd1;           // Ce = 128 wraps to 0 and ends at 127
+      pp_last     <= {2'd0, cin_units} - 5'd1;
       width_last  <= width_tiles - 8'd1;
       height_last <= height_tiles - 8'd1;
     end
   end
 
+  // PORT REGISTER
+  // The port drives only these flops, which load every cycle. The beat and
+  // its handshake move on to the beat register in the next cycle.
+  logic [255:0] port_data;
+  logic         port_taken;                      // beat accepted at the port last cycle
+
+  always_ff @(posedge clk) begin
+    port_data  <= in_data;
+    port_taken <= in_valid & in_ready;
+  end
+
   // INTAKE POINTER
-  // The pointer names the next beat to be taken. It moves in the cycle after
-  // a take, so that the port handshake reaches only the beat register and a
-  // few control flops, and ready is held low in that cycle anyway.
+  // The pointer names the next beat to be taken. It moves as the beat leaves
+  // the port register, so in that cycle it still names the arriving beat.
   logic [2:0] section;
   logic [1:0] slice;
   logic [6:0] beat;
@@ -81,11 +93,11 @@ module ire_stream_in (
 
   always_comb begin
     case (section)
-      SECTION_EW: section_last = ew_last;
-      SECTION_EP: section_last = ep_last;
-      SECTION_DP: section_last = dp_last;
-      SECTION_PW: section_last = pw_last;
-      SECTION_PP: section_last = pp_last;
+      SECTION_EW: section_last = {ew_last, 1'b1};
+      SECTION_EP: section_last = {ep_last, 1'b1};
+      SECTION_DP: section_last = {dp_last, 2'b11};
+      SECTION_PW: section_last = {pw_last, 5'b11111};
+      SECTION_PP: section_last = {pp_last, 2'b11};
       default:    section_last = WINDOW_LAST;
     endcase
   end
@@ -139,22 +151,13 @@ module ire_stream_in (
     end
   end
 
-  logic take;
-  logic taken;
-
-  assign take = in_valid & in_ready;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       section <= SECTION_NONE;
-      taken   <= 1'b0;
     end else if (block_start) begin
       section <= SECTION_EW;
-      taken   <= 1'b0;
-    end else begin
-      taken <= take;
-      if (taken)
-        section <= section_advanced;
+    end else if (port_taken) begin
+      section <= section_advanced;
     end
   end
 
@@ -165,7 +168,7 @@ module ire_stream_in (
       slot  <= 2'd0;
       tx    <= 8'd0;
       ty    <= 8'd0;
-    end else if (taken) begin
+    end else if (port_taken) begin
       slice <= slice_advanced;
       beat  <= beat_advanced;
       slot  <= slot_advanced;
@@ -185,7 +188,7 @@ module ire_stream_in (
                            | ((section == SECTION_TILE) & ((beat != 7'd0) | released[slot]));
   assign takeable_advanced = (section_advanced <= SECTION_PP)
                            | ((section_advanced == SECTION_TILE) & ((beat_advanced != 7'd0) | released[slot_advanced]));
-  assign takeable          = taken ? takeable_advanced : takeable_now;
+  assign takeable          = port_taken ? takeable_advanced : takeable_now;
 
   // BEAT REGISTER
   logic [255:0] beat_data;
@@ -198,8 +201,8 @@ module ire_stream_in (
   logic         tag_last;
 
   always_ff @(posedge clk) begin
-    if (take) begin
-      beat_data   <= in_data;
+    if (port_taken) begin
+      beat_data   <= port_data;
       tag_window  <= (section == SECTION_TILE);
       tag_section <= section;
       tag_slice   <= slice;
@@ -219,13 +222,19 @@ module ire_stream_in (
   logic       half;
   logic       send;
   logic       pop;
-  logic       pop_next;
+  logic       free_ahead;
   logic       in_ready_q;
 
-  assign half     = tag_window ? phase[0] : phase[1];
-  assign send     = beat_full & !tag_window & !phase[0];
-  assign pop      = beat_full & (tag_window ? (phase == 2'd1) : (phase == 2'd3));
-  assign pop_next = beat_full & (tag_window ? (phase == 2'd0) : (phase == 2'd2));
+  assign half = tag_window ? phase[0] : phase[1];
+  assign send = beat_full & !tag_window & !phase[0];
+  assign pop  = beat_full & (tag_window ? (phase == 2'd1) : (phase == 2'd3));
+
+  // A beat accepted in the next cycle reaches the beat register one cycle
+  // after that, so ready looks two cycles ahead. The register is then free
+  // unless it will hold a parameter beat in its first two phases, either the
+  // one in the port register now or one that has just entered.
+  assign free_ahead = port_taken ? (section == SECTION_TILE)
+                                 : (!beat_full | tag_window | (phase != 2'd0));
 
   always_ff @(posedge clk) begin
     if (!rst_n || block_start) begin
@@ -233,13 +242,33 @@ module ire_stream_in (
       phase      <= 2'd0;
       in_ready_q <= 1'b0;
     end else begin
-      beat_full  <= take | (beat_full & !pop);
+      beat_full  <= port_taken | (beat_full & !pop);
       phase      <= (pop || !beat_full) ? 2'd0 : phase + 2'd1;
-      in_ready_q <= takeable & !take & (!beat_full | pop | pop_next);
+      in_ready_q <= takeable & free_ahead;
     end
   end
 
-  assign in_ready = in_ready_q & port_enable;
+  // in_ready_q assumes that no beat was accepted at the last edge, and the
+  // port register masks the cycle after an accepted beat.
+  assign in_ready = in_ready_q & !port_taken & port_enable;
+
+  // rst_n comes through flops without reset, which can read high over random
+  // state at power-up. The check starts once rst_n has been low on four
+  // edges in a row, the shortest reset.
+  bit [1:0] reset_edges = '0;
+  bit       reset_seen  = 1'b0;
+
+  always @(posedge clk) begin
+    reset_edges <= rst_n ? 2'd0 : reset_edges + 2'd1;
+    if (!rst_n && reset_edges == 2'd3)
+      reset_seen <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && rst_n && !block_start && port_taken)
+      assert (!beat_full || pop)
+        else $error("input beat arrived at a full beat register");
+  end
 
   // CONSUMERS
   assign half_data = half ? beat_data[255:128] : beat_data[127:0];

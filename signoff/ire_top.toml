@@ -61,11 +61,6 @@ what = "unread_input"
 names = ["htrans[0]"]
 reason = "An AHB-Lite slave acts on NONSEQ and SEQ alike and answers IDLE and BUSY with a zero-wait OKAY, so the register block decodes a transfer from htrans[1] alone."
 
-# SYNTHESIS
-[[retimed]]
-registers = ["u_stream_in.ew_last[0]", "u_stream_in.ep_last[0]", "u_stream_in.dp_last[1]", "u_stream_in.dp_last[0]", "u_stream_in.pw_last[4]", "u_stream_in.pw_last[3]", "u_stream_in.pw_last[2]", "u_stream_in.pw_last[1]", "u_stream_in.pw_last[0]", "u_stream_in.pp_last[1]", "u_stream_in.pp_last[0]"]
-reason = "Each section limit is a multiple of 2, 4 or 32 less one, so every load at block_start writes 1 into these low bits, and no reset sets them. Synthesis ties them to 1 and removes the registers."
-
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"

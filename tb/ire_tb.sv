@@ -47,6 +47,7 @@ module ire_tb;
   localparam int SINK_READY  = 0;
   localparam int SINK_RANDOM = 1;
   localparam int SINK_HOLD   = 2;
+  localparam int SINK_TOGGLE = 3;
 
   // DESIGN PORTS
   logic         clk;
@@ -149,6 +150,7 @@ module ire_tb;
   int       source_gap;
   int       source_gap_percent;
   int       source_long_gap_permille;
+  logic     source_pattern;      // gaps from pattern_gap instead of at random
   logic [31:0] source_rng;
 
   int       sink_index;          // next result beat expected
@@ -170,6 +172,10 @@ module ire_tb;
   int       output_stall_cycles; // result held by out_ready low
   int       long_gaps;
   int       long_stalls;
+  int       refused_beats;       // beats refused at least once before being taken
+  int       held_ready_beats;    // beats taken with in_ready also high in the cycle before
+  logic     beat_refused;
+  logic     ready_before;
   int       results_compared;
   longint   clk_cycle;
   longint   tile_first_cycle [TILE_DEPTH];
@@ -224,6 +230,17 @@ module ire_tb;
     ce = int'(shape[15:8]);
     tiles = int'(shape[23:16]) * int'(shape[31:24]);
     return 4 * (cin * ce / 128) + 4 * (ce / 16) + 4 * (ce / 8) + ce + cin / 2 + 100 * tiles;
+  endfunction
+
+  // Gap after input beat index, in clk cycles; the pattern is 7 beats long,
+  // so it moves against both the window and the parameter cadence.
+  function automatic int pattern_gap(input int index);
+    case ((index + seed) % 7)
+      1:       return 1;
+      3:       return 2;
+      6:       return 3;
+      default: return 0;
+    endcase
   endfunction
 
   function automatic int count_lines(input string path);
@@ -285,6 +302,19 @@ module ire_tb;
     end
 
     next_index = taken ? source_index + 1 : source_index;
+
+    // Back-pressure counts
+    ready_before <= in_ready;
+    if (stream_check && source_index < source_end) begin
+      if (taken) begin
+        refused_beats <= refused_beats + (beat_refused ? 1 : 0);
+        held_ready_beats <= held_ready_beats + (ready_before ? 1 : 0);
+        beat_refused <= 1'b0;
+      end else if (in_valid) begin
+        beat_refused <= 1'b1;
+      end
+    end
+
     if (source_restart != source_restart_seen) begin
       // Rest of a block abandoned at a core reset
       source_restart_seen <= source_restart;
@@ -302,6 +332,9 @@ module ire_tb;
       end else if (source_gap > 0) begin
         in_valid <= 1'b0;
         source_gap <= source_gap - 1;
+      end else if (source_pattern && taken && pattern_gap(next_index) > 0) begin
+        in_valid <= 1'b0;
+        source_gap <= pattern_gap(next_index) - 1;
       end else if (int'(random % 1000) < source_long_gap_permille) begin
         in_valid <= 1'b0;
         source_gap <= 20 + int'((random >> 10) % 300);
@@ -393,6 +426,18 @@ module ire_tb;
       out_ready <= 1'b1;
     end else if (sink_mode == SINK_HOLD) begin
       out_ready <= 1'b0;
+    end else if (sink_mode == SINK_TOGGLE) begin
+      // Every other cycle, and a hold once in each tile
+      if (sink_stall > 0) begin
+        out_ready <= 1'b0;
+        sink_stall <= sink_stall - 1;
+      end else if (out_valid && out_ready && (sink_index - case_out_offset[sink_slot]) % 64 == 40) begin
+        out_ready <= 1'b0;
+        sink_stall <= 400;
+        long_stalls <= long_stalls + 1;
+      end else begin
+        out_ready <= !out_ready;
+      end
     end else if (sink_stall > 0) begin
       out_ready <= 1'b0;
       sink_stall <= sink_stall - 1;
@@ -1069,16 +1114,51 @@ module ire_tb;
       $display("FIGURE tile_cycles %0d", (second_row - first_row + width_tiles - 1) / width_tiles);
     endtask
 
+    // The source leaves gaps of 0 to 3 cycles after the beats in a fixed
+    // pattern, and the sink is ready every other cycle with a hold of 400
+    // cycles in each tile. in_ready falls and rises again around every beat.
+    static task run_toggle_block(input int slot);
+      int refused_before;
+      int held_before;
+      int stalls_before;
+      int refused;
+      int held;
+      int stalls;
+
+      ahb_sync();
+      refused_before = refused_beats;
+      held_before = held_ready_beats;
+      stalls_before = long_stalls;
+      source_pattern = 1'b1;
+      sink_mode = SINK_TOGGLE;
+      run_block(slot);
+      source_pattern = 1'b0;
+      sink_mode = SINK_READY;
+
+      refused = refused_beats - refused_before;
+      held = held_ready_beats - held_before;
+      stalls = long_stalls - stalls_before;
+      if (2 * refused < case_in_beats[slot] || held == 0 || stalls == 0) begin
+        fail($sformatf("the directed block did not apply its back-pressure: %0d of %0d input beats refused first, %0d taken after in_ready stayed high, %0d result holds",
+                       refused, case_in_beats[slot], held, stalls));
+      end else begin
+        $display("ire_tb: directed back-pressure: %0d of %0d input beats refused before being taken, %0d taken after in_ready stayed high over a gap, %0d result holds",
+                 refused, case_in_beats[slot], held, stalls);
+      end
+    endtask
+
     static task run_stalls();
+      add_case("small_wide");
+      add_case("small_wide");
+      add_case("mid");
+      startup();
+      run_toggle_block(0);
       source_gap_percent = 20;
       source_long_gap_permille = 3;
       sink_stall_percent = 40;
       sink_long_stall_permille = 2;
-      add_case("small_wide");
-      add_case("mid");
-      startup();
       sink_mode = SINK_RANDOM;
-      for (int slot = 0; slot < 2; slot++) begin
+      for (int slot = 1; slot < 3; slot++) begin
         run_block(slot);
       end
       $display("ire_tb: seed %0d, %0d long in_valid gaps, %0d long out_ready stalls, %0d clk cycles with a result held, %0d with input refused inside a block",
@@ -1113,9 +1193,12 @@ module ire_tb;
       check_started();
       ahb_sync();
 
-      // Beats in flight both ways, with a result held by back-pressure
+      // Beats in flight both ways, with a result held by back-pressure. A
+      // result is held for four cycles on average, because a shorter hold
+      // can miss every input beat of the few pixels that leave during an
+      // input window, depending on the seed.
       phase = "core reset";
-      sink_stall_percent = 50;
+      sink_stall_percent = 75;
       sink_long_stall_permille = 0;
       sink_mode = SINK_RANDOM;
       do begin
@@ -2040,6 +2123,7 @@ module ire_tb;
     source_gap = 0;
     source_gap_percent = 0;
     source_long_gap_permille = 0;
+    source_pattern = 1'b0;
     sink_index = 0;
     sink_end = 0;
     sink_slot = 0;
@@ -2057,6 +2141,10 @@ module ire_tb;
     output_stall_cycles = 0;
     long_gaps = 0;
     long_stalls = 0;
+    refused_beats = 0;
+    held_ready_beats = 0;
+    beat_refused = 1'b0;
+    ready_before = 1'b0;
     results_compared = 0;
     clk_cycle = 0;
     idle_cycles = 0;
