@@ -81,20 +81,12 @@ check-floorplan-bad:
 
 # SIGN-OFF
 # Every level from its RTL to GDS, the partitions' routed views, the whole
-# sign-off run of each level and the project's own checks. It runs outside
-# CI, for about nine hours on 15 cores. Every step runs, and the target fails
-# at the end if any step failed.
+# sign-off run of each level and the project's own checks. The slice and the
+# project build side by side, and each level's run starts once its layout
+# exists. Every step runs, the wall time of each is written to
+# build/signoff/times.log, and the target fails at the end if any failed.
 signoff:
-	scripts/flow.sh ire_slice final
-	scripts/flow.sh ire_project final
-	$(MAKE) abstracts
-	scripts/flow.sh ire_top final
-	status=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j 4 --out build/signoff/$$level || status=1; \
-	done; \
-	$(MAKE) --no-print-directory -k scan-check flat-timing targets || status=1; \
-	exit $$status
+	scripts/signoff_all.sh
 
 # SCAN
 # The shift simulation flushes every chain of a level's routed netlist. The
@@ -137,6 +129,54 @@ targets-bad:
 	  cat build/targets/bad.log; echo "FAIL the targets check passed SLVT cells and missing spares"; exit 1; \
 	else \
 	  grep -E 'FAIL' build/targets/bad.log; echo "PASS the targets check fails SLVT cells and missing spares"; \
+	fi
+
+# REVISION A1 SPARES
+# Maps the two metal-only changes of A1 to the spare cells of each level's
+# routed database. A missing net, a missing spare or a spare flop on the
+# wrong clock fails the target.
+.PHONY: a1-map
+a1-map:
+	mkdir -p build/a1_map
+	status=0; \
+	for level in $(LEVELS); do \
+	  odb=build/flow/$$level/results/asap7/$$level/base/6_final.odb; \
+	  if [ ! -f $$odb ]; then echo "FAIL $$level: no routed database $$odb"; status=1; continue; fi; \
+	  rm -f build/a1_map/$$level.txt; \
+	  A1_MAP_ODB=$$odb A1_MAP_REPORT=build/a1_map/$$level.txt \
+	    openroad -no_init -no_splash -exit -threads 2 flow/scripts/a1_map.tcl > build/a1_map/$$level.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL) " build/a1_map/$$level.txt || { tail -n 5 build/a1_map/$$level.log; status=1; }; \
+	done; \
+	exit $$status
+
+# IR DROP OVER THE PARTITIONS
+# The top's drop at the partitions' supply straps, with each partition's
+# current spread as its own run feeds it, plus the partition's own drop.
+.PHONY: ir-spread ir-spread-bad
+
+ir-spread:
+	$(PYTHON) scripts/ir_spread.py
+
+# It must fail on a copy of the top's runs with every second M9 feed removed.
+ir-spread-bad:
+	rm -rf build/ir_spread/bad && mkdir -p build/ir_spread/bad/signoff/ire_top/ir
+	ln -s $(CURDIR)/build/signoff/ire_top/layout $(CURDIR)/build/signoff/ire_top/report.json build/ir_spread/bad/signoff/ire_top/
+	ln -s $(CURDIR)/build/signoff/ire_slice $(CURDIR)/build/signoff/ire_project build/ir_spread/bad/signoff/
+	for rail in VDD VSS; do \
+	  sed -E '/^set ::so::sources /s/(\[list "M9" \[list( "[0-9]+"){4}\]\]) \[list "M9" \[list( "[0-9]+"){4}\]\]/\1/g' \
+	    build/signoff/ire_top/ir/$$rail.tcl > build/ir_spread/bad/signoff/ire_top/ir/$$rail.tcl; \
+	  before=$$(grep '^set ::so::sources ' build/signoff/ire_top/ir/$$rail.tcl | grep -o '"M9"' | wc -l); \
+	  after=$$(grep '^set ::so::sources ' build/ir_spread/bad/signoff/ire_top/ir/$$rail.tcl | grep -o '"M9"' | wc -l); \
+	  echo "$$rail feeds $$before, bad copy $$after"; \
+	  if [ $$after -eq 0 ] || [ $$((2 * after)) -gt $$((before + 1)) ]; then echo "FAIL the bad copy keeps its feeds"; exit 1; fi; \
+	done
+	@if $(PYTHON) scripts/ir_spread.py --signoff build/ir_spread/bad/signoff --out build/ir_spread/bad/out \
+	    > build/ir_spread/bad/log 2>&1; then \
+	  cat build/ir_spread/bad/log; echo "FAIL the IR drop check passed a top with half of its M9 feeds"; exit 1; \
+	elif ! grep -qE '^ITEM ir_spread/sum/.* FAIL$$' build/ir_spread/bad/log; then \
+	  cat build/ir_spread/bad/log; echo "FAIL the IR drop check failed, but not on the drop"; exit 1; \
+	else \
+	  grep -E '^ITEM .* FAIL$$' build/ir_spread/bad/log; echo "PASS the IR drop check fails a top with half of its M9 feeds"; \
 	fi
 
 synth:
