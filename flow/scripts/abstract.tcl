@@ -73,7 +73,9 @@ set_clock_latency -source 0 [all_clocks]
 # The top drives each partition clock pin from a buffer at the pin, so the
 # port gets that buffer's slew in place of the driving cell dropped above.
 foreach clock [all_clocks] {
-  set_input_transition $::env(ABSTRACT_CLOCK_SLEW) [get_property $clock sources]
+  foreach source [get_property $clock sources] {
+    set_input_transition $::env(ABSTRACT_CLOCK_SLEW) [get_ports [get_full_name $source]]
+  }
 }
 
 # LATENCY
