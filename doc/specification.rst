@@ -489,9 +489,14 @@ Because the window buffer is clocked only on loads, the logic stays near
 Clock tree
 ----------
 
-* ``clk`` enters at the south centre and runs to a root at the die centre.
-  Balanced branches go from there to the four slice clock pins (each about
-  140 um away), the project's south edge and the top region.
+* ``clk`` enters at the south centre, where one ``BUFx16f`` drives both the
+  top's own tree and a branch of buffers to each partition clock pin, about
+  70 um apart along the channels. A ``BUFx12`` stands at each partition pin.
+* The top's leaves are then balanced. Every leaf of ``clk`` gets delay cells
+  in front of its buffer until its mean arrival meets the latest one, and a
+  partition pin counts with the partition's own mean latency, which its
+  timing view carries (``NAME_slow.latency`` beside the view). The views are
+  written with the pin buffer's slew (15 ps) on the clock port.
 * Insertion delay is budgeted by level::
 
       port to partition clock pin             300 ps at most
@@ -509,9 +514,17 @@ Clock tree
   a time within 60 um, on the wire estimate of the clock layers (M4 and M5).
   With RVT buffers the slice's flops saw 300 to 380 ps at placement against
   234 to 304 ps in LVT with the clustering, port driver included, so the tree
-  buffers are the one exception to RVT below. The memories' clock pins are
-  taken off before the tree is built and joined to the nearest register leaf
-  after it, so that they are clocked with the flops around them.
+  buffers are the one exception to RVT below.
+* Clock gates are copied down to the leaves, one copy for each group of at
+  most 24 registers within 40 um, placed at the group's centre. For the tree
+  builder each copy is a proxy flop among the registers, and afterwards the
+  copy takes the place of its proxy's leaf buffer. A gated register then sees
+  a gate where a free one sees a leaf buffer, and the root needs no delay
+  padding.
+* The memories' and spare flops' clock pins are taken off before the tree is
+  built. Each memory and spare group then gets a ``BUFx12`` beside the
+  nearest register leaf buffer, fed from the same net, so that it is clocked
+  with the flops around it.
 
 Timing
 ------
