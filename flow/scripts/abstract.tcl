@@ -60,8 +60,13 @@ read_sdc $view_sdc
 # the clock pin.
 source $::env(PLATFORM_DIR)/setRC.tcl
 set stage [file tail $::env(ABSTRACT_ODB)]
+# extract_parasitics alone leaves the timer without wires (51,740
+# unannotated drivers in the slice, whose registers then read 150.8 ps of
+# mean latency against 205.9 ps), so the extraction is read back as SPEF.
 if { [string match 6_* $stage] } {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $out_dir/${design}_$corner.spef
+  read_spef $out_dir/${design}_$corner.spef
 } else {
   estimate_parasitics -placement
 }
