@@ -223,12 +223,20 @@ that covers it.
        inside a partition. The tree builder also put the memories on a tree of
        their own.
      - moderate
-     - Tree buffers are LVT ``BUFx12`` with sinks clustered 30 at a time
-       within 60 um (234 to 304 ps on the same placement), and the memories'
-       clock pins hang on the nearest register leaf. Flops stay RVT.
+     - Decided: the clock tree is built of LVT ``BUFx12`` and every other
+       cell starts in RVT. The RVT tree cannot meet the 280 ps partition
+       budget, and the LVT buffers are a small share of the cells. On the
+       routed layouts of the first full pass the shares were LVT 13.8% and
+       SLVT 10.1% in the slice (commit c406ab1), 16.8% and 14.1% in the
+       project (commit e2eb799) and 19.2% and 2.2% in the top (commit
+       66a0322), against the 25% SLVT limit. The clock cells are under 1.2%
+       of the cells at every level. The memories' clock pins get buffers of
+       their own beside the register leaves.
      - Flat timing of the routed levels (``make flat-timing``), which
-       measures insertion and skew at every flop and memory clock pin.
-     - open, see the first full pass in runs/
+       measures insertion and skew at every flop and memory clock pin, and
+       the targets check (``make targets``), which measures the SLVT share.
+     - decided; insertion and skew open until the closure layouts pass flat
+       timing
 
    * - R17
      - Raised by the review of the Revision A1 section, like R18 to R29. A
