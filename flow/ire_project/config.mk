@@ -41,6 +41,15 @@ export PDN_STRAP_PITCH   = 3.24
 # Global routing keeps M2 and M3 for short and pin-access wires.
 export GRT_LAYER_ADJUSTMENTS = M2 0.6 M3 0.45 M4 0.15 M5 0.15
 
+# The project keeps the builder's own gate trees. Gate copies as proxy
+# flops loaded its level-3 nets with up to 61 pins, a leaf buffer there took
+# 258 ps, and setup stayed at -30 ps after repair at global routing. Copies
+# beside every leaf came to 1,652. Copies for gate groups moved to their
+# centre during the tree came to 598, and repair was still at -37 ps after
+# 1,530 passes when stopped. With its own trees the builder pads the root
+# instead (19 delay buffers).
+export CTS_GATE_LEAF = 0
+
 # Leaves longer than CTS_LEAF_SPAN, in um, are split after the tree.
 export POST_CTS_TCL  = $(FLOW_DIR)/scripts/cts_leaf_split.tcl
 export CTS_LEAF_SPAN = 60
