@@ -149,6 +149,53 @@ a1-map:
 	done; \
 	exit $$status
 
+# REVISION A1 XOR
+# A1 changes A0 in V1 and above only. The XOR of each level's two GDS files
+# fails on any change at or below M1 and lists the layers above it that
+# differ; XOR_A0_<level> and XOR_A1_<level> name other files.
+.PHONY: xor xor-bad
+
+XOR_LEVELS ?= $(LEVELS)
+xor_a0 = $(or $(XOR_A0_$(1)),build/flow/$(1)/results/asap7/$(1)/base/6_final.gds)
+xor_a1 = $(or $(XOR_A1_$(1)),build/a1/flow/$(1)/results/asap7/$(1)/base/6_final.gds)
+
+xor:
+	mkdir -p build/xor
+	@status=0; \
+	$(foreach level,$(XOR_LEVELS), \
+	  $(PYTHON_EXE) scripts/xor_gds.py --top $(level) compare $(call xor_a0,$(level)) $(call xor_a1,$(level)) \
+	    > build/xor/$(level).txt 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|ERROR) ' build/xor/$(level).txt || { tail -n 5 build/xor/$(level).txt; status=1; };) \
+	exit $$status
+
+# It must pass the slice against itself and a copy with one M3 shape moved,
+# listing M3, and fail a copy with one standard cell moved by a site.
+XOR_BAD_GDS ?= $(call xor_a0,ire_slice)
+
+xor-bad:
+	rm -rf build/xor/bad && mkdir -p build/xor/bad
+	$(PYTHON_EXE) scripts/xor_gds.py derive move-m3 $(XOR_BAD_GDS) build/xor/bad/move_m3.gds
+	$(PYTHON_EXE) scripts/xor_gds.py derive move-cell $(XOR_BAD_GDS) build/xor/bad/move_cell.gds
+	@if ! $(PYTHON_EXE) scripts/xor_gds.py compare $(XOR_BAD_GDS) $(XOR_BAD_GDS) > build/xor/bad/same.txt 2>&1; then \
+	  cat build/xor/bad/same.txt; echo "FAIL the XOR check failed a GDS against itself"; exit 1; \
+	fi; \
+	grep -E '^PASS ' build/xor/bad/same.txt
+	@if ! $(PYTHON_EXE) scripts/xor_gds.py compare $(XOR_BAD_GDS) build/xor/bad/move_m3.gds > build/xor/bad/move_m3.txt 2>&1; then \
+	  cat build/xor/bad/move_m3.txt; echo "FAIL the XOR check failed a copy with one M3 shape moved"; exit 1; \
+	elif ! grep -q '^layers that differ above M1: M3 drawing$$' build/xor/bad/move_m3.txt; then \
+	  cat build/xor/bad/move_m3.txt; echo "FAIL the XOR check did not list M3 alone"; exit 1; \
+	fi; \
+	grep -E '^(layers that differ above M1:|PASS )' build/xor/bad/move_m3.txt
+	@if $(PYTHON_EXE) scripts/xor_gds.py compare $(XOR_BAD_GDS) build/xor/bad/move_cell.gds > build/xor/bad/move_cell.txt 2>&1; then \
+	  cat build/xor/bad/move_cell.txt; echo "FAIL the XOR check passed a moved standard cell"; exit 1; \
+	elif ! grep -E '^layers that differ at or below M1: ' build/xor/bad/move_cell.txt \
+	    | grep 'M1 drawing' | grep 'Gate drawing' | grep -q 'Active drawing'; then \
+	  cat build/xor/bad/move_cell.txt; echo "FAIL the XOR check failed, but not on M1 and the device layers"; exit 1; \
+	else \
+	  grep -E '^(layers that differ |FAIL )' build/xor/bad/move_cell.txt; \
+	  echo "PASS the XOR check fails a standard cell moved by one site"; \
+	fi
+
 # IR DROP OVER THE PARTITIONS
 # The top's drop at the partitions' supply straps, with each partition's
 # current spread as its own run feeds it, plus the partition's own drop.
@@ -177,6 +224,38 @@ ir-spread-bad:
 	  cat build/ir_spread/bad/log; echo "FAIL the IR drop check failed, but not on the drop"; exit 1; \
 	else \
 	  grep -E '^ITEM .* FAIL$$' build/ir_spread/bad/log; echo "PASS the IR drop check fails a top with half of its M9 feeds"; \
+	fi
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty at SS, TT and FF, the final netlist, SPEF at each corner
+# and the SDC of each mode for every level of revision REV (A0 or A1), from
+# the routed databases and the sign-off runs, with a manifest, in
+# build/handoff/REV. The views are never committed.
+.PHONY: handoff handoff-bad
+
+handoff:
+	scripts/handoff.sh $(or $(REV),A0)
+
+# It must fail, and write no view, on sign-off runs of which one lacks its
+# TT parasitics.
+handoff-bad:
+	rm -rf build/handoff/bad && mkdir -p build/handoff/bad/signoff
+	for level in $(LEVELS); do \
+	  mkdir -p build/handoff/bad/signoff/$$level/parasitics; \
+	  ln -s $(CURDIR)/build/signoff/$$level/report.json build/handoff/bad/signoff/$$level/; \
+	  for corner in SS TT FF; do \
+	    ln -s $(CURDIR)/build/signoff/$$level/parasitics/$$corner.spef build/handoff/bad/signoff/$$level/parasitics/; \
+	  done; \
+	done
+	rm build/handoff/bad/signoff/ire_project/parasitics/TT.spef
+	@if scripts/handoff.sh --signoff build/handoff/bad/signoff --out build/handoff/bad/out A0 > build/handoff/bad/log 2>&1; then \
+	  cat build/handoff/bad/log; echo "FAIL the hand-off passed without the project's TT parasitics"; exit 1; \
+	elif ! grep -q '^  missing .*/ire_project/parasitics/TT.spef$$' build/handoff/bad/log; then \
+	  cat build/handoff/bad/log; echo "FAIL the hand-off failed, but not on the missing parasitics"; exit 1; \
+	elif [ -e build/handoff/bad/out/A0 ] || [ -e build/handoff/bad/out/work ]; then \
+	  cat build/handoff/bad/log; echo "FAIL the hand-off left files behind"; exit 1; \
+	else \
+	  cat build/handoff/bad/log; echo "PASS the hand-off fails on a missing SPEF and writes no view"; \
 	fi
 
 synth:
