@@ -9,6 +9,7 @@
     "rtl/ire_expand_lane.sv",
     "rtl/ire_requant.sv",
     "rtl/ire_expand_array.sv",
+    "rtl/ire_bank_conflict.sv",
     "rtl/ire_bank_arbiter.sv",
     "rtl/ire_regfile_128x64.sv",
     "rtl/ire_depthwise_control.sv",

@@ -665,6 +665,28 @@ The routed A0 databases must keep every bit of ``bank_conflict``,
 ``st_spare`` with its wire to the AHB block's input, and the top must hold
 an adjacent pair of spare flops on ``hclk`` beside the AHB block.
 
+The A1 spare map of each routed A0 level found some of these nets missing or
+unnamed, so A0 holds them as follows.
+
+* The arbiter takes its four bank conflicts and the fill wait from a small
+  module of its own (``ire_bank_conflict``), whose boundary synthesis keeps.
+  The read grant then reads every ``bank_conflict[n]``, and every wait term,
+  in the fill control and in the arbiter, reads ``fill_wait``. Before this,
+  synthesis recomputed bank 2 inside the grant and read ``slot_busy``
+  directly.
+* The requantizer keeps its two clamp conditions as the nets ``below_low``
+  and ``above_high``. In the project's output requantizer they are the
+  saturation condition that the A1 flag is built from.
+* Each level names the nets that A1 taps in ``KEPT_NETS``, and the flow sets
+  them dont_touch in its first database, ahead of the floorplan's dead-logic
+  removal and of ``remove_buffers`` at global placement. After global
+  placement each kept net must still have a driver and at least one load.
+* In the top, one more spare group stands inside the AHB fence at the STATUS
+  read mux. It holds two scan flops on ``hclk``, a NAND2, a NOR2, an
+  inverter and an AO22. A dont_touch buffer in the group is the load of
+  ``st_spare``, so that A0 routes the net from the project's pin to the read
+  mux.
+
 Revision A1
 -----------
 

@@ -48,6 +48,10 @@ export ABC_AREA                = 1
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
+# Each level names in KEPT_NETS the nets that revision A1 taps, and the hook
+# makes them dont_touch in the first database.
+export POST_SYNTH_TCL = $(FLOW_DIR)/scripts/synth_post.tcl
+
 # FLOORPLAN
 export MIN_ROUTING_LAYER   = M2
 export IO_PLACER_H         = M4

@@ -104,16 +104,24 @@ module ire_requant #(
   logic signed [7:0]  lo;
   logic signed [7:0]  hi;
 
+  // The two clamp conditions are kept by name, because revision A1 builds
+  // its saturation flag in the project from them with spare cells (A1 spare
+  // map of ire_project, which found them only as anonymous nets).
+  (* keep *) logic below_low;
+  (* keep *) logic above_high;
+
   assign with_zero_point = 11'(s4_scaled) + 11'($signed(zero_point));
   assign lo              = $signed(clamp_lo);
   assign hi              = $signed(clamp_hi);
+  assign below_low       = with_zero_point < 11'(lo);
+  assign above_high      = with_zero_point > 11'(hi);
 
   always_ff @(posedge clk) begin
     out_valid <= s4_valid;
     out_tag   <= s4_tag;
-    if (with_zero_point < 11'(lo))
+    if (below_low)
       out_value <= lo;
-    else if (with_zero_point > 11'(hi))
+    else if (above_high)
       out_value <= hi;
     else
       out_value <= with_zero_point[7:0];

@@ -455,6 +455,39 @@ the clock tree or routing. Pictures are in ``runs/pictures``, made by
      - 2,960
      - 80.9% with partitions
      - SIGNOFF FAIL, 23 checks pass: slew, setup, port skew, IR, rtl, levels
+   * - 2026-12-21 A1 provisions
+     - ``ire_slice``
+     - detailed placement
+     - -14.6
+     - -253
+     - not run
+     - not run
+     - not run
+     - 5,720
+     - 49.7%
+     - A1 spare map PASS
+   * - 2026-12-21 A1 provisions
+     - ``ire_project``
+     - detailed placement
+     - -14.3
+     - -425
+     - not run
+     - not run
+     - not run
+     - 9,365
+     - 50.4%
+     - A1 spare map PASS
+   * - 2026-12-21 A1 provisions
+     - ``ire_top``
+     - detailed placement
+     - +4.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - 2,688
+     - 80.7% with partitions
+     - A1 spare map PASS
 
 Records
 -------
@@ -467,3 +500,4 @@ Records
 * `2026-12-20, first full pass <2026-12-20-first-full-pass.rst>`_
 * `2026-12-20, second full pass <2026-12-20-second-pass.rst>`_
 * `2026-12-20, third pass: every level routed and signed off <2026-12-20-third-pass.rst>`_
+* `2026-12-21, A1 provisions <2026-12-21-a1-provisions.rst>`_

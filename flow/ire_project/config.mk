@@ -4,6 +4,11 @@ MACROS = fakeram_256x64 fakeram_256x128
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
+# REVISION A1
+# The output requantizer's clamp conditions, from which A1 builds its sticky
+# saturation flag.
+export KEPT_NETS = u_output/u_requant/below_low u_output/u_requant/above_high
+
 # OUTLINE
 # Set from the first placed netlist for 52 % once routed.
 export DIE_AREA  = 0 0 184 166

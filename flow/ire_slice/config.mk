@@ -4,6 +4,14 @@ MACROS = fakeram_256x64 fakeregfile_128x64 fakeram_32x46
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
+# REVISION A1
+# The arbiter's bank conflicts, whose loads are the read grant, and the fill
+# wait, which every wait term reads. Synthesis put fill_wait and
+# bank_conflict[0] behind buffers that remove_buffers deleted, and left
+# bank_conflict[2] without a load (A1 spare map of ire_slice).
+export KEPT_NETS = fill_wait u_arbiter/bank_conflict[0] u_arbiter/bank_conflict[1] \
+                   u_arbiter/bank_conflict[2] u_arbiter/bank_conflict[3]
+
 # OUTLINE
 # Set from the first placed netlist for 52 % once routed.
 export DIE_AREA  = 0 0 140 144

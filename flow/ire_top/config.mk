@@ -23,6 +23,12 @@ export FAST_LIB_FILES  += $(foreach p,$(PARTITIONS),$(ABSTRACT_DIR)/$(p)_fast.li
 # SYNTHESIS
 export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/scripts/top_synth_keep.tcl
 
+# REVISION A1
+# The project's st_spare, which the AHB block reads nowhere in A0. The
+# placement hook gives it a load at the STATUS read mux (A1 spare map of
+# ire_top, which found neither a load nor a wire).
+export KEPT_NETS = st_spare
+
 # FLOORPLAN
 # The die follows the abstracts: margin, west slices, channel, centre column,
 # channel, east slices and margin across, and two slices with a channel

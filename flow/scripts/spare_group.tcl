@@ -15,11 +15,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # ONE GROUP
 # Inputs are tied low by the group's own tie cell. Spare flops take the
-# clock port of the nearest functional flop, and the tree then gives them the
-# leaf of their neighbours. Gates, ties and tie nets go on ::spare_held, to
-# be made dont_touch once their supplies are tied; flops stay free, because
-# the tree builder stops on a dont_touch sink. Returns the area.
-proc ::spare_group { group x y unit units } {
+# clock net given, or else the clock port of the nearest functional flop,
+# and the tree then gives them the leaf of their neighbours. Gates, ties and
+# tie nets go on ::spare_held, to be made dont_touch once their supplies are
+# tied; flops stay free, because the tree builder stops on a dont_touch sink.
+# Returns the area.
+proc ::spare_group { group x y unit units { clock "" } } {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set dbu [$block getDbUnitsPerMicron]
@@ -31,11 +32,14 @@ proc ::spare_group { group x y unit units } {
   $tie setPlacementStatus PLACED
   lappend ::spare_held $tie
 
-  set nearest ""
-  foreach source $::spare_clock_sources {
-    set distance [expr { hypot([lindex $source 0] - $x, [lindex $source 1] - $y) }]
-    if { $nearest == "" || $distance < [lindex $nearest 0] } {
-      set nearest [list $distance [lindex $source 2]]
+  set nearest [list 0 $clock]
+  if { $clock == "" } {
+    set nearest ""
+    foreach source $::spare_clock_sources {
+      set distance [expr { hypot([lindex $source 0] - $x, [lindex $source 1] - $y) }]
+      if { $nearest == "" || $distance < [lindex $nearest 0] } {
+        set nearest [list $distance [lindex $source 2]]
+      }
     }
   }
 

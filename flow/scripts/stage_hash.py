@@ -31,6 +31,7 @@ PROJECT = {
     "SPARE_SHARE": "place",
     "SPARE_TIE_CELL": "place",
     "SPARE_REACH": "place",
+    "KEPT_NETS": "synth",
     "PIN_PLAN": "place",
     "PARTITION_PLAN": "floorplan",
     "TOP_MARGIN": "floorplan",

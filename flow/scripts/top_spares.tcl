@@ -144,6 +144,75 @@ foreach site $sites {
   incr group
 }
 
+# STATUS READ GROUP
+# Revision A1 reads a saturation flag in STATUS bit 4 through a two-flop
+# synchronizer on hclk and one read-mux term, all from spares. The groups
+# above keep out of the fences, which left the nearest two hclk spare flops
+# 36.8 um apart (A1 spare map of ire_top). One more group therefore goes into
+# the AHB fence at the STATUS read mux, the centre of the gates that drive
+# hrdata_q[0] to hrdata_q[4], with its flops on hclk.
+set status_drivers {}
+foreach inst [$block getInsts] {
+  if { ![regexp {^u_ahb/hrdata_q\[([0-4])\]} [string map {\\ ""} [$inst getName]] - bit] } {
+    continue
+  }
+  set data [$inst findITerm D]
+  if { $data == "NULL" || [$data getNet] == "NULL" } {
+    continue
+  }
+  foreach iterm [[$data getNet] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      dict set status_drivers $bit [$iterm getInst]
+    }
+  }
+}
+if { [dict size $status_drivers] != 5 } {
+  utl::error FLW 931 "found the D-pin drivers of [dict size $status_drivers] of the five flops u_ahb/hrdata_q\[0\] to \[4\]"
+}
+set ahb_fence [$block findGroup ahb]
+if { $ahb_fence == "NULL" } {
+  utl::error FLW 932 "no fence ahb for the STATUS read group"
+}
+set status_x 0
+set status_y 0
+dict for {bit inst} $status_drivers {
+  set box [$inst getBBox]
+  set status_x [expr { $status_x + ([$box xMin] + [$box xMax]) / 2.0 }]
+  set status_y [expr { $status_y + ([$box yMin] + [$box yMax]) / 2.0 }]
+}
+set status_x [expr { int($status_x / 5) }]
+set status_y [expr { int($status_y / 5) }]
+set hclk [[$block findBTerm hclk] getNet]
+set status_unit {SDFHx1 SDFHx1 NAND2x1 NOR2x1 INVx1 AO22x1}
+set spare_area [expr { $spare_area + [spare_group $group $status_x $status_y $status_unit 1 $hclk] }]
+
+# The project's st_spare has no load in A0's netlist. A dont_touch buffer in
+# the group becomes its load, so that the net is routed to the read mux,
+# where A1 connects the synchronizer to it.
+set st_spare [$block findNet st_spare]
+if { $st_spare == "NULL" } {
+  utl::error FLW 933 "no net st_spare for the STATUS read group"
+}
+set receiver [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] st_spare_receiver]
+
+# The net is dont_touch from synthesis on, which also refuses a new pin, so
+# it is released for the one connection.
+$st_spare setDoNotTouch 0
+[$receiver findITerm A] connect $st_spare
+$st_spare setDoNotTouch 1
+$receiver setLocation $status_x $status_y
+$receiver setPlacementStatus PLACED
+lappend ::spare_held $receiver
+
+foreach inst [$block getInsts] {
+  if { [string match spare_${group}_* [$inst getName]] || $inst == $receiver } {
+    $ahb_fence addInst $inst
+  }
+}
+puts [format "Spares: STATUS read group spare_%d at (%.2f, %.2f) in the AHB fence, with the st_spare receiver" \
+  $group [expr { $status_x / double($dbu) }] [expr { $status_y / double($dbu) }]]
+incr group
+
 # The supplies are tied before the gates and ties become dont_touch, since
 # global_connect leaves dont_touch cells alone.
 global_connect

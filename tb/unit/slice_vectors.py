@@ -160,8 +160,8 @@ def write_vectors(name, slice_index):
 
 RTL = ['ire_clock_gate', 'ire_requant', 'ire_sram_256x64', 'ire_sram_32x46', 'ire_regfile_128x64',
        'ire_slice', 'ire_slice_input', 'ire_fill_control', 'ire_expand_params', 'ire_expand_array',
-       'ire_expand_lane', 'ire_bank_arbiter', 'ire_depthwise_control', 'ire_window_buffer',
-       'ire_depthwise_array']
+       'ire_expand_lane', 'ire_bank_conflict', 'ire_bank_arbiter', 'ire_depthwise_control',
+       'ire_window_buffer', 'ire_depthwise_array']
 
 ICG_MODEL = """\
 module ICGx1_ASAP7_75t_R (
