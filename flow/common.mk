@@ -95,6 +95,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/cts_post.tcl
 export PROJECT_SDC            = $(PROJECT_ROOT)/constraints/$(DESIGN_NAME).sdc
 export CTS_MEMORY_BUFFER = BUFx12_ASAP7_75t_L
+export CTS_MEMORY_OFFSET = 6.0
 
 # Clock gates are copied down to the leaves, CTS_GATE_LEAF registers within
 # CTS_GATE_SPAN um at most for each copy, and stand in the register tree.

@@ -106,15 +106,18 @@ dict for {name entries} $groups {
     }
   }
   set leaf_buffer [lindex $best 1]
-  set feed [[$leaf_buffer findITerm A] getNet]
 
   # OWN BUFFER
-  # The buffer stands beside the leaf buffer whose feed it shares, and drives
-  # the wire to the pins itself, so that it arrives with the leaf around it.
-  # Placed at the memory pin, it hung a 50 to 65 um branch on the feed net,
-  # and the slice's top-edge memories came 100 ps after its registers. A
-  # leaf-sized buffer at the row end beside a memory also read 0.63% of
-  # static drop against the 0.5% limit.
+  # A spare group's buffer stands beside the leaf buffer whose feed it
+  # shares. A memory's buffer stands at the memory's pins, fed from the
+  # leaf buffer's output. Fed from the leaf's feed, a buffer at the pin hung
+  # a 50 to 65 um branch on the feed net and the slice's top-edge memories
+  # came 100 ps after its registers. Beside the leaf buffer, it drove that
+  # wire itself and took 98.7 ps at FF, so the memory clock came 85 ps after
+  # the registers that write it, and hold missed by 10.6 ps at 13 memory
+  # inputs. A leaf-sized buffer at the row end beside a memory read 0.63% of
+  # static drop against the 0.5% limit, so it stands CTS_MEMORY_OFFSET um
+  # into the rows.
   set master [[ord::get_db] findMaster $::env(CTS_MEMORY_BUFFER)]
   if { $master == "NULL" } {
     utl::error FLW 922 "no cell $::env(CTS_MEMORY_BUFFER) for the memory clock buffers"
@@ -122,12 +125,24 @@ dict for {name entries} $groups {
   set buffer [odb::dbInst_create $block $master clkbuf_${kind}_$index]
   set net [odb::dbNet_create $block clknet_${kind}_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
   foreach entry $entries {
     [lindex $entry 0] connect $net
   }
-  lassign [$leaf_buffer getLocation] x y
+  [$buffer findITerm Y] connect $net
+  if { $kind == "memory" } {
+    [$buffer findITerm A] connect [[$leaf_buffer findITerm Y] getNet]
+    set macro_box [[$iterm getInst] getBBox]
+    set offset [expr { int($::env(CTS_MEMORY_OFFSET) * [$block getDbUnitsPerMicron]) }]
+    if { $pin_x >= ([$macro_box xMin] + [$macro_box xMax]) / 2 } {
+      set x [expr { int($pin_x) + $offset }]
+    } else {
+      set x [expr { int($pin_x) - $offset - [$master getWidth] }]
+    }
+    set y [expr { int($pin_y) }]
+  } else {
+    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    lassign [$leaf_buffer getLocation] x y
+  }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   puts "Clock tree: $name on clkbuf_${kind}_$index, fed beside [$leaf_buffer getName]"

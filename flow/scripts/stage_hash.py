@@ -45,6 +45,7 @@ PROJECT = {
     "TOP_AHB_BAND": "place",
     "PROJECT_SDC": "cts",
     "CTS_MEMORY_BUFFER": "cts",
+    "CTS_MEMORY_OFFSET": "cts",
     "CTS_LEAF_SPAN": "cts",
     "CTS_GATE_LEAF": "cts",
     "CTS_GATE_SPAN": "cts",
