@@ -131,6 +131,18 @@ targets-bad:
 	  grep -E 'FAIL' build/targets/bad.log; echo "PASS the targets check fails SLVT cells and missing spares"; \
 	fi
 
+# REVISION A1 BENCH
+# The patches of eco/a1 applied to copies of the A0 files under build/a1,
+# and every test run on them. bench-a1-a0 runs the A1 testbench on the A0
+# RTL and passes only if the A1 tests fail and all others pass.
+.PHONY: bench-a1 bench-a1-a0
+
+bench-a1:
+	scripts/bench_a1.sh
+
+bench-a1-a0:
+	scripts/bench_a1.sh --rtl a0
+
 # REVISION A1 SPARES
 # Maps the two metal-only changes of A1 to the spare cells of each level's
 # routed database. A missing net, a missing spare or a spare flop on the

@@ -1,4 +1,6 @@
+import os
 from dataclasses import dataclass
+from typing import Optional
 
 import numpy as np
 
@@ -9,6 +11,12 @@ TILE = 8
 WINDOW = 10
 MAX_TILES = 255
 FILLER_SEED = 0x5EED1BE
+
+# The revision changes no result. A1 adds the saturation flag of STATUS bit 4
+# and the revision digit of ID.
+REVISIONS = ('A0', 'A1')
+REVISION_VARIABLE = 'IRE_REVISION'
+BLOCK_ID = {'A0': 0x49524530, 'A1': 0x49524531}
 
 
 @dataclass
@@ -60,10 +68,21 @@ class Block:
 
 
 @dataclass
+class Saturation:
+    flag: bool
+    first_beat: Optional[int]  # result beat that holds the first saturating output
+    first_channel: Optional[int]  # lowest saturating channel of that beat
+    outputs: int  # saturating outputs of the block
+    at_bound: int  # outputs equal to lo_p or hi_p without saturating
+
+
+@dataclass
 class Result:
     e: np.ndarray  # [H][W][Ce]
     d: np.ndarray  # [H][W][Ce]
     y: np.ndarray  # [H][W][Cout]
+    revision: str = 'A0'
+    saturation: Optional[Saturation] = None  # A1 only, and only for a supported shape
 
 
 def shape_supported(block):
@@ -102,7 +121,7 @@ def wrap32_array(values):
     return ((values + (1 << 31)) & 0xFFFFFFFF) - (1 << 31)
 
 
-def rq_array(acc, mult, shift, zp, lo, hi):
+def rq_unclamped_array(acc, mult, shift, zp):
     # The product needs 48 bits and the rounding term at most 47, so int64 is exact.
     acc = np.asarray(acc, dtype=np.int64)
     mult = np.asarray(mult, dtype=np.int64)
@@ -112,7 +131,11 @@ def rq_array(acc, mult, shift, zp, lo, hi):
     amount = np.where(live, shift, 0)
     half = np.where(amount > 0, np.left_shift(np.int64(1), np.maximum(amount - 1, 0)), 0)
     rounded = np.where(live, (product + half) >> amount, 0)
-    value = rounded + int(zp)
+    return rounded + int(zp)
+
+
+def rq_array(acc, mult, shift, zp, lo, hi):
+    value = rq_unclamped_array(acc, mult, shift, zp)
     return np.where(value < lo, lo, np.where(value > hi, hi, value)).astype(np.int64)
 
 
@@ -164,11 +187,51 @@ def project(block, d):
     return rq_array(acc, block.Mp, block.Sp, block.zp_out, block.lo_p, block.hi_p)
 
 
-def run(block):
+def project_unclamped(block, d):
+    # v of RQ for every project output, before the clamp
+    return rq_unclamped_array(project_acc(block, d), block.Mp, block.Sp, block.zp_out)
+
+
+def revision_name(revision=None):
+    if revision is None:
+        revision = os.environ.get(REVISION_VARIABLE) or 'A0'
+    name = str(revision).upper()
+    if name not in REVISIONS:
+        raise ValueError(f'unknown revision {revision!r}, expected one of {", ".join(REVISIONS)}')
+    return name
+
+
+def beat_index(block, row, column):
+    # Result beat of pixel (row, column): tiles in raster order, then the pixels of a tile.
+    tile = (row // TILE) * block.width_tiles + column // TILE
+    return TILE * TILE * tile + TILE * (row % TILE) + column % TILE
+
+
+def saturation(block, d):
+    # The model holds channels below Cout only, and a value equal to a bound does not saturate.
+    value = project_unclamped(block, d)
+    hit = (value < block.lo_p) | (value > block.hi_p)
+    bound = ((value == block.lo_p) | (value == block.hi_p)) & ~hit
+    first_beat = None
+    first_channel = None
+    for row, column in zip(*np.nonzero(hit.any(axis=2))):
+        beat = beat_index(block, int(row), int(column))
+        if first_beat is None or beat < first_beat:
+            first_beat = beat
+            first_channel = int(np.nonzero(hit[row, column])[0][0])
+    return Saturation(flag=first_beat is not None, first_beat=first_beat, first_channel=first_channel,
+                      outputs=int(hit.sum()), at_bound=int(bound.sum()))
+
+
+def run(block, revision=None):
+    revision = revision_name(revision)
     e = expand(block)
     d = depthwise(block, e)
     y = project(block, d)
-    return Result(e=e, d=d, y=y)
+    result = Result(e=e, d=d, y=y, revision=revision)
+    if revision == 'A1' and shape_supported(block):
+        result.saturation = saturation(block, d)
+    return result
 
 
 # REGISTERS

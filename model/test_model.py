@@ -1,3 +1,4 @@
+import os
 import sys
 import unittest
 from pathlib import Path
@@ -311,6 +312,97 @@ class CaseTest(unittest.TestCase):
                     self.assertLess(at_hi, 0.05)
                     if not (stage == 'e' and block.zp_e == block.lo_e):
                         self.assertLess(at_lo, 0.05)
+
+
+class RevisionTest(unittest.TestCase):
+
+    def setUp(self):
+        self.saved = os.environ.pop(ire_model.REVISION_VARIABLE, None)
+
+    def tearDown(self):
+        os.environ.pop(ire_model.REVISION_VARIABLE, None)
+        if self.saved is not None:
+            os.environ[ire_model.REVISION_VARIABLE] = self.saved
+
+    def test_default_is_a0(self):
+        block = gen_cases.build_block('small')
+        a0 = ire_model.run(block)
+        a1 = ire_model.run(block, 'A1')
+        self.assertEqual(a0.revision, 'A0')
+        self.assertIsNone(a0.saturation)
+        self.assertEqual(a1.revision, 'A1')
+        for stage in ('e', 'd', 'y'):
+            self.assertTrue(np.array_equal(getattr(a0, stage), getattr(a1, stage)))
+        self.assertEqual(gen_cases.case_files('small')[2], gen_cases.case_files('small', 'A0')[2])
+
+    def test_environment_and_names(self):
+        os.environ[ire_model.REVISION_VARIABLE] = 'a1'
+        self.assertEqual(ire_model.revision_name(), 'A1')
+        self.assertEqual(ire_model.revision_name('A0'), 'A0')
+        os.environ[ire_model.REVISION_VARIABLE] = 'B0'
+        with self.assertRaises(ValueError):
+            ire_model.revision_name()
+        self.assertEqual(ire_model.BLOCK_ID['A1'], ire_model.BLOCK_ID['A0'] + 1)
+
+    def test_saturation_rule(self):
+        # v = bp + (x - zp_in) * rm with Mp = 1 and Sp = 0. Channel 2 sits on
+        # hi_p everywhere, and channel 5 passes it only at image row 3,
+        # column 12, which is pixel 28 of tile 1 in a 16x16 image.
+        cin, size = 8, 16
+        x = np.zeros((size, size, cin))
+        x[3, 12, 5] = 10
+        block = ire_model.random_block(5, cin, 32, size, size, zp_in=0, zp_out=0, lo_p=-50, hi_p=60,
+                                       x=x, wp=np.zeros((cin, 32)), bp=[0, 0, 60, 0, 0, 55, 0, -50],
+                                       rm=[0, 0, 0, 0, 0, 1, 0, 0], Mp=np.ones(cin), Sp=np.zeros(cin))
+        report = ire_model.run(block, 'A1').saturation
+        self.assertEqual(ire_model.beat_index(block, 3, 12), 64 + 28)
+        self.assertTrue(report.flag)
+        self.assertEqual((report.first_beat, report.first_channel, report.outputs), (92, 5, 1))
+        self.assertEqual(report.at_bound, 2 * size * size)
+        block.hi_p = 65
+        report = ire_model.run(block, 'A1').saturation
+        self.assertFalse(report.flag)
+        self.assertIsNone(report.first_beat)
+
+    def test_saturating_outputs_of_the_a0_cases(self):
+        for name in gen_cases.CASES:
+            block = gen_cases.build_block(name)
+            report = ire_model.run(block, 'A1').saturation
+            with self.subTest(case=name):
+                if not ire_model.shape_supported(block):
+                    self.assertIsNone(report)
+                    continue
+                self.assertTrue(report.flag)
+                self.assertTrue(14 <= report.outputs <= 461)
+                self.assertTrue(3 <= report.at_bound <= 37)
+
+    def test_a1_cases(self):
+        reports = {}
+        for name in gen_cases.A1_CASES:
+            block = gen_cases.build_block(name)
+            reports[name] = (block, ire_model.run(block, 'A1').saturation)
+        block, report = reports['no_saturation']
+        self.assertFalse(report.flag)
+        self.assertLess(block.cout, 32)
+        block, report = reports['at_bound']
+        values = gen_cases.project_values(block)
+        self.assertFalse(report.flag)
+        self.assertEqual((values.min(), values.max()), (block.lo_p, block.hi_p))
+        block, report = reports['last_beat']
+        self.assertEqual((report.outputs, report.first_beat, report.first_channel),
+                         (1, 64 * block.tiles - 1, block.cout - 1))
+        block, report = reports['stale_high']
+        self.assertEqual(block.cout, 32)
+        self.assertTrue(report.flag)
+        self.assertTrue((ire_model.project_unclamped(block, ire_model.run(block).d)[:, :, 8:] > block.hi_p).all())
+
+    def test_a1_files(self):
+        files = gen_cases.case_files('small', 'A1')[2]
+        self.assertEqual(files['saturation.hex'], '00000001\n00000002\n00000006\n0000000e\n00000003\n')
+        self.assertEqual({name: text for name, text in files.items() if name != 'saturation.hex'},
+                         gen_cases.case_files('small', 'A0')[2])
+        files = gen_cases.case_files('bad_shape', 'A1')[2]
+        self.assertEqual(files['saturation.hex'], '00000000\nffffffff\nffffffff\n00000000\n00000000\n')
 
 
 class ResidualScaleTest(unittest.TestCase):

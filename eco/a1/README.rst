@@ -1,0 +1,121 @@
+Revision A1 patches
+===================
+
+Revision A1 makes the changes of the Fatwood-IRE specification, section
+Revision A1: the read priority of the slice's bank arbiter, the sticky
+saturation flag of the project with its synchronizer and ``STATUS`` bit 4 in
+the top, and ``ID`` 0x49524531. We keep A1 as patches against the A0 files,
+so that the A0 RTL, testbenches and scripts stay as A0 was built and ``make``
+still rebuilds the A0 databases.
+
+.. list-table:: Patches
+   :header-rows: 1
+
+   * - patch
+     - files
+     - content
+   * - ``rtl.patch``
+     - ``ire_bank_arbiter``, ``ire_slice``, ``ire_fill_control``,
+       ``ire_requant``, ``ire_output_requant``, ``ire_project``,
+       ``ire_ahb_regs``
+     - read priority from ``bank_conflict``, ``fill_wait`` and
+       ``window_columns``, the assertion that no fill word waits on
+       ``slot_busy``, the flag on ``st_spare``, its synchronizer on ``hclk``,
+       ``STATUS`` bit 4 and ``ID``
+   * - ``tb.patch``
+     - ``ire_tb``, ``ire_ahb_tb``, ``ire_project_tb``, ``ire_slice_tb``,
+       ``project_vectors.py``
+     - the A0 checks of ``ID`` and ``STATUS`` bit 4 changed for A1, and the
+       A1 directed tests
+   * - ``bench.patch``
+     - ``design.json``
+     - the A1 runs of the top-level testbench
+
+``scripts/eco_apply.sh`` copies the A0 files into ``build/a1/src`` and
+applies the patches there. It fails if a hunk does not apply exactly, with
+no fuzz and no offset, so a patch that has drifted from A0 is noticed before
+anything is built.
+
+Spare cells
+-----------
+
+Each change is built from the spare cells of its level, as the A1 spare map
+lists them. The RTL patch is written in the same terms (``read_first``,
+``write_first``, the saturation term and the flag), so that every new RTL
+signal has its spare cells.
+
+.. list-table:: Spare cells of A1
+   :header-rows: 1
+
+   * - level
+     - function
+     - cells
+   * - ``ire_slice``
+     - ``window_columns < 2`` and its complement
+     - NOR2, INV
+   * - ``ire_slice``
+     - any bank conflict
+     - 2 NOR2, NAND2
+   * - ``ire_slice``
+     - ``fill_wait`` or read priority
+     - AO22
+   * - ``ire_slice``
+     - conflicts won by the fill write, seen by the read grant
+     - 4 AO22
+   * - ``ire_project``
+     - saturation of a kept channel with a drain outstanding
+     - NOR2, 2 AO22, NOR2, NAND2
+   * - ``ire_project``
+     - flag, cleared by reset and block start
+     - 2 NAND2, NOR2, SDFH
+   * - ``ire_project``
+     - ``st_spare`` driver in place of the tie cell
+     - INV
+   * - ``ire_top``
+     - synchronizer on ``hclk``
+     - 2 SDFH
+   * - ``ire_top``
+     - ``STATUS`` bit 4 read term, masked by the core reset
+     - NOR2, INV, NAND2, AO22
+   * - ``ire_top``
+     - ``ID`` bit 0
+     - an AO22 on the ``hrdata_q[0]`` path, and a NAND2 or NOR2 more if
+       the routed netlist has no ID select net to tap
+
+That is 10 gates in each slice, 9 gates and a flop in the project, and 5 or
+6 gates and two flops in the top. The ``ID`` edit is not yet in the A1 spare
+map, so its spare group has not been checked.
+
+Tests
+-----
+
+``make bench-a1`` applies the patches and runs every A0 test with the A1
+checks, then the directed tests below. ``make bench-a1-a0`` runs the same
+testbenches on the A0 RTL, with the A0 tests built with ``EXPECT_A0`` so
+that they check the ``ID`` and ``STATUS`` bit 4 of A0. It passes only if
+every directed A1 run fails and every other run passes. The A1 cases
+(``no_saturation``, ``at_bound``, ``last_beat`` and ``stale_high``) and the
+``saturation.hex`` file of every case are written into the build tree by
+``model/gen_cases.py --revision A1``.
+
+.. list-table:: Directed tests of A1
+   :header-rows: 1
+
+   * - test
+     - run
+   * - Row-start conflict
+     - ``ire_slice_tb +row_conflict=1``, ``2`` and ``3`` on ``small_wide``
+   * - Flag across two blocks
+     - ``ire_tb +test=a1_two_blocks``
+   * - Outputs at the bound
+     - ``ire_tb +test=a1_bounds``
+   * - Flag across resets
+     - ``ire_tb +test=a1_resets`` with ``+reset=core``, ``ahb``,
+       ``core_first`` and ``ahb_first``
+   * - Saturation on the last beat
+     - ``ire_tb +test=a1_last_beat``, ``ire_project_tb +a1_clear`` on
+       ``last_beat``
+   * - Synchronizer latency
+     - ``ire_ahb_tb +a1_sync_latency``
+   * - Revision and throughput
+     - ``ire_tb +test=a1_revision``
