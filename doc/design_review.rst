@@ -250,7 +250,8 @@ that covers it.
        1, so ``fill_valid`` is 0 whenever ``slot_busy`` is 1. The section now
        defines ``slot_busy``, states this, and has the A1 RTL assert it.
      - The assertion in every A1 run, and the A1 test Row-start conflict.
-     - open: A1 testbench not yet written
+     - passing in ``make bench-a1`` on the A1 patches (RTL only, no A1
+       layout yet)
    * - R18
      - "A step needs three columns" let RTL that steps at a count of three
        issue the first step in cycle 5 instead of 4, and a release on the
@@ -264,7 +265,8 @@ that covers it.
        test is now three runs with one word first offered in cycle 1, 2 or
        3, each granted in cycle 4.
      - Row-start conflict, in the slice testbench.
-     - open: A1 testbench not yet written
+     - passing in ``make bench-a1`` on the A1 patches (RTL only, no A1
+       layout yet)
    * - R19
      - The A1 cost of up to 384 cycles a tile was set against the
        1,060-cycle margin, which the requirements also charge with the
@@ -289,7 +291,8 @@ that covers it.
        section now says so, and the 20 ns level stands outside a core reset.
      - ``test=ahb_errors`` (START while ``BUSY`` and while ``PENDING``) for
        A0, not run again for this review. Flag across two blocks for A1.
-     - open: A1 testbench not yet written
+     - passing in ``make bench-a1`` on the A1 patches (RTL only, no A1
+       layout yet)
    * - R21
      - The project test drove the block-start port in the cycle whose ending
        edge registers a saturating value. The project's input register
@@ -300,7 +303,8 @@ that covers it.
        block-start is high in that cycle, and the flag must be 0 after the
        edge.
      - Saturation on the last beat, its project testbench part.
-     - open: A1 testbench not yet written
+     - passing in ``make bench-a1`` on the A1 patches (RTL only, no A1
+       layout yet)
    * - R22
      - ``rst_n`` falls with the flag at 0, and a saturating value registered
        just before the project's reset sets it for one ``clk`` cycle, which
@@ -319,7 +323,8 @@ that covers it.
        core reset uses the shortest ``rst_n`` with a read in every cycle
        across the release, and both overlap orders are run.
      - Flag across resets, in the top-level testbench.
-     - open: A1 testbench not yet written
+     - passing in ``make bench-a1`` on the A1 patches (RTL only, no A1
+       layout yet)
    * - R23
      - The bound of five ``hclk`` cycles from ``BUSY`` to the clear, and
        the flag crossing no later than block done, held only at 1.12 GHz
@@ -331,7 +336,8 @@ that covers it.
        block-done order as holding while five ``clk`` periods are at least
        one ``hclk`` period.
      - Flag across two blocks, at the nominal clocks.
-     - open: A1 testbench not yet written
+     - passing in ``make bench-a1`` on the A1 patches (RTL only, no A1
+       layout yet)
    * - R24
      - The latency rule counts from the ``clk`` edge that changes the flag,
        which a top-level testbench cannot see at the ports, and
@@ -341,7 +347,8 @@ that covers it.
        a register on an asynchronous clock at several phases, and the
        top-level testbench does not check the latency read by read.
      - Synchronizer latency, in ``ire_ahb_tb``.
-     - open: A1 testbench not yet written
+     - passing in ``make bench-a1`` on the A1 patches (RTL only, no A1
+       layout yet)
    * - R25
      - The new crossing through ``st_spare`` had no max-delay bound and no
        crossing entry, and ``st_spare`` was constant in A0, so an ECO route
@@ -365,7 +372,8 @@ that covers it.
        before that output is requantized, 1 from the fourth ``hclk`` edge
        after its beat is taken, and either value in between.
      - That check of ``test=ahb_reset``, changed for A1.
-     - open: A1 testbench not yet written
+     - passing in ``make bench-a1`` on the A1 patches (RTL only, no A1
+       layout yet)
    * - R27
      - The section said ``SATURATED`` has no meaning while ``SHAPE_ERROR``
        is 1, while its test required it to read 1 after a rejected START.
@@ -374,7 +382,8 @@ that covers it.
        previous block's value. The test stands, and the point is listed for
        the customer to agree to.
      - Outputs at the bound.
-     - open: A1 testbench not yet written
+     - passing in ``make bench-a1`` on the A1 patches (RTL only, no A1
+       layout yet)
    * - R28
      - The requirements list two changes, but A1 also changes ``ID`` from
        0x49524530 to 0x49524531, so A0 software that compares the whole word
@@ -385,7 +394,7 @@ that covers it.
        The section names it a third metal edit and lists it for the customer
        to agree to.
      - Revision and throughput.
-     - open: customer agreement, A1 testbench not yet written
+     - test passing in ``make bench-a1``; customer agreement open
    * - R29
      - The section said the model returns only clamped values, yet quoted
        14 to 461 saturating outputs a case, and an output equal to ``hi_p``
@@ -397,7 +406,8 @@ that covers it.
        section says how. For A1 the model reports the flag and the first
        saturating beat of each case.
      - Every A1 test of the flag, through the model.
-     - open: model change not yet made
+     - passing: the model's ``revision`` option reports the flag and the
+       first saturating beat (``make bench-a1``)
 
 Also checked and found sound were the memory depths at ``Ce = 128`` and
 ``Cin = 32``, the single-port access rates, the inner-tile cadence, the

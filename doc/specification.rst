@@ -704,7 +704,8 @@ arbiter, ``ire_project`` and ``ire_top`` for the flag and ``ID``), proved
 equivalent to the patched RTL and signed off again.
 
 We wrote this section from the A0 RTL and the reference model, ahead of the
-A1 RTL patch. None of it has been simulated or implemented yet.
+A1 RTL patch. The patches in eco/a1 implement it, and ``make bench-a1`` runs
+every A0 test and the A1 tests below on them. No A1 layout exists yet.
 
 .. list-table:: Register fields changed in A1
    :header-rows: 1
