@@ -109,15 +109,18 @@ dict for {name entries} $groups {
 
   # OWN BUFFER
   # A spare group's buffer stands beside the leaf buffer whose feed it
-  # shares. A memory's buffer stands at the memory's pins, fed from the
-  # leaf buffer's output. Fed from the leaf's feed, a buffer at the pin hung
+  # shares. A memory's buffer stands at the memory's pins, fed from the net
+  # above the leaf's feed. Fed from the leaf's feed, a buffer at the pin hung
   # a 50 to 65 um branch on the feed net and the slice's top-edge memories
   # came 100 ps after its registers. Beside the leaf buffer, it drove that
   # wire itself and took 98.7 ps at FF, so the memory clock came 85 ps after
   # the registers that write it, and hold missed by 10.6 ps at 13 memory
-  # inputs. A leaf-sized buffer at the row end beside a memory read 0.63% of
-  # static drop against the 0.5% limit, so it stands CTS_MEMORY_OFFSET um
-  # into the rows.
+  # inputs. Fed from the leaf buffer's output, the memories came at 310 to
+  # 348 ps against 242 to 300 ps for the registers at placement, and from
+  # the net above the feed at 214 to 277 ps against 247 to 317 ps. A
+  # leaf-sized buffer at the row end beside a memory read 0.63% of static
+  # drop against the 0.5% limit, so it stands CTS_MEMORY_OFFSET um into the
+  # rows.
   set master [[ord::get_db] findMaster $::env(CTS_MEMORY_BUFFER)]
   if { $master == "NULL" } {
     utl::error FLW 922 "no cell $::env(CTS_MEMORY_BUFFER) for the memory clock buffers"
@@ -130,7 +133,17 @@ dict for {name entries} $groups {
   }
   [$buffer findITerm Y] connect $net
   if { $kind == "memory" } {
-    [$buffer findITerm A] connect [[$leaf_buffer findITerm Y] getNet]
+    set feed_driver ""
+    foreach candidate [[[$leaf_buffer findITerm A] getNet] getITerms] {
+      if { [$candidate isOutputSignal] } {
+        set feed_driver [$candidate getInst]
+      }
+    }
+    if { $feed_driver != "" && [[$feed_driver getMaster] findMTerm A] != "NULL" } {
+      [$buffer findITerm A] connect [[$feed_driver findITerm A] getNet]
+    } else {
+      [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    }
     set macro_box [[$iterm getInst] getBBox]
     set offset [expr { int($::env(CTS_MEMORY_OFFSET) * [$block getDbUnitsPerMicron]) }]
     if { $pin_x >= ([$macro_box xMin] + [$macro_box xMax]) / 2 } {
