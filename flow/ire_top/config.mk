@@ -119,6 +119,12 @@ export REPAIR_SLEW_MARGIN   = 20
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route_post.tcl
 export REPAIR_MAX_WIRE       = 60
 
+# The closure round's top still read up to 339.5 ps of slew at SS, all of
+# it on two placement buffers with 35 and 78 loads (u_residual/place6821,
+# BUFx5, and u_result/place6901, BUFx10), so the repair after global routing
+# also splits every net above this fanout.
+export REPAIR_MAX_FANOUT = 24
+
 # FINISHING
 # The partitions' own GDS stand in for their abstracts in the merge.
 export ADDITIONAL_GDS = $(foreach p,$(PARTITIONS),$(PROJECT_ROOT)/build/flow/$(p)/results/asap7/$(p)/base/6_final.gds)

@@ -61,6 +61,7 @@ PROJECT = {
     "REPAIR_SETUP_MARGIN": "cts",
     "REPAIR_SLEW_MARGIN": "route",
     "REPAIR_MAX_WIRE": "route",
+    "REPAIR_MAX_FANOUT": "route",
     "GDS_ALLOW_EMPTY": "final",
     "PARTITIONS": None,
     "ABSTRACT_DIR": None,
