@@ -489,6 +489,41 @@ the clock tree or routing. Pictures are in ``runs/pictures``, made by
      - 80.7% with partitions
      - A1 spare map PASS
 
+   * - 2026-12-21 closure round, commit b99270f
+     - ``ire_slice``
+     - routed
+     - +12.4 (sign-off)
+     - 0
+     - -10.6 at FF (sign-off)
+     - 0
+     - 0
+     - 5,939
+     - 51.3%
+     - SIGNOFF FAIL: hold at 13 memory inputs
+   * - 2026-12-21 closure round, commit 338de86
+     - ``ire_project``
+     - clock tree
+     - +14.6
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - 50%
+     - builder's own gate trees, 19 delay buffers at the root
+   * - 2026-12-21 closure round, commit 6b0099b
+     - ``ire_top``
+     - routed
+     - -19.8 (sign-off)
+     - -89.0 (sign-off)
+     - -0.5 at FF (sign-off)
+     - 0
+     - 0
+     - not recorded
+     - not recorded
+     - on the views of c406ab1 and e2eb799; slew, clock slew, setup and
+       port skew fail
+
 Records
 -------
 
@@ -501,3 +536,4 @@ Records
 * `2026-12-20, second full pass <2026-12-20-second-pass.rst>`_
 * `2026-12-20, third pass: every level routed and signed off <2026-12-20-third-pass.rst>`_
 * `2026-12-21, A1 provisions <2026-12-21-a1-provisions.rst>`_
+* `2026-12-21, closure, first round <2026-12-21-closure-first-round.rst>`_
