@@ -123,9 +123,16 @@ that covers it.
      - The top gets 2.5% and each partition 0.5%. Each bump is modelled as
        several feed points on the M9 straps under its pad, and the window
        buffer is clocked only on loads.
-     - ``signoff run`` ir at each level, and the project's own sum of the
-       levels. Open, not yet run.
-     - open
+     - ``signoff run`` ir at each level, and ``make ir-spread``, which adds
+       the top's drop at each partition's straps, with the partition's
+       current spread as its own run feeds it, to the partition's own drop.
+       With the top's M6 to M8 straps every 2.7, 5.4 and 12.5 um, the top of
+       commit 6b0099b reads 1.76% VDD and 1.71% VSS in its sign-off run, and
+       top plus partition 1.68% VDD and 1.49% VSS, on the slice of c406ab1
+       (0.41%) and the project of e2eb799 (0.28%). At half that density the
+       top of 66a0322 read 4.78% and 3.68%.
+     - passing on the closure round's top; to be measured again on the
+       closure layouts
    * - R10
      - Four slice chains held at least 4,288 flops (1,072 each), and the
        project and the top came to about 900 a chain, against the limit of

@@ -272,7 +272,33 @@ VDD) and reads, on the layout of commit 66a0322:
      - 0.368%
      - 3.684%
 
-The top's M6 to M8 straps are now twice as dense (commit 02f6708).
+The top's M6 to M8 straps are now twice as dense (commit 02f6708). On the
+closure round's top, with the partitions' power counted (310.7 mW), the
+sign-off run reads 1.76% VDD and 1.71% VSS, and the own check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - worst partition
+     - top at its straps
+     - partition's own
+     - sum
+   * - VDD
+     - u_slice1
+     - 1.271%
+     - 0.407%
+     - 1.678%
+   * - VSS
+     - u_slice0
+     - 1.126%
+     - 0.368%
+     - 1.494%
+
+The first sign-off run of that top read 1.06% because the partitions' own
+sign-off reports were not beside it, so it counted no partition power; the
+figures above come from a second run of power and ir with them. Both
+pending IR rows are gone, since nothing fails under them on this grid.
 
 Not done or not checked
 -----------------------
