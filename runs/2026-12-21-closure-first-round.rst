@@ -303,7 +303,11 @@ pending IR rows are gone, since nothing fails under them on this grid.
 Not done or not checked
 -----------------------
 
-* The project's layout of this round has no sign-off run.
+* The project's rebuild of commit 338de86 was still in the repair after
+  global routing at the end of this round, so its detailed route, layout
+  and sign-off run are missing.
+* The top's own Liberty for chip integration has unusable clock arcs, not
+  yet traced (``make handoff``).
 * The top's validation run was built on the old partition views and
   signed off without DRC, gate-level runs, mutants and coverage.
 * The repair after detailed routing is not in the flow.
