@@ -52,8 +52,14 @@ set_output_delay {*}$outside -min 0 $channel_outputs
 
 # SCAN
 
-# Share of the period outside the partition
-set scan_share 0.4
+# Share of the period outside the partition. The top keeps 40% of the
+# period outside its own scan ports in both modes, and the route across the
+# top region between a partition's scan pin and the top's port needs a share
+# of its own: 15% of the func period (134 ps) and 10% of the shift period.
+# With 40% in func the shares summed to the whole period, and the closure
+# round's top missed setup by 40.4 ps at scan_out[5], the slice's chain whose
+# pin lies farthest from the south edge.
+set scan_share 0.55
 if {$mode eq "shift"} {
   set scan_share 0.5
 }

@@ -62,8 +62,9 @@ reason = "Revision A0 ties the spare status output low. Revision A1 drives it fr
 #
 # The scan ports come out on top-level ports. In shift the top keeps 40% of
 # the 10 ns period outside its pins, and we add 1 ns for the route across the
-# top region, so 50% lies outside the partition. In func they take the top's
-# 40% of the period.
+# top region, so 50% lies outside the partition. In func the top keeps 40%
+# of the period and its route to the pin gets 15% more, so 55% lies outside
+# the partition.
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
@@ -73,8 +74,8 @@ output_pct = [0.0, 50.0]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
+input_pct = [0.0, 55.0]
+output_pct = [0.0, 55.0]
 
 [[timing.port]]
 name = "*"
