@@ -225,7 +225,6 @@ module ire_stream_in (
   logic       free_ahead;
   logic       in_ready_q;
 
-  assign half = tag_window ? phase[0] : phase[1];
   assign send = beat_full & !tag_window & !phase[0];
   assign pop  = beat_full & (tag_window ? (phase == 2'd1) : (phase == 2'd3));
 
@@ -236,14 +235,27 @@ module ire_stream_in (
   assign free_ahead = port_taken ? (section == SECTION_TILE)
                                  : (!beat_full | tag_window | (phase != 2'd0));
 
+  // The half that the beat register presents is a register of its own, equal
+  // to (tag_window ? phase[0] : phase[1]) in every cycle. It selects the 128
+  // bits that go to the three slot memories, the slices and the project, and
+  // the closure round's top missed setup by 19.8 ps at slot memory inputs on
+  // the path from phase through that select.
+  logic [1:0] phase_next;
+  logic       window_next;
+
+  assign phase_next  = (pop || !beat_full) ? 2'd0 : phase + 2'd1;
+  assign window_next = port_taken ? (section == SECTION_TILE) : tag_window;
+
   always_ff @(posedge clk) begin
     if (!rst_n || block_start) begin
       beat_full  <= 1'b0;
       phase      <= 2'd0;
+      half       <= 1'b0;
       in_ready_q <= 1'b0;
     end else begin
       beat_full  <= port_taken | (beat_full & !pop);
-      phase      <= (pop || !beat_full) ? 2'd0 : phase + 2'd1;
+      phase      <= phase_next;
+      half       <= window_next ? phase_next[0] : phase_next[1];
       in_ready_q <= takeable & free_ahead;
     end
   end
@@ -268,6 +280,12 @@ module ire_stream_in (
     if (reset_seen && rst_n && !block_start && port_taken)
       assert (!beat_full || pop)
         else $error("input beat arrived at a full beat register");
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && beat_full)
+      assert (half == (tag_window ? phase[0] : phase[1]))
+        else $error("half register differs from the beat schedule");
   end
 
   // CONSUMERS
