@@ -1,4 +1,10 @@
-read_db $::env(A1_MAP_ODB)
+# The ECO of revision A1 (eco_a1.tcl) sources this map on a database that
+# it has read itself, with A1_MAP_SOURCED set, and builds on the spares and
+# nets chosen here.
+set ::a1_map_sourced [expr { [info exists ::env(A1_MAP_SOURCED)] && $::env(A1_MAP_SOURCED) == 1 }]
+if { !$::a1_map_sourced } {
+  read_db $::env(A1_MAP_ODB)
+}
 set block [ord::get_db_block]
 set level [$block getName]
 set reach 25.0
@@ -205,108 +211,6 @@ proc flop_pin_net { pattern pin } {
 }
 
 # SIGNALS FOUND BY STRUCTURE
-# The clamp of the output requantizer chooses, for every bit of out_value,
-# between the value, the low bound and the high bound. Its two select nets,
-# the saturation condition, are the shallowest nets that lie in the fan-in of
-# all eight D pins. Buffer and inverter copies of one select count once, and
-# the copy nearest the D pins is tapped.
-proc signal_root { net } {
-  for { set depth 0 } { $depth < 8 } { incr depth } {
-    set driver [driver_of $net]
-    if { $driver == "" } {
-      break
-    }
-    set master [[$driver getInst] getMaster]
-    if { ![is_buffer $master] && ![is_inverter $master] } {
-      break
-    }
-    set net [lindex [input_nets [$driver getInst]] 0]
-  }
-  return $net
-}
-
-proc clamp_selects { } {
-  set cones {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { [regexp {^u_output/u_requant/out_value\[([0-7])\]} [plain [$inst getName]] - bit] } {
-      set iterm [$inst findITerm D]
-      if { $iterm != "NULL" && [$iterm getNet] != "NULL" } {
-        dict set cones $bit [dict create [$iterm getNet] 1]
-      }
-    }
-  }
-  if { [dict size $cones] != 8 } {
-    return [list {} "[dict size $cones] of the eight u_output/u_requant/out_value flops found"]
-  }
-
-  for { set depth 1 } { $depth <= 5 } { incr depth } {
-    set levels [expr { $depth + 1 }]
-
-    # Widen every cone by one level
-    dict for {bit cone} $cones {
-      dict for {net level} $cone {
-        if { $level != $depth } {
-          continue
-        }
-        set driver [driver_of $net]
-        if { $driver == "" || ![is_combinational [$driver getInst]] } {
-          continue
-        }
-        foreach input [input_nets [$driver getInst]] {
-          if { ![dict exists $cone $input] } {
-            dict set cone $input [expr { $depth + 1 }]
-          }
-        }
-      }
-      dict set cones $bit $cone
-    }
-
-    set common {}
-    dict for {net level} [dict get $cones 0] {
-      set shared 1
-      dict for {bit cone} $cones {
-        if { ![dict exists $cone $net] } {
-          set shared 0
-          break
-        }
-      }
-      if { $shared } {
-        lappend common $net
-      }
-    }
-    set roots {}
-    foreach net $common {
-      dict lappend roots [signal_root $net] $net
-    }
-    if { [dict size $roots] >= 2 } {
-      break
-    }
-  }
-
-  if { [dict size $roots] != 2 } {
-    set names {}
-    dict for {root copies} $roots {
-      lappend names [plain [$root getName]]
-    }
-    return [list {} "[dict size $roots] signals common to the eight clamp cones within $levels levels: $names"]
-  }
-  set selects {}
-  dict for {root copies} $roots {
-    set best ""
-    foreach net $copies {
-      set level 0
-      dict for {bit cone} $cones {
-        set level [expr { max($level, [dict get $cone $net]) }]
-      }
-      if { $best == "" || $level < [lindex $best 0] } {
-        set best [list $level $net]
-      }
-    }
-    lappend selects [lindex $best 1]
-  }
-  return [list $selects ""]
-}
-
 # STATUS bit 3 (shape_error_sync) enters the read mux through a gate whose
 # other input is the STATUS select, shared with bits 0 to 2.
 proc status_select { } {
@@ -554,7 +458,8 @@ switch $level {
   }
   ire_project {
     set signals {
-      clamp_selects {clamp_selects}
+      below_low {kept_net u_output/u_requant/below_low}
+      above_high {kept_net u_output/u_requant/above_high}
       s4_valid {kept_net u_output/u_requant/s4_valid}
       s4_keep {kept_net u_output/u_requant/s4_tag[0]}
       in_flight_qn[0] {flop_pin_net {^u_output/in_flight\[0\]} QN}
@@ -564,8 +469,8 @@ switch $level {
       st_spare {kept_net st_spare}
     }
     set functions {
-      {saturation_or "either clamp select: NOR2 of the two, giving the saturation low-active"
-        {NOR2} {{clamp_selects 1}} {} ""}
+      {saturation_or "either clamp condition, below_low or above_high (kept nets): NOR2 of the two, giving the saturation low-active"
+        {NOR2} {{below_low 1} {above_high 1}} {} ""}
       {saturation_event "saturation of a channel below Cout while a drain is outstanding: AO22 as AND of s4_valid and s4_tag[0], AO22 as AND of the in_flight QN pins, NOR2 of that with the saturation, NAND2 of both"
         {AO22 AO22 NOR2 NAND2} {{s4_valid 1} {s4_keep 1} {in_flight_qn[0] 1} {in_flight_qn[1] 1}} {saturation_or} ""}
       {sticky_flag "flag flop on clk: NAND2 of its QN and the event, NAND2 with rst_n_q, NOR2 with block_start_q into D, so the clear wins"
@@ -785,5 +690,10 @@ if { [llength $::failures] == 0 } {
 }
 if { $::report != "" } {
   close $::report
+}
+if { $::a1_map_sourced } {
+  set ::a1_chosen $chosen
+  set ::a1_resolved $resolved
+  return
 }
 exit [expr { [llength $::failures] == 0 ? 0 : 1 }]
