@@ -2,8 +2,9 @@
 """Writes the design descriptions and sign-off configurations of revision A1.
 
 Each A1 level's description is its A0 description with every RTL, testbench
-and case path moved into the patched tree build/a1/src (scripts/eco_apply.sh,
-and model/gen_cases.py --revision A1 for the cases) and with the A1 runs of
+and case path moved into the patched tree build/a1/tree, which
+scripts/eco_a1.sh writes (scripts/eco_apply.sh, and model/gen_cases.py
+--revision A1 for the cases) and with the A1 runs of
 the top-level testbench added, as eco/a1/bench.patch adds them to
 design.json.
 
@@ -24,7 +25,7 @@ import re
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
-TREE = 'build/a1/src'
+TREE = 'build/a1/tree'
 SOURCES = {
     'ire_slice': 'designs/ire_slice.json',
     'ire_project': 'designs/ire_project.json',

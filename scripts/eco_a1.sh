@@ -2,7 +2,8 @@
 # Usage: scripts/eco_a1.sh LEVEL
 #
 # Revision A1 of one level as a metal-only ECO on A0's routed database:
-#  1. the A1 patches applied to a copy of the sources (scripts/eco_apply.sh);
+#  1. the A1 patches applied to a copy of the sources (scripts/eco_apply.sh)
+#     and the A1 cases written into it, in build/a1/tree;
 #  2. the patched RTL synthesized, the netlist that the A1 equivalence check
 #     compares against (build/a1/synth/LEVEL/1_2_yosys.v);
 #  3. flow/scripts/eco_a1.tcl on A0's 6_final.odb: the A1 gates on the spare
@@ -52,14 +53,34 @@ rm -rf "$a1" "$logs"
 mkdir -p "$a1" "$logs"
 
 # PATCHED SOURCES
-ECO_OUT=build/a1/src scripts/eco_apply.sh
+# One tree serves the ECO of every level and the A1 sign-off runs. It is
+# written again only when the patches, the A0 sources or the model change,
+# under a lock, since the levels' ECOs run side by side.
+tree=build/a1/tree
+mkdir -p build/a1
+(
+  flock 9
+  tree_digest=$(cat eco/a1/*.patch scripts/eco_apply.sh design.json $(git ls-files rtl tb model) | sha256sum | cut -d' ' -f1)
+  if [ "$(cat "$tree.digest" 2>/dev/null)" != "$tree_digest" ]; then
+    rm -f "$tree.digest"
+    ECO_OUT=$tree scripts/eco_apply.sh
+    cp -r model "$tree/"
+    rm -rf "$tree/model/__pycache__"
+    python3 model/gen_cases.py --revision A1 --out "$tree/tests/cases" > build/a1/tree_cases.log 2>&1 || {
+      echo "eco_a1: the A1 cases were not written, see build/a1/tree_cases.log" >&2
+      exit 1
+    }
+    echo "$tree_digest" > "$tree.digest"
+  fi
+) 9> build/a1/tree.lock
+python3 scripts/a1_designs.py --check
 
 # SYNTHESIS OF THE PATCHED RTL
 synth=$root/build/a1/synth/$level
 rm -rf "$synth"
 mkdir -p "$synth"
 start=$(date +%s)
-orfs WORK_HOME="$synth" RTL_SEARCH="$root/build/a1/src/rtl" do-yosys-canonicalize do-yosys \
+orfs WORK_HOME="$synth" RTL_SEARCH="$root/$tree/rtl" do-yosys-canonicalize do-yosys \
   > "$synth/synth.log" 2>&1 || {
   tail -n 20 "$synth/synth.log" >&2
   echo "eco_a1: synthesis of the A1 RTL failed, see $synth/synth.log" >&2

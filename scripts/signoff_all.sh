@@ -30,10 +30,18 @@ level_signoff() {
 
 # PARTITIONS
 # The slice (8 threads) and the project (6) build side by side, and each
-# level's sign-off run starts as soon as its layout exists.
-( step flow_ire_slice scripts/flow.sh ire_slice final && step signoff_ire_slice level_signoff ire_slice 2 ) &
+# level's sign-off run starts as soon as its layout exists. Revision A1 of
+# each is then made by its ECO on A0's routed database and signed off.
+partition() {
+  local level=$1 threads=$2
+  step flow_$level scripts/flow.sh $level final || return 1
+  step signoff_$level level_signoff $level $threads
+  step eco_a1_$level scripts/eco_a1.sh $level || return 1
+  step signoff_${level}_a1 level_signoff ${level}_a1 $threads
+}
+partition ire_slice 2 &
 slice=$!
-( step flow_ire_project scripts/flow.sh ire_project final && step signoff_ire_project level_signoff ire_project 4 ) &
+partition ire_project 4 &
 project=$!
 wait $slice
 wait $project
@@ -42,7 +50,8 @@ wait $project
 # The top's levels check reads the partitions' sign-off reports, so its run
 # starts after theirs.
 status=0
-for name in flow_ire_slice flow_ire_project signoff_ire_slice signoff_ire_project; do
+for name in flow_ire_slice flow_ire_project signoff_ire_slice signoff_ire_project \
+            eco_a1_ire_slice eco_a1_ire_project signoff_ire_slice_a1 signoff_ire_project_a1; do
   [ "$(cat build/signoff/$name.status 2>/dev/null)" = 0 ] || status=1
 done
 if [ "$(cat build/signoff/flow_ire_slice.status 2>/dev/null)" = 0 ] \

@@ -1,22 +1,22 @@
 {
   "top": "ire_slice",
   "files": [
-    "build/a1/src/rtl/ire_clock_gate.sv",
-    "build/a1/src/rtl/ire_slice_input.sv",
-    "build/a1/src/rtl/ire_fill_control.sv",
-    "build/a1/src/rtl/ire_sram_256x64.sv",
-    "build/a1/src/rtl/ire_expand_params.sv",
-    "build/a1/src/rtl/ire_expand_lane.sv",
-    "build/a1/src/rtl/ire_requant.sv",
-    "build/a1/src/rtl/ire_expand_array.sv",
-    "build/a1/src/rtl/ire_bank_conflict.sv",
-    "build/a1/src/rtl/ire_bank_arbiter.sv",
-    "build/a1/src/rtl/ire_regfile_128x64.sv",
-    "build/a1/src/rtl/ire_depthwise_control.sv",
-    "build/a1/src/rtl/ire_window_buffer.sv",
-    "build/a1/src/rtl/ire_sram_32x46.sv",
-    "build/a1/src/rtl/ire_depthwise_array.sv",
-    "build/a1/src/rtl/ire_slice.sv"
+    "build/a1/tree/rtl/ire_clock_gate.sv",
+    "build/a1/tree/rtl/ire_slice_input.sv",
+    "build/a1/tree/rtl/ire_fill_control.sv",
+    "build/a1/tree/rtl/ire_sram_256x64.sv",
+    "build/a1/tree/rtl/ire_expand_params.sv",
+    "build/a1/tree/rtl/ire_expand_lane.sv",
+    "build/a1/tree/rtl/ire_requant.sv",
+    "build/a1/tree/rtl/ire_expand_array.sv",
+    "build/a1/tree/rtl/ire_bank_conflict.sv",
+    "build/a1/tree/rtl/ire_bank_arbiter.sv",
+    "build/a1/tree/rtl/ire_regfile_128x64.sv",
+    "build/a1/tree/rtl/ire_depthwise_control.sv",
+    "build/a1/tree/rtl/ire_window_buffer.sv",
+    "build/a1/tree/rtl/ire_sram_32x46.sv",
+    "build/a1/tree/rtl/ire_depthwise_array.sv",
+    "build/a1/tree/rtl/ire_slice.sv"
   ],
   "inc": [],
   "clocks": [
@@ -34,29 +34,29 @@
   "bench": {
     "top": "ire_tb",
     "files": [
-      "build/a1/src/rtl/ire_reset_sync.sv",
-      "build/a1/src/rtl/ire_sync2.sv",
-      "build/a1/src/rtl/ire_ahb_regs.sv",
-      "build/a1/src/rtl/ire_core_control.sv",
-      "build/a1/src/rtl/ire_stream_in.sv",
-      "build/a1/src/rtl/ire_fill.sv",
-      "build/a1/src/rtl/ire_sram_256x128.sv",
-      "build/a1/src/rtl/ire_broadcast.sv",
-      "build/a1/src/rtl/ire_residual_read.sv",
-      "build/a1/src/rtl/ire_result_buffer.sv",
-      "build/a1/src/rtl/ire_project_control.sv",
-      "build/a1/src/rtl/ire_staging.sv",
-      "build/a1/src/rtl/ire_project_lane.sv",
-      "build/a1/src/rtl/ire_project_array.sv",
-      "build/a1/src/rtl/ire_residual.sv",
-      "build/a1/src/rtl/ire_output_requant.sv",
-      "build/a1/src/rtl/ire_project.sv",
-      "build/a1/src/rtl/ire_top.sv",
-      "build/a1/src/tb/ire_tb.sv"
+      "build/a1/tree/rtl/ire_reset_sync.sv",
+      "build/a1/tree/rtl/ire_sync2.sv",
+      "build/a1/tree/rtl/ire_ahb_regs.sv",
+      "build/a1/tree/rtl/ire_core_control.sv",
+      "build/a1/tree/rtl/ire_stream_in.sv",
+      "build/a1/tree/rtl/ire_fill.sv",
+      "build/a1/tree/rtl/ire_sram_256x128.sv",
+      "build/a1/tree/rtl/ire_broadcast.sv",
+      "build/a1/tree/rtl/ire_residual_read.sv",
+      "build/a1/tree/rtl/ire_result_buffer.sv",
+      "build/a1/tree/rtl/ire_project_control.sv",
+      "build/a1/tree/rtl/ire_staging.sv",
+      "build/a1/tree/rtl/ire_project_lane.sv",
+      "build/a1/tree/rtl/ire_project_array.sv",
+      "build/a1/tree/rtl/ire_residual.sv",
+      "build/a1/tree/rtl/ire_output_requant.sv",
+      "build/a1/tree/rtl/ire_project.sv",
+      "build/a1/tree/rtl/ire_top.sv",
+      "build/a1/tree/tb/ire_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/a1/src/tests/cases"
+      "build/a1/tree/tests/cases"
     ],
     "instance": "dut.u_slice0",
     "plusargs": [
