@@ -151,9 +151,19 @@ foreach move $moves {
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 
+# Nets and cells that A0 holds dont_touch (the kept nets, the spare cells and
+# their tie nets) are released for the edit and held again afterwards.
 set touched {}
+set ::held_nets {}
 proc touch { net } {
-  if { $net != "NULL" && $net ni $::touched } {
+  if { $net == "NULL" } {
+    return
+  }
+  if { [$net isDoNotTouch] } {
+    $net setDoNotTouch 0
+    lappend ::held_nets $net
+  }
+  if { $net ni $::touched } {
     lappend ::touched $net
   }
 }
@@ -180,9 +190,9 @@ foreach gate $gates {
     }
     set net [signal_net $signal $xy]
     touch [$iterm getNet]
+    touch $net
     $iterm disconnect
     $iterm connect $net
-    touch $net
     lappend text "$pin=[plain [$net getName]]"
   }
   set out_iterm ""
@@ -206,14 +216,14 @@ foreach gate $gates {
       exit 1
     }
     [$driver getInst] setDoNotTouch 0
-    $net setDoNotTouch 0
+    touch $net
     $driver disconnect
     lappend text "(tie [[$driver getInst] getName] disconnected)"
   }
   touch [$out_iterm getNet]
+  touch $net
   $out_iterm disconnect
   $out_iterm connect $net
-  touch $net
   note [format "  %-18s %s %s: %s -> %s" $function [$inst getName] $master [join $text { }] [plain [$net getName]]]
 }
 
@@ -222,19 +232,18 @@ note "MOVED LOADS"
 foreach entry $move_loads {
   lassign $entry from to net loads
   set target [signal_net $to ""]
+  touch $net
+  touch $target
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $target
   }
-  touch $net
-  touch $target
   note "  [llength $loads] loads of [plain [$net getName]] to [plain [$target getName]]"
 }
 
 # ROUTING
 # Every net whose pins changed loses its wires and is routed again.
 foreach net $touched {
-  $net setDoNotTouch 0
   if { [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
@@ -261,7 +270,10 @@ if { $open_nets != {} } {
   exit 1
 }
 
-# Spares keep dont_touch, as in A0.
+# Spares and kept nets keep dont_touch, as in A0.
+foreach net $::held_nets {
+  $net setDoNotTouch 1
+}
 foreach function [dict keys $::a1_chosen] {
   foreach inst [dict get $::a1_chosen $function] {
     $inst setDoNotTouch 1
