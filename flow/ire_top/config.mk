@@ -84,6 +84,15 @@ export SPARE_REACH           = 20
 export DETAIL_PLACEMENT_ARGS = -max_displacement {100 100}
 export PLACE_DENSITY        = 0.55
 
+# The routability mode of global placement inflated the top's cells round
+# after round against a weighted congestion that stayed at 1.07 to 1.22,
+# because the overflow lies in the channel routes between the partitions,
+# which no cell inflation relieves; after ten rounds one fence region
+# diverged (GPL-0305, at 4 and at 8 threads, on the partitions' placed
+# views of commit ef3d3cc). Channel routing is set by the fences, the
+# layer adjustments and the repair after global routing instead.
+export GPL_ROUTABILITY_DRIVEN = 0
+
 # Fences are sized for their cells at this density and are never thinner than
 # the minimum, in microns. A 2 um strip holds one scan flop (1.35 um) a row,
 # and legalization failed on it once repair had resized the flops (DPL-0017);
@@ -106,6 +115,9 @@ export CTS_DELAY_CELL       = BUFx4_ASAP7_75t_L
 export CTS_DELAY_ESTIMATE   = 30
 export CTS_BRANCH_STEP      = 70
 export CTS_BALANCE_CLOCKS   = clk
+# Registers that the builder left on upper-level nets move to a leaf buffer
+# within this reach, in um, or get a buffer of their own.
+export CTS_STRAY_REACH      = 30
 export ABSTRACT_DIR
 
 # GLOBAL ROUTE

@@ -144,6 +144,69 @@ foreach entry $::aside_partition_pins {
   incr index
 }
 
+# STRAY SINKS
+# The tree builder leaves a few registers on upper-level nets among the
+# buffers that they feed. On the top of commit ef3d3cc two such registers
+# stood 58 and 86 um from their level-4 buffers, with 98 and 133 ps of clock
+# slew at SS, one of them the first stage of the hresetn synchronizer, whose
+# early clock was the port skew's worst register. A delay cell in front of
+# such a buffer also delays every leaf below it, which made the balance
+# rounds overshoot the target by up to 65 ps. Each stray register moves to
+# the output of the nearest leaf buffer fed by the same net, or, if none lies
+# within CTS_STRAY_REACH um, gets a buffer of its own beside it.
+set stray_reach [expr { $::env(CTS_STRAY_REACH) * $dbu }]
+set stray_moved 0
+set stray_buffered 0
+foreach net [$block getNets] {
+  if { [$net getSigType] != "CLOCK" } {
+    continue
+  }
+  set leaves {}
+  set strays {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if { [$master isSequential] && [$master getType] != "BLOCK" } {
+      lappend strays $iterm
+    } elseif { [regexp {^clkbuf_leaf_} [$inst getName]] } {
+      lappend leaves $inst
+    }
+  }
+  if { [llength $strays] == 0 || ([llength $leaves] == 0 && ![regexp {^clknet_[0-9]+_} [$net getName]]) } {
+    continue
+  }
+  foreach iterm $strays {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] lx ly
+      set d [expr { abs($lx - $x) + abs($ly - $y) }]
+      if { $d <= $stray_reach && ($best == "" || $d < [lindex $best 0]) } {
+        set best [list $d $leaf]
+      }
+    }
+    if { $best != "" } {
+      set target [[[lindex $best 1] findITerm Y] getNet]
+      $iterm disconnect
+      $iterm connect $target
+      incr stray_moved
+      puts "Clock tree: stray [$inst getName] from [$net getName] to [$target getName]"
+    } else {
+      set name clkbuf_stray_$stray_buffered
+      lassign [::balance_buffer $block $delay_master $name $net $x $y] - own
+      $iterm disconnect
+      $iterm connect $own
+      incr stray_buffered
+      puts "Clock tree: stray [$inst getName] on [$net getName] gets $name"
+    }
+  }
+}
+puts "Clock tree: $stray_moved stray registers moved to leaves, $stray_buffered given a buffer"
+
 # GROUPS
 # A group is the set of clock pins under one leaf driver (a leaf buffer, a
 # clock gate, a memory or spare buffer) of the clocks named in
