@@ -98,13 +98,8 @@ orfs WORK_HOME="$work" FLOW_VARIANT=a1 run RUN_SCRIPT="$root/flow/scripts/eco_a1
   echo "eco_a1: the ECO failed, see $a1/eco_a1.log" >&2
   exit 1
 }
-violations=$(grep -E 'DRT-0199\]\s+Number of violations' "$a1/eco_a1.log" | tail -n 1 | grep -oE '[0-9]+$' || true)
-if [ -z "$violations" ]; then
-  echo "eco_a1: no detailed-route result in $a1/eco_a1.log" >&2
-  exit 1
-fi
-if [ "$violations" != 0 ]; then
-  echo "eco_a1: detailed routing ended with $violations violations, see $a1/eco_a1.drc.rpt" >&2
+if ! grep -q '^ROUTING: clean' "$a1/eco_a1.txt"; then
+  echo "eco_a1: the ECO's routing did not come out clean, see $a1/eco_a1.txt" >&2
   exit 1
 fi
 echo "eco_a1: $level ECO routed in $(( $(date +%s) - start )) s"

@@ -70,6 +70,12 @@ stage_hashes() {
   done < <(echo "$settings" | SYNTH_OUTPUT=$netlist PROJECT_ROOT=$root python3 "$root/flow/scripts/stage_hash.py")
 }
 stage_hashes
+if [ "${FLOW_PRINT_HASHES:-0}" = 1 ]; then
+  for stage in "${stages[@]}"; do
+    echo "$stage ${hash[$stage]}"
+  done
+  exit 0
+fi
 
 declare -A result=(
   [synth]=1_synth.odb [floorplan]=2_floorplan.odb [place]=3_place.odb
@@ -115,6 +121,7 @@ for stage in "${stages[@]}"; do
         [ $invalid = 1 ] && rm -f "$results/${result[$later]}.hash"
       done
       rm -f "$results/3_3_place_gp.odb.hash"
+      [ "$stage" != route ] && rm -f "$results/5_1_grt.odb.hash"
     fi
     stale=1
     echo "flow: $level $stage running"
@@ -122,7 +129,26 @@ for stage in "${stages[@]}"; do
       rm -f "$results/clock_period.txt"
     fi
     start=$(date +%s)
-    orfs ${steps[$stage]} 2>&1 | tee "$work/$stage.log" > /dev/null || {
+    stage_steps=${steps[$stage]}
+    : > "$work/$stage.log"
+    if [ "$stage" = route ] && [ $ci = 0 ]; then
+      # Global routing and its repair take an hour or more on the project, so
+      # their database keeps a hash of its own, and a detailed route that
+      # stops (it was once killed for memory) resumes from it.
+      if [ -f "$results/5_1_grt.odb" ] && [ "$(cat "$results/5_1_grt.odb.hash" 2>/dev/null)" = "${hash[route]}" ]; then
+        echo "flow: $level global route is up to date, detailed route resumes from it"
+      else
+        rm -f "$results/5_1_grt.odb.hash"
+        orfs do-5_1_grt 2>&1 | tee -a "$work/$stage.log" > /dev/null || {
+          echo "flow: $level $stage failed, see $work/$stage.log and $work/logs" >&2
+          tail -n 20 "$work/$stage.log" >&2
+          exit 1
+        }
+        echo "${hash[route]}" > "$results/5_1_grt.odb.hash"
+      fi
+      stage_steps="do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
+    fi
+    orfs $stage_steps 2>&1 | tee -a "$work/$stage.log" > /dev/null || {
       echo "flow: $level $stage failed, see $work/$stage.log and $work/logs" >&2
       tail -n 20 "$work/$stage.log" >&2
       exit 1

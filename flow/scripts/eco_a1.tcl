@@ -115,11 +115,17 @@ proc tap_net { label xy } {
   return [lindex [nearest_pin $xy $root] 1]
 }
 
+# A tapped net whose loads move keeps only the A0 value on its root: its
+# buffered copies hang on the moved loads and carry the A1 value, so a gate
+# that reads the A0 value taps the root.
 proc signal_net { signal xy } {
   if { [regexp {^eco:(.+)$} $signal - name] } {
     return [eco_net $name]
   }
   if { [regexp {^tap:(.+)$} $signal - label] } {
+    if { [lsearch -exact -index 0 $::moves $signal] >= 0 } {
+      return [tap_net $label ""]
+    }
     return [tap_net $label $xy]
   }
   note "ECO FAIL signal $signal is neither tap: nor eco:"
@@ -255,9 +261,120 @@ foreach net $touched {
 }
 global_route -end_incremental
 
+# FILL
+# With the filler cells in place the router found no access point on pins of
+# nets that the ECO did not touch (DRT-1231 on a scan enable pin of the
+# slice), and the flow routed before fill too. The fillers are taken out for
+# routing and put back with their names, cells, places and orientations, so
+# that the base layers stay as A0 has them.
+set fill_masters {}
+foreach pattern $::env(FILL_CELLS) {
+  lappend fill_masters $pattern
+}
+set fillers {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  foreach pattern $fill_masters {
+    if { [string match $pattern $master] } {
+      lappend fillers [list [$inst getName] $master {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+      odb::dbInst_destroy $inst
+      break
+    }
+  }
+}
+note ""
+note "FILL: [llength $fillers] filler cells taken out for routing"
+
+# ROUTING ROUNDS
+# On the routed database the router can find no access point on a pin of a
+# net that the ECO did not touch (DRT-1231, a scan enable pin of the slice
+# 16 um from the nearest edited spare), and stops; and it leaves shorts and
+# spacing faults between the new wires and neighbours that it does not rip
+# up (13 on the slice after 47 iterations, all beside the edited spares).
+# Each such net other than the supplies loses its wires too, and the round
+# is run again.
 set_thread_count $::env(NUM_CORES)
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -droute_end_iter 64 -or_seed 42 -verbose 1 -output_drc [file rootname $::env(ECO_REPORT)].drc.rpt
+set drt_log [file rootname $::env(ECO_REPORT)].drt.log
+set drc_report [file rootname $::env(ECO_REPORT)].drc.rpt
+set extra_nets {}
+set rounds_max 6
+proc reroute_also { net why } {
+  note "  [plain [$net getName]] routed again too ($why)"
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if { $net ni $::touched } {
+    lappend ::touched $net
+  }
+  lappend ::extra_nets $net
+}
+for { set round 1 } { 1 } { incr round } {
+  file delete -force $drc_report
+  utl::teeFileBegin $drt_log
+  set failed [catch {
+    detailed_route -droute_end_iter 24 -or_seed 42 -verbose 1 -output_drc $drc_report
+  } message]
+  utl::teeFileEnd
+  set handle [open $drt_log r]
+  set text [read $handle]
+  close $handle
+  if { $failed } {
+    if { ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text - pin_name] || $round >= $rounds_max } {
+      note "ECO FAIL detailed routing stopped in round $round: $message"
+      exit 1
+    }
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr { $slash - 1 }]]]
+    set iterm [expr { $inst == "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr { $slash + 1 }] end]] }]
+    if { $iterm == "NULL" || [$iterm getNet] == "NULL" || [$iterm getNet] in $extra_nets } {
+      note "ECO FAIL no access point on $pin_name, and its net cannot be routed again"
+      exit 1
+    }
+    note "ROUTING ROUND $round: no access point on $pin_name"
+    reroute_also [$iterm getNet] "pin access"
+    continue
+  }
+  set counts [regexp -all -inline {Number of violations = ([0-9]+)} $text]
+  set violations [lindex $counts end]
+  note "ROUTING ROUND $round: $violations violations"
+  if { $violations == 0 } {
+    break
+  }
+  if { $round >= $rounds_max } {
+    note "ECO FAIL $violations routing violations after $round rounds, see $drc_report"
+    exit 1
+  }
+  set handle [open $drc_report r]
+  set nets {}
+  foreach line [split [read $handle] "\n"] {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      if { $name ni {VDD VSS} && $name ni $nets } {
+        lappend nets $name
+      }
+    }
+  }
+  close $handle
+  foreach name $nets {
+    set net [$block findNet $name]
+    if { $net == "NULL" } {
+      note "ECO FAIL the routing report names $name, which is not a net"
+      exit 1
+    }
+    reroute_also $net "in a routing violation"
+  }
+}
+note "ROUTING: clean after $round rounds, [llength $extra_nets] nets besides the edited ones routed again"
+
+set db [ord::get_db]
+foreach filler $fillers {
+  lassign $filler name master x y orient status
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus $status
+}
+global_connect
+note "FILL: [llength $fillers] filler cells put back"
 
 set open_nets {}
 foreach net $touched {
