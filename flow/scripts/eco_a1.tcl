@@ -298,6 +298,7 @@ set drt_log [file rootname $::env(ECO_REPORT)].drt.log
 set drc_report [file rootname $::env(ECO_REPORT)].drc.rpt
 set extra_nets {}
 set rounds_max 6
+set full_reroute 0
 proc reroute_also { net why } {
   note "  [plain [$net getName]] routed again too ($why)"
   if { [$net getWire] != "NULL" } {
@@ -312,7 +313,7 @@ for { set round 1 } { 1 } { incr round } {
   file delete -force $drc_report
   utl::teeFileBegin $drt_log
   set failed [catch {
-    detailed_route -droute_end_iter 24 -or_seed 42 -verbose 1 -output_drc $drc_report
+    detailed_route -droute_end_iter [expr { $full_reroute ? 64 : 24 }] -or_seed 42 -verbose 1 -output_drc $drc_report
   } message]
   utl::teeFileEnd
   set handle [open $drt_log r]
@@ -340,9 +341,27 @@ for { set round 1 } { 1 } { incr round } {
   if { $violations == 0 } {
     break
   }
-  if { $round >= $rounds_max } {
-    note "ECO FAIL $violations routing violations after $round rounds, see $drc_report"
+  file copy -force $drc_report [file rootname $drc_report].round$round.rpt
+  if { $round >= $rounds_max || $full_reroute } {
+    note "ECO FAIL $violations routing violations after $round rounds, see [file rootname $drc_report].round$round.rpt"
     exit 1
+  }
+  # On the slice the same 13 shorts and spacing faults beside the edited
+  # spares came back after their neighbours were routed again. From the
+  # third round every signal and clock net is routed again on its guides,
+  # as the flow's own detailed route did; no cell and nothing on M1 or below
+  # changes, since the router works from M2 up.
+  if { $round >= 2 } {
+    set count 0
+    foreach net [$block getNets] {
+      if { [$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial] && [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+    }
+    set full_reroute 1
+    note "ROUTING: the wires of all $count signal and clock nets destroyed, for a detailed route of the whole block on its guides"
+    continue
   }
   set handle [open $drc_report r]
   set nets {}
@@ -363,7 +382,7 @@ for { set round 1 } { 1 } { incr round } {
     reroute_also $net "in a routing violation"
   }
 }
-note "ROUTING: clean after $round rounds, [llength $extra_nets] nets besides the edited ones routed again"
+note "ROUTING: clean after $round rounds, [expr { $full_reroute ? "every net routed again in the last" : "[llength $extra_nets] nets besides the edited ones routed again" }]"
 
 set db [ord::get_db]
 foreach filler $fillers {
