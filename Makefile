@@ -2,7 +2,7 @@ LEVELS := ire_slice ire_project ire_top
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 
-.PHONY: test ci-check model-test cases bench function xcheck xcheck-bad ci-flow early check-floorplan \
+.PHONY: test ci-check a1-designs model-test cases bench function xcheck xcheck-bad ci-flow early check-floorplan \
         check-floorplan-bad synth place abstracts trials pictures clean scan-check scan-demo scan-check-bad \
         flat-timing targets targets-bad signoff
 
@@ -11,7 +11,7 @@ PYTHON ?= python3
 # side (12 + 3 threads), then the slice's floorplan and global placement
 # (8 threads) beside the early checks of the other two levels, then the
 # checks on the slice.
-test: ci-check model-test bench xcheck xcheck-bad
+test: ci-check model-test bench xcheck xcheck-bad a1-designs
 	$(MAKE) --no-print-directory -O -j4 function ci-netlist-ire_slice ci-netlist-ire_project ci-netlist-ire_top
 	$(MAKE) --no-print-directory -O -j3 ci-flow early-ire_project early-ire_top
 	$(MAKE) --no-print-directory early-ire_slice check-floorplan check-floorplan-bad scan-demo scan-check-bad
@@ -19,6 +19,11 @@ test: ci-check model-test bench xcheck xcheck-bad
 
 ci-check:
 	scripts/ci_tools.sh
+
+# The A1 design descriptions and sign-off configurations are generated from
+# the A0 ones and the A1 patches; this fails if a committed copy is stale.
+a1-designs:
+	$(PYTHON) scripts/a1_designs.py --check
 
 # MODEL AND CASES
 model-test:
@@ -161,6 +166,14 @@ a1-map:
 	done; \
 	exit $$status
 
+# REVISION A1 ECO
+# Each partition's A1 database from A0's routed one (scripts/eco_a1.sh),
+# written beside A0's results as the flow variant a1.
+.PHONY: eco-a1
+eco-a1:
+	scripts/eco_a1.sh ire_slice
+	scripts/eco_a1.sh ire_project
+
 # REVISION A1 XOR
 # A1 changes A0 in V1 and above only. The XOR of each level's two GDS files
 # fails on any change at or below M1 and lists the layers above it that
@@ -169,7 +182,7 @@ a1-map:
 
 XOR_LEVELS ?= $(LEVELS)
 xor_a0 = $(or $(XOR_A0_$(1)),build/flow/$(1)/results/asap7/$(1)/base/6_final.gds)
-xor_a1 = $(or $(XOR_A1_$(1)),build/a1/flow/$(1)/results/asap7/$(1)/base/6_final.gds)
+xor_a1 = $(or $(XOR_A1_$(1)),build/flow/$(1)/results/asap7/$(1)/a1/6_final.gds)
 
 xor:
 	mkdir -p build/xor

@@ -1,0 +1,168 @@
+Closure, second round, 2026-12-21
+=================================
+
+This round rebuilt the partitions from their RTL with the A1 provisions and
+the fixes of the first round (run record 2026-12-21-closure-first-round),
+ran the first A1 ECO on a routed database, and took the top through its
+clock tree on placed partition views to find the causes of its open rows.
+The build folder was empty at the start of the session, so every result
+below comes from this round's runs. ``make signoff`` was started at commit
+7b458af, stopped after three minutes for the scan budget below, and started
+again at commit f16a5b8; both partitions' stage inputs are those of
+f16a5b8 (the later commits change only the top's files, the A1 scripts and
+records, except that ``cts_balance.tcl``, which ``cts_post.tcl`` names and
+the stage hashes therefore count, changed for the top in commit 4291ad3).
+
+Scan port budgets
+-----------------
+
+The closure round's top missed setup by 40.4 ps at ``scan_out[5]`` in
+``func``. The partitions gave the outside of their scan ports 40% of the
+period in ``func``, the same 40% that the top keeps outside its own scan
+ports, so the shares summed to the whole period and left the top's route
+between a partition's scan pin and the top's port nothing. The partitions
+now give 55% outside in ``func`` (``scan_share`` in their SDC, and the
+``[[timing.port]]`` entries of their sign-off configurations), which leaves
+the top's route 15% of the period, 134 ps. In ``shift`` the partitions
+already kept 50% outside against the top's 40%.
+
+On the top taken through its clock tree on the partitions' placed views
+(below), the partitions' ``scan_in`` pins still miss by up to 88 ps, but
+that run's views carry a placed latency (141 ps for the slice) while the
+top's tree was balanced against 220 ps, so the partitions' registers stand
+about 80 ps early there; it is to be measured again on routed views.
+
+Input stream half select
+------------------------
+
+The closure round's top missed setup by 19.8 ps at nine slot memory inputs,
+on the path from ``u_stream_in/phase`` through the half select
+(``tag_window ? phase[0] : phase[1]``) and its 128 multiplexers. The select
+is now a register of its own, loaded with the same function of the next
+phase and window tag (commit 4758adf), and a bench
+assertion checks in every cycle with a beat held that it equals the
+schedule's value. ``make bench`` passes 48 of 48 runs and ``make xcheck``
+passes. A mutant that loads the window half from ``phase_next[1]`` fails all
+48 runs (the fill assertion fires first).
+
+Slice
+-----
+
+The slice was built from its RTL in 69 minutes on 8 threads beside the
+project (``build/signoff/times.log``): 5 minutes of global placement, 7 of
+clock tree, 21 of global routing and repair, 24 of detailed routing. Its
+detailed route went 5,348, 535, 226, 4, 3, 3 and 0 violations in seven
+passes (5,889 in the first pass of the closure round's run).
+
+The whole sign-off run (``signoff run signoff/ire_slice.toml -j 2``, 61
+minutes) passed 28 checks and failed only ``slack``, whose single failing
+item was the pending row of the first round's hold miss::
+
+   FAIL  slack        36 of 37 items passed, 1330 s
+           fail pending/hold/*/FF: nothing fails under the pending row ire_slice:slack:hold/*/FF: remove the row
+
+The memory clock buffer at the pins (commit 1467107) closed that hold miss.
+The row has left ``signoff/pending``.
+
+.. list-table:: Slice sign-off figures, layout built from commit f16a5b8
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup, func, SS
+     - +15.9 ps
+   * - hold, func, FF
+     - +7.4 ps
+   * - mean clock latency, SS
+     - 225.7 ps
+   * - clock skew
+     - 92.6 ps
+   * - port registers' clock spread
+     - 40.2 ps
+   * - clock slew
+     - 49.2 ps
+   * - IR drop
+     - 0.41%
+   * - utilization
+     - 51.1%
+   * - DRC (KLayout deck)
+     - 0
+   * - mutants killed
+     - 96.7%
+
+Top through its clock tree on placed views
+------------------------------------------
+
+The partitions' databases after their clock trees gave views
+(``ABSTRACT_STAGE=4_cts``) for a top run in a clone of the project, to
+find the causes of the top's open rows before its real build. That run is
+not a layout of record: its views carry placed latencies (141 ps for the
+slice, 221 ps for the project), and the latency files were set to 220 and
+300 ps so that the top's tree stood near the routed partitions' latency.
+
+Global placement diverged, at 4 and at 8 threads::
+
+   [INFO GPL-0047] Routability iteration weighted routing congestion: 1.0705
+   ...
+   [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN).
+
+The routability mode inflated the cells of the fenced regions round after
+round against a weighted congestion of 1.07 to 1.22 that lies in the
+channel routes between the partitions, which no inflation relieves. The top
+now places without it (``GPL_ROUTABILITY_DRIVEN = 0``, commit 4291ad3); the
+channels are governed by the fences, the layer adjustments and the repair
+after global routing, as before. Placement then took 8 minutes.
+
+The clock tree of that run showed the cause of the closure round's two
+clock rows. The tree builder had left two registers on level-4 nets among
+the buffers those nets feed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - net
+     - distance to its driver
+     - clock slew, SS
+   * - ``u_broadcast/bc_data[110]``
+     - ``clknet_4_5_0_clk``
+     - 86 um
+     - 132.8 ps
+   * - ``u_control/u_ahb_reset_sync/stage1``
+     - ``clknet_4_4_0_clk``
+     - 58 um
+     - 98.4 ps
+
+The second is the first stage of the hresetn synchronizer, a port register
+whose early clock matches the port-skew row of the closure round. Each such
+register was also a balance group of its own whose driver feeds a dozen leaf
+buffers, so the delay cells put in front of it delayed those leaves too,
+and the balance overshot its target: groups went from 354-499 ps to 486-563
+ps. The balance step now first moves every register on an upper-level net
+to the nearest leaf buffer fed by the same net within 30 um, or gives it a
+buffer of its own (commit 4291ad3). On a placement rebuilt from the same
+inputs at the same thread count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top at its clock tree, SS, placement parasitics
+     - before
+     - after
+   * - balance groups after four rounds
+     - 486.3 to 563.1 ps
+     - 486.2 to 513.0 ps
+   * - port registers' spread about their mean
+     - -17.1 to +16.7 ps
+     - -12.0 to +11.5 ps
+   * - worst clock-pin slew
+     - 132.8 ps
+     - 47.9 ps
+
+The port registers here are those reached from a data port through
+buffers only (512 of them), counted by an own analysis script, not by the
+sign-off command. Setup at that stage missed by up to 88 ps at the
+partitions' ``scan_in`` pins, for the latency mismatch given above, and
+hold by 6.6 ps at three ``project_dw_data`` registers, which the flow's
+repair after the tree addresses. The run stopped there: its global route
+was stopped to leave memory for the project's detailed route.
