@@ -166,3 +166,82 @@ partitions' ``scan_in`` pins, for the latency mismatch given above, and
 hold by 6.6 ps at three ``project_dw_data`` registers, which the flow's
 repair after the tree addresses. The run stopped there: its global route
 was stopped to leave memory for the project's detailed route.
+
+First A1 ECO on a routed database
+---------------------------------
+
+``scripts/eco_a1.sh ire_slice`` ran on the slice's A0 database of this
+round. It applied the A1 patches to a tree of their own (``build/a1/tree``,
+with the A1 cases), synthesized the patched RTL (50 s), and ran
+``flow/scripts/eco_a1.tcl``, which sources the A1 spare map on A0's final
+database, wires the A1 gates onto the spares that the map chooses and moves
+the loads that A1 re-drives::
+
+   GATES
+     window_compare     spare_6_nor2x1_34 NOR2x1_ASAP7_75t_R: A=window_columns[1] B=window_columns[2] -> eco_a1_columns_below_two
+     window_compare     spare_6_invx1_23 INVx1_ASAP7_75t_R: A=eco_a1_columns_below_two -> eco_a1_columns_two_or_more
+     conflict_any       spare_6_nor2x1_26 NOR2x1_ASAP7_75t_R: A=u_arbiter/bank_conflict[0] B=u_arbiter/bank_conflict[1] -> eco_a1_no_conflict_01
+     conflict_any       spare_6_nor2x1_10 NOR2x1_ASAP7_75t_R: A=u_arbiter/bank_conflict[2] B=u_arbiter/bank_conflict[3] -> eco_a1_no_conflict_23
+     conflict_any       spare_6_nand2x1_9 NAND2x1_ASAP7_75t_R: A=eco_a1_no_conflict_01 B=eco_a1_no_conflict_23 -> eco_a1_any_conflict
+     fill_wait_or       spare_6_ao22x1_29 AO22x1_ASAP7_75t_R: ...
+   MOVED LOADS
+     2 loads of fill_wait to eco_a1_fill_wait
+     1 loads of u_arbiter/bank_conflict[0] to eco_a1_write_first_0
+     ...
+
+Four runs found four faults of the script, each fixed before the next:
+
+#. The gate for the A1 ``fill_wait`` tapped a buffered copy of the A0
+   ``fill_wait`` whose buffer is itself one of the moved loads, a
+   combinational loop. A tapped net whose loads move is now always tapped
+   at its root.
+#. ``detailed_route`` refuses ``-bottom_routing_layer`` in this OpenROAD
+   (DRT-0509); the layers come from ``set_routing_layers``.
+#. The router stopped with ``DRT-1231`` (no access point) on the scan
+   enable pin of ``u_window/g_slot[1].g_row[2].word[19]``, a net that the
+   ECO did not touch, 16 um from the nearest edited spare; it did so with
+   and without the filler cells in place. That net is now routed again too,
+   in a second round, after which pin access passes. The fillers are taken
+   out for routing and put back with their names, cells, places and
+   orientations.
+#. The second round ended at 13 faults after 47 iterations. Routing the
+   nets named in them again left the same 13, and so did a detailed route
+   of every signal and clock net on its guides (50,342 nets; 5,302, 510,
+   234, 20, 15, 15 and then 13 faults in each of the 42 iterations left). The faults of
+   the last round's report, one line each (type, nets, layer, lower-left
+   corner in um)::
+
+      Metal Spacing    u_fill/_0718_ eco_a1_write_first_3                   M2 (43.90, 64.71)
+      Metal Spacing    VDD clknet_0_clk                                     M2 (49.96, 57.52)
+      Metal Spacing    clk VDD                                              M1 (75.73, 58.06)
+      Metal Spacing    clk VDD                                              M2 (75.73, 58.06)
+      Short            u_arbiter/bank_conflict[0] net20175                  M2 (43.84, 65.21)
+      Short            u_fill/_0789_ eco_a1_write_first_1                   M4 (43.69, 65.42)
+      Short            u_expand/u_requant/_01913_ eco_a1_columns_below_two  M3 (42.62, 71.81)
+      Short            u_arbiter/bank_conflict[2] u_expand/u_requant/_01896_ M3 (41.44, 71.80)
+      Short            u_expand/u_requant/_01965_ eco_a1_columns_two_or_more M3 (41.22, 71.81)
+      Short            u_expand/u_requant/_01890_ eco_a1_write_first_0      M3 (41.90, 71.81)
+      Lef58EolKeepOut  u_fill/_0718_ eco_a1_write_first_3 (three markers)   M2 (43.90, 64.71)
+
+   The faults sit at the same places after the whole-block route as after
+   the second round: the router is deterministic on the same guides, and
+   the guides there leave it no solution. The spare group that the map
+   chose, ``spare_6``, is 40 cells packed into about 3.5 by 4.5 um, each
+   abutting the next. In A0 every input of the group sits on one tie net,
+   so neighbouring pins share their access; once ten of its cells carry
+   different nets, their access points and the guides of the new nets
+   crowd the neighbours' wires, and the four M3 shorts at y = 71.8 um lie
+   in that cluster. The spacing faults between the clock root nets and VDD
+   lie 25 to 35 um from any edit and were reported in the second round,
+   before those nets were touched, so a fresh router session reads them in
+   A0's own wiring, whose route ended at 0 faults and whose sign-off DRC
+   passes; they are not explained yet.
+
+So the slice's A1 database was not written in this round. The next step is
+in A0's spare placement: spare cells set apart by a site or more, so that
+each input can be reached on its own, and an A0 route that reads no fault
+in a fresh router session. The A1 sign-off configurations
+(``signoff/ire_slice_a1.toml``, ``signoff/ire_project_a1.toml``, generated
+with the A1 design descriptions by ``scripts/a1_designs.py``) and the A1
+steps of ``make signoff`` are in place but have not run. ``make a1-designs``
+fails on a hand-edited copy of a generated file (seen once).
