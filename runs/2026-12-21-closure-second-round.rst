@@ -62,7 +62,12 @@ item was the pending row of the first round's hold miss::
            fail pending/hold/*/FF: nothing fails under the pending row ire_slice:slack:hold/*/FF: remove the row
 
 The memory clock buffer at the pins (commit 1467107) closed that hold miss.
-The row has left ``signoff/pending``.
+The row left ``signoff/pending`` (commit 4291ad3), and a second whole run
+of the same layout (``-j 4``, 29 minutes) gives::
+
+   SIGNOFF PASS ire_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its check lines are in ``runs/excerpts/ire_slice-f16a5b8-signoff.txt``.
 
 .. list-table:: Slice sign-off figures, layout built from commit f16a5b8
    :header-rows: 1

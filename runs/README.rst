@@ -523,6 +523,40 @@ the clock tree or routing. Pictures are in ``runs/pictures``, made by
      - not recorded
      - on the views of c406ab1 and e2eb799; slew, clock slew, setup and
        port skew fail
+   * - 2026-12-21 closure, second round, commit f16a5b8
+     - ``ire_slice``
+     - routed
+     - +15.9 (sign-off)
+     - 0
+     - +7.4 at FF (sign-off)
+     - 0
+     - 0
+     - 5,898
+     - 51.1%
+     - SIGNOFF PASS
+   * - 2026-12-21 closure, second round, commit f16a5b8
+     - ``ire_project``
+     - global route
+     - +10.2
+     - 0
+     - not recorded
+     - 0
+     - 1,237 after three detailed-route passes
+     - not recorded
+     - not recorded
+     - detailed route killed for memory once, resumed, not ended
+   * - 2026-12-21 closure, second round, clone of ef3d3cc to 4291ad3
+     - ``ire_top``
+     - clock tree
+     - -86.9 (partitions' placed views)
+     - -177.2
+     - -6.6
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+     - global placement diverged until its routability mode was left out;
+       stray clock sinks found and moved
 
 Records
 -------
@@ -537,3 +571,4 @@ Records
 * `2026-12-20, third pass: every level routed and signed off <2026-12-20-third-pass.rst>`_
 * `2026-12-21, A1 provisions <2026-12-21-a1-provisions.rst>`_
 * `2026-12-21, closure, first round <2026-12-21-closure-first-round.rst>`_
+* `2026-12-21, closure, second round <2026-12-21-closure-second-round.rst>`_
