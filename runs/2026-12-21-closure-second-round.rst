@@ -69,6 +69,13 @@ of the same layout (``-j 4``, 29 minutes) gives::
 
 Its check lines are in ``runs/excerpts/ire_slice-f16a5b8-signoff.txt``.
 
+.. image:: pictures/ire_slice_layout_f16a5b8.png
+   :width: 480
+   :alt: the slice routed (layout built from commit f16a5b8): the memories
+         along the west and in the centre columns with their M5 pin routes,
+         the logic between and east of them, the power grid over the free
+         north-east and south-east corners
+
 .. list-table:: Slice sign-off figures, layout built from commit f16a5b8
    :header-rows: 1
 
