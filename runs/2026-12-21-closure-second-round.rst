@@ -102,6 +102,32 @@ Its check lines are in ``runs/excerpts/ire_slice-f16a5b8-signoff.txt``.
    * - mutants killed
      - 96.7%
 
+Project
+-------
+
+The project was built beside the slice on 6 threads. At its clock tree
+(``4_cts_summary.rpt``, after the tree and the repair against the port
+budgets) setup was +14.9 ps with two delay buffers at its root, where the
+builder had put 19 in the first closure round; after global routing and its
+repair (21 minutes) +10.2 ps, with no overflow::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              317680        135679           42.71%             0 /  0 /  0
+   M3              570507        215327           37.74%             0 /  0 /  0
+   M4              722564        149395           20.68%             0 /  0 /  0
+   M5              675500         92609           13.71%             0 /  0 /  0
+
+Its detailed route read 13,265 violations in the first pass and was then
+killed by the kernel for memory (``Command terminated by signal 9``, 25.7 GB
+peak) while the slice's ECO ran beside it (14.5 GB) with two sign-off runs
+and the top's clone. ``make signoff`` therefore stopped at 13:44 without the
+top or the own checks. The detailed route was run again from the global
+route's database (its first pass reads the same 13,265, as the router is
+deterministic), with the other runs stopped; ``scripts/flow.sh`` now keeps
+the global route's database with a hash of its own, so that a detailed
+route that stops resumes from it. The passes read 13,265, 1,793, 1,237 and
+69 violations.
+
 Top through its clock tree on placed views
 ------------------------------------------
 
