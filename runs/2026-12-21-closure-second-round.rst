@@ -123,7 +123,8 @@ peak) while the slice's ECO ran beside it (14.5 GB) with two sign-off runs
 and the top's clone. ``make signoff`` therefore stopped at 13:44 without the
 top or the own checks. The detailed route was run again from the global
 route's database (its first pass reads the same 13,265, as the router is
-deterministic), with the other runs stopped; ``scripts/flow.sh`` now keeps
+deterministic), with the top's clone and a sign-off run stopped to leave
+it memory; ``scripts/flow.sh`` now keeps
 the global route's database with a hash of its own, so that a detailed
 route that stops resumes from it. The passes read 13,265, 1,793, 1,237 and
 69 violations.
