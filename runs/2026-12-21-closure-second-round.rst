@@ -239,7 +239,10 @@ Four runs found four faults of the script, each fixed before the next:
 #. The router stopped with ``DRT-1231`` (no access point) on the scan
    enable pin of ``u_window/g_slot[1].g_row[2].word[19]``, a net that the
    ECO did not touch, 16 um from the nearest edited spare; it did so with
-   and without the filler cells in place. That net is now routed again too,
+   and without the filler cells in place, and also on A0's database with
+   no edit at all (a detailed route of A0 read in a fresh session, fillers
+   taken out), so a fresh router session cannot reach that pin in A0's
+   wiring. That net is now routed again too,
    in a second round, after which pin access passes. The fillers are taken
    out for routing and put back with their names, cells, places and
    orientations.
