@@ -275,9 +275,16 @@ Four runs found four faults of the script, each fixed before the next:
    crowd the neighbours' wires, and the four M3 shorts at y = 71.8 um lie
    in that cluster. The spacing faults between the clock root nets and VDD
    lie 25 to 35 um from any edit and were reported in the second round,
-   before those nets were touched, so a fresh router session reads them in
-   A0's own wiring, whose route ended at 0 faults and whose sign-off DRC
-   passes; they are not explained yet.
+   before those nets were touched.
+
+   For comparison, A0's database with no edit was routed in a fresh session
+   (fillers out, the scan enable net of the access-point stop destroyed, no
+   incremental global route, three iterations): 38, 10 and 9 faults, and
+   one left, a spacing fault between that scan enable net and VSS on M3 at
+   (53.27, 63.74). The clock-to-VDD faults are not among them, so they come
+   with the ECO's session, whose one difference outside the edited nets is
+   the incremental global route (``global_route -start_incremental`` and
+   ``-end_incremental``); that is the next thing to take out.
 
 So the slice's A1 database was not written in this round. The next step is
 in A0's spare placement: spare cells set apart by a site or more, so that
