@@ -126,8 +126,13 @@ route's database (its first pass reads the same 13,265, as the router is
 deterministic), with the top's clone and a sign-off run stopped to leave
 it memory; ``scripts/flow.sh`` now keeps
 the global route's database with a hash of its own, so that a detailed
-route that stops resumes from it. The passes read 13,265, 1,793, 1,237 and
-69 violations.
+route that stops resumes from it. The passes read 13,265, 1,793, 1,237,
+69, 18, 17 and 17 violations, and the route had not ended when this round
+stopped (2 hours 40 minutes after it was started again), so the project has
+no new layout or sign-off run. Its first pass is more than twice the
+slice's although global routing finds no overflow and uses under 43% of
+any layer; the cause (cell density, pin access in the lane array) is not
+yet read from the router's fault report.
 
 Top through its clock tree on placed views
 ------------------------------------------
