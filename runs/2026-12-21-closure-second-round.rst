@@ -128,11 +128,17 @@ it memory; ``scripts/flow.sh`` now keeps
 the global route's database with a hash of its own, so that a detailed
 route that stops resumes from it. The passes read 13,265, 1,793, 1,237,
 69, 18, 17 and 17 violations, and the route had not ended when this round
-stopped (2 hours 40 minutes after it was started again), so the project has
+stopped (it was started again at 13:50 UTC), so the project has
 no new layout or sign-off run. Its first pass is more than twice the
 slice's although global routing finds no overflow and uses under 43% of
-any layer; the cause (cell density, pin access in the lane array) is not
-yet read from the router's fault report.
+any layer. The router's report after its fifth pass (17 faults) puts every
+fault in one area of the output requantizer, x 82 to 104 um, y 54 to 80
+um: nine spacing faults, two shorts and five end-of-line faults on M2 to M4,
+seven of them on the nets of the gated parameter clocks
+(``g_parameter[*].parameter_clk`` and their tree nets, which carry the
+tree's double-spacing rule) against the supply rails or signal wires. Why
+the first pass starts at 13,265 is not yet read: the report of that pass is
+not written (the flow writes one every fifth pass).
 
 Top through its clock tree on placed views
 ------------------------------------------
