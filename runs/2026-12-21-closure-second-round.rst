@@ -305,3 +305,23 @@ in a fresh router session. The A1 sign-off configurations
 with the A1 design descriptions by ``scripts/a1_designs.py``) and the A1
 steps of ``make signoff`` are in place but have not run. ``make a1-designs``
 fails on a hand-edited copy of a generated file (seen once).
+
+Not done or not checked
+-----------------------
+
+* The project has no routed layout and no sign-off run of this round; its
+  detailed route was still running at the stop.
+* The top was not built on routed views, so none of its fixes (scan
+  budget, half select, placement without the routability mode, stray clock
+  sinks, the fanout split of commit b3bf11a) is measured on a routed top,
+  and flat timing, ``scan-check``, ``targets`` and ``ir-spread`` were not
+  run on this round's layouts (``make signoff`` reached them only after the
+  project's flow had failed, and they failed for want of layouts).
+* No A1 database was written; the A1 sign-off configurations, ``make xor``
+  on A1 and ``make handoff REV=A1`` have not run.
+* The partitions' stage hashes at HEAD differ from those recorded with the
+  slice's signed-off layout in the clock tree stage (``cts_balance.tcl``),
+  so a clean ``make signoff`` rebuilds them from their clock tree.
+* CI (``make test``) passed on clean clones with an empty HOME at commits
+  d0c06fc and aed3494; the commits after aed3494 change only the README and
+  runs/.
