@@ -83,7 +83,13 @@ def stage_of(name, table):
     return known[0] if known else "synth"
 
 
-def file_digest(path, seen):
+# Helpers that a hook sources only when a variable is set, by the variable:
+# cts_post.tcl sources cts_balance.tcl only under CTS_BALANCE_CLOCKS, which
+# only the top sets, so the partitions' clock tree does not rest on it.
+GUARDED_HELPERS = {"cts_balance.tcl": "CTS_BALANCE_CLOCKS"}
+
+
+def file_digest(path, seen, settings):
     path = path.resolve()
     if path in seen:
         return b""
@@ -92,9 +98,13 @@ def file_digest(path, seen):
     digest = hashlib.sha256(data).digest()
     if path.suffix == ".tcl":
         for word in sorted(set(re.findall(rb"[\w.-]+\.(?:tcl|py)\b", data))):
-            helper = path.parent / word.decode()
+            name = word.decode()
+            guard = GUARDED_HELPERS.get(name)
+            if guard is not None and not settings.get(guard):
+                continue
+            helper = path.parent / name
             if helper.is_file():
-                digest += file_digest(helper, seen)
+                digest += file_digest(helper, seen, settings)
     return digest
 
 
@@ -127,14 +137,14 @@ def relative(value):
     return re.sub(rf"{re.escape(ROOT)}(?=/|$)", "<root>", value)
 
 
-def stage_digest(previous, values):
+def stage_digest(previous, values, settings):
     digest = hashlib.sha256(previous.encode())
     seen = set()
     for name, value in sorted(values):
         digest.update(f"{name}={relative(value)}\n".encode())
         for word in value.split():
             if word.startswith("/") and Path(word).is_file():
-                digest.update(file_digest(Path(word), seen))
+                digest.update(file_digest(Path(word), seen, settings))
     return digest.hexdigest()
 
 
@@ -143,24 +153,26 @@ def main():
     table = yaml.safe_load((flow_home / "scripts" / "variables.yaml").read_text())
 
     values = {stage: [] for stage in STAGES}
+    settings = {}
     for line in sys.stdin:
         name, _, value = line.rstrip("\n").partition(": ")
+        settings[name] = value.strip()
         stage = stage_of(name, table)
         if stage is not None:
             values[stage].append((name, value.strip()))
 
     tools = hashlib.sha256(tool_versions()).hexdigest()
-    by_rtl = stage_digest(tools, values["synth"])
+    by_rtl = stage_digest(tools, values["synth"], settings)
     netlist = os.environ.get("SYNTH_OUTPUT", "")
     if netlist:
         rest = [item for item in values["synth"] if item[0] not in RTL_VARIABLES]
-        by_netlist = stage_digest(tools, rest + [("SYNTH_OUTPUT", netlist)])
+        by_netlist = stage_digest(tools, rest + [("SYNTH_OUTPUT", netlist)], settings)
     else:
         by_netlist = by_rtl
     print("synth", by_rtl, by_rtl)
     for stage in STAGES[1:]:
-        by_netlist = stage_digest(by_netlist, values[stage])
-        by_rtl = stage_digest(by_rtl, values[stage])
+        by_netlist = stage_digest(by_netlist, values[stage], settings)
+        by_rtl = stage_digest(by_rtl, values[stage], settings)
         print(stage, by_netlist, by_rtl)
 
 
