@@ -63,6 +63,10 @@ export CTS_LEAF_SPAN = 60
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route_slew.tcl
 export REPAIR_SLEW_MARGIN   = 20
 
+# The clock gates' trees route without the double-spacing rule: 32 of them
+# overlap in the output requantizer (flow/scripts/clock_ndr.tcl).
+export GATED_TREE_NDR = none
+
 # SCAN
 # Clock, first scan port and number of chains.
 export SCAN_PLAN = {clk 0 12}

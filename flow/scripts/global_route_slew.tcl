@@ -9,3 +9,6 @@ set ::env(SLEW_MARGIN) $::env(REPAIR_SLEW_MARGIN)
 if { [info exists ::env(REPAIR_MAX_FANOUT)] } {
   set_max_fanout $::env(REPAIR_MAX_FANOUT) [current_design]
 }
+
+# Nets below clock gates may route with the default rule (GATED_TREE_NDR).
+source [file join [file dirname [info script]] clock_ndr.tcl]

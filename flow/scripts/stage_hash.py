@@ -62,6 +62,7 @@ PROJECT = {
     "REPAIR_SLEW_MARGIN": "route",
     "REPAIR_MAX_WIRE": "route",
     "REPAIR_MAX_FANOUT": "route",
+    "GATED_TREE_NDR": "route",
     "GDS_ALLOW_EMPTY": "final",
     "PARTITIONS": None,
     "ABSTRACT_DIR": None,
