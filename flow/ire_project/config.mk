@@ -59,6 +59,10 @@ export CTS_GATE_LEAF = 0
 export POST_CTS_TCL  = $(FLOW_DIR)/scripts/cts_leaf_split.tcl
 export CTS_LEAF_SPAN = 60
 
+# A spare group's clock buffer farther than CTS_SPARE_REACH um from its
+# flops moves to them.
+export CTS_SPARE_REACH = 15
+
 # The repair after global routing keeps a slew margin, in percent.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route_slew.tcl
 export REPAIR_SLEW_MARGIN   = 20

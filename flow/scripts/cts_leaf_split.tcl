@@ -94,3 +94,50 @@ foreach net [$block getNets] {
 puts "Clock tree: $index strip buffers for long leaves"
 
 source [file join [file dirname [info script]] cts_post.tcl]
+
+# SPARE BUFFERS AT THEIR GROUPS
+# cts_post.tcl stands a spare group's clock buffer beside the leaf buffer
+# whose feed it shares. Where no register leaf is near, as for spare_40 in
+# the north-west corner 48 um from clkbuf_leaf_19_clk_regs, the buffer drove
+# that wire and its five flops saw 117.6 ps of clock slew at TT (layout of
+# commit 08dfcdb) against 60 ps. A buffer farther than CTS_SPARE_REACH um from
+# its flops moves to their middle, so that the feed net takes the long wire.
+set reach [expr { $::env(CTS_SPARE_REACH) * [$block getDbUnitsPerMicron] }]
+set moved 0
+foreach buffer [$block getInsts] {
+  if { ![string match clkbuf_spare_* [$buffer getName]] } {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if { $count == 0 } {
+    continue
+  }
+  set x [expr { $sum_x / $count }]
+  set y [expr { $sum_y / $count }]
+  lassign [$buffer getLocation] buffer_x buffer_y
+  set distance [expr { abs($x - $buffer_x) + abs($y - $buffer_y) }]
+  if { $distance > $reach } {
+    $buffer setLocation $x $y
+    puts [format "Clock tree: %s moved %.1f um to its flops" [$buffer getName] [expr { $distance / [$block getDbUnitsPerMicron] }]]
+    incr moved
+  }
+}
+puts "Clock tree: $moved spare buffers moved to their flops"
+if { $moved > 0 } {
+  detailed_placement
+  estimate_parasitics -placement
+  repair_timing_helper
+  detailed_placement
+  check_placement -verbose
+  source [file join [file dirname [info script]] timing_report.tcl]
+}

@@ -47,6 +47,7 @@ PROJECT = {
     "CTS_MEMORY_BUFFER": "cts",
     "CTS_MEMORY_OFFSET": "cts",
     "CTS_LEAF_SPAN": "cts",
+    "CTS_SPARE_REACH": "cts",
     "CTS_GATE_LEAF": "cts",
     "CTS_GATE_SPAN": "cts",
     "CTS_GATE_CELL": "cts",
