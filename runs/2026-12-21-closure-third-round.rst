@@ -1,0 +1,235 @@
+Closure, third round, 2026-12-21
+================================
+
+This round started from the second round's build folder, which survived:
+the slice's signed-off layout of commit f16a5b8 and the project's global
+route, whose detailed route had been stopped at the end of the second
+round. It made the stage hashes exact for the top's clock balancing,
+routed the project again with its gated clock trees on the default rule,
+signed the slice off again, and traced the project's clock insertion.
+
+Stage hashes and the slice
+--------------------------
+
+Commit 4291ad3 changed ``cts_balance.tcl`` for the top. ``cts_post.tcl``
+names it, so the stage hashes counted it for the partitions too, and their
+clock tree stage went stale, although ``cts_post.tcl`` sources it only
+when ``CTS_BALANCE_CLOCKS`` is set, which only the top does. The hash now
+counts such a helper only where its variable is set (commit ce07fb2).
+
+The slice was then built again from its clock tree (7 minutes of tree, 17
+of global routing and repair, 17 of detailed routing, 4 of finishing, on 8
+threads). Its ``6_final.odb`` and ``6_final.v`` are byte for byte those of
+the second round's layout (MD5 ``b079a3c9`` and ``234c7eaa``), and its
+detailed route went 5,348, 535, 226, 4, 3, 3 and 0 violations as before.
+Its whole sign-off run at commit 08dfcdb (``-j 4``, 23 minutes) gives
+SIGNOFF PASS with 29 checks (``runs/excerpts/ire_slice-08dfcdb-signoff.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice, commit 08dfcdb
+   * - setup, func, SS
+     - +15.9 ps
+   * - hold, func, FF
+     - +7.4 ps
+   * - clock latency / skew
+     - 225.7 ps / 92.6 ps
+   * - port skew
+     - 40.2 ps
+   * - clock slew
+     - 49.2 ps
+   * - IR drop
+     - 0.41%
+
+On the way, a worktree of commit f16a5b8, made only to print its stage
+hashes, ran that commit's ``flow.sh`` (which has no hash printing) into
+the shared build folder for seven minutes before it was stopped. It wrote
+the slice's clock tree again (the same size as before) and started its
+global route; both were redone by the slice's build above.
+
+Project detailed routing
+------------------------
+
+The second round's global route of the project (commit f16a5b8) was
+routed again for two passes in a session of its own
+(``detailed_route -droute_end_iter 1``, 5 threads, 61 minutes), to map the
+faults that the flow's run leaves behind. After the second pass 1,793
+remained, and 1,081 of them lay in one area of the output requantizer
+(x 60 to 112 um, y 50 to 80 um), 299 of them on the nets below its 32
+parameter clock gates::
+
+     21 net:clknet_0_u_output\/g_parameter\[19\].parameter_clk
+     21 net:clknet_0_u_output\/g_parameter\[12\].parameter_clk
+     20 net:clknet_0_u_output\/g_parameter\[17\].parameter_clk
+     19 net:clknet_0_u_output\/g_parameter\[29\].parameter_clk
+
+The project keeps the tree builder's own trees below its clock gates, and
+the builder gives the root net of every tree its non-default rule (double
+spacing). Each parameter gate drives a root buffer and eight leaf buffers
+for its 70 registers, which are spread over the requantizer's lanes, so
+the 32 root nets of 9 pins each cover the same 35 x 18 um
+(x 67 to 110 um, y 53 to 75 um), and 64 double-spaced nets (the gate
+outputs and the roots) crossed there. The trees below clock gates now
+route with the default rule (``GATED_TREE_NDR = none``,
+``flow/scripts/clock_ndr.tcl`` before global routing, commit 08dfcdb): 88
+nets lose the rule, and the trunk above the gates keeps it.
+
+Project clock insertion
+-----------------------
+
+The project's own tree measured 376.5 ps flat from its clock pin against
+280 ps (first closure round), and the issue took the 19 delay buffers at its
+root for padding that balances deeper gated branches. The clock tree of
+this round's build (commit 08dfcdb, the same tree stage as f16a5b8) was
+traced with placement parasitics at SS, register by register and gate by
+gate, and shows the reverse. The registers that no gate drives (2,738) take
+395.2 ps on average, from 355.8 to 441.6 ps, and their path is::
+
+   clk (in)                    51.8   slew 113.5 ps on 13.5 fF
+   delaybuf_14_clk             99.8   (88.9, 27.5)
+   delaybuf_15_clk            133.4
+   clkbuf_regs_0_clk          164.0   (89.9, 82.1), root of the register tree
+   clkbuf_0_clk_regs          191.3
+   clkbuf_1_0_0_clk_regs      235.7
+   clkbuf_2_1_0_clk_regs      275.0
+   clkbuf_3_2__f_clk_regs     318.3   19 leaves, 40.5 fF
+   clkbuf_leaf_15_clk_regs    381.8   30 registers
+   register CLK               382.9
+
+The clock gates hang on leaves of their own tree at 250 to 303 ps, and the
+builder's other delay buffers (``delaybuf_4`` to ``delaybuf_13``) stand in
+that branch, so it is the gated branches that are padded up to the
+register tree, not the register tree that waits for them. The insertion
+comes from two things:
+
+* the way from the clock pin on the south edge to the root of the register
+  tree at the centre (82 um): 164 ps, of which 51.8 ps is the port net,
+  27 um of wire with the driving cell's slow edge before the first buffer;
+* the register tree below it: five buffer levels and the leaf, about 220 ps.
+
+A buffer at the clock pin, a trunk with fewer and stronger stages, and a
+register tree with fewer levels are the next steps; none was tried in this
+round, so the row stays open.
+
+The project was then routed again from its clock tree (commit 08dfcdb, 6
+threads, beside the slice's build for its first minutes and the A1 ECO
+work later). Global routing and its repair took 20 minutes with no
+overflow. The detailed route converged in five passes and 38 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - commit f16a5b8 (gate trees double-spaced)
+     - commit 08dfcdb (default rule below the gates)
+   * - 1
+     - 13,265 (24 min 49 s)
+     - 11,549 (12 min 48 s)
+   * - 2
+     - 1,793 (32 min 22 s)
+     - 1,395 (15 min 42 s)
+   * - 3
+     - 1,237
+     - 854 (6 min 20 s)
+   * - 4
+     - 69
+     - 22 (3 min 7 s)
+   * - 5
+     - 18
+     - 0
+   * - 6, 7
+     - 17, 17 (stopped at the end of the second round)
+     -
+
+The passes of commit f16a5b8 ran beside the slice's A1 ECO on fewer free
+cores, so their times are not comparable with this round's. The peak memory was 23.5 GB on 6 threads
+(25.7 GB in the second round). The flow's final report gives +38.6 ps of
+setup at SS and no slew, capacitance or fanout violation.
+
+Top on the routed partitions
+----------------------------
+
+The top was started on the routed views of the slice (commit 08dfcdb) and
+the project (commit 08dfcdb, before the spare buffer fix below), and
+stopped during global routing, since its placement missed setup far
+beyond what routing can recover. Its global placement (without the
+routability mode, commit 4291ad3) spread the top's 2,322 um2 of logic over
+most of the region south of the project instead of the compact unit
+clusters of the third pass, and timing after it read -1,993.4 ps from
+``u_stream_in/phase[0]`` to ``u_stream_in/pw_addr[5]`` at a depth of 6.
+Repair left -734.9 ps at ``scan_out[0]``::
+
+   u_slice0/clk                338.7
+   u_slice0/scan_out[0]        827.4   (ire_slice view, 488.7 ps)
+   wire11159/Y  (154.8, 230.0)  857.0
+   wire11158/Y  (349.3, 219.0) 1021.6
+   wire2325/Y   (493.0, 161.7) 1196.9
+   scan_out[0]  (150.8, 0.0)   1782.3  slew 1,767 ps
+   slack                       -705.4  (with the CTS stage's parasitics)
+
+The pin of ``u_slice0`` stands at (148.0, 234.9) and the port 235 um
+below it, but the buffers of the net were legalized in the channels east
+of the project and of ``u_slice1``, 200 to 345 um off the straight way.
+The clock tree stage also gave the first stage of the hresetn synchronizer
+a buffer of its own as a stray register. The top's placement, its channel
+buffering and its scan port routes are the next work on the top; no routed
+top exists in this round.
+
+Project sign-off
+----------------
+
+The whole sign-off run of the project's layout of commit 08dfcdb
+(``signoff run signoff/ire_project.toml -j 4``, 33 minutes) gives SIGNOFF
+FAIL with 27 checks passing (``runs/excerpts/ire_project-08dfcdb-signoff.txt``).
+``electrical`` failed only because its pending data slew row no longer
+failed, so the row was removed (the 20% slew margin of commit 121a1f4
+holds). ``clocks`` failed twice::
+
+   fail port_skew/func/SS/clk: 0.045687 ns (at most 0.04464), u_output/g_parameter[14].channel_shift[5]$_DFF_P_/CLK at 0.3713, mean 0.3256; 1 of 861 port registers over
+   fail slew/func/TT: 117.59 ps (at most 60), spare_40_sdfhx1_16/CLK; 15 of 7052 pins over
+
+* Clock slew: the flops of three spare groups. Each spare group's clock
+  buffer stands beside the register leaf buffer nearest to the group, and
+  for ``spare_40`` in the north-west corner that leaf buffer is 48 um away,
+  so the buffer drove 48 um of wire to its five flops. From commit 076de53
+  a spare buffer farther than 15 um from its flops moves to them after the
+  tree (``CTS_SPARE_REACH``), and the feed net takes the long wire. In the
+  project's next build 19 spare buffers moved, by 16 to 50 um.
+* Port skew: the register over the limit is the first flop of scan chain 8,
+  which lies in the tree of parameter gate 14. That gate takes its clock
+  from a later leaf of the gate tree than most parameter gates (297 against
+  276 ps at placement), and the stitching put a chain head there. It is not
+  yet fixed.
+
+Both rows stand in ``signoff/pending``; a run of ``clocks`` and
+``electrical`` with them (``--only``) gives OPEN and PASS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - project, commit e2eb799 (third pass)
+     - project, commit 08dfcdb
+   * - setup, func, SS
+     - +29.4 ps
+     - +38.6 ps
+   * - hold, func, FF
+     - +11.4 ps
+     - +4.8 ps
+   * - clock latency (mean) / skew
+     - not recorded
+     - 325.6 ps / 79.0 ps
+   * - clock slew, TT
+     - 229.8 ps
+     - 117.6 ps
+   * - data slew, SS
+     - 338 ps at 5 pins
+     - passes
+   * - IR drop
+     - 0.28%
+     - 0.24%
+   * - utilization
+     - 52.5%
+     - 52.8%
