@@ -93,6 +93,15 @@ export PLACE_DENSITY        = 0.55
 # layer adjustments and the repair after global routing instead.
 export GPL_ROUTABILITY_DRIVEN = 0
 
+# The timing-driven mode reweights the nets of the worst paths twice. On the
+# routed partition views the worst paths are the scan port routes of the
+# slices (their views carry 80 ps more clock-to-output than the placed ones),
+# which no cell move fixes, and after the second reweighting the wire length
+# rose by 43% and then 50% in twenty iterations (commit 076de53): the top's
+# logic spread over the whole region and repair then buffered 1,354 nets.
+# The fences hold the port registers, and timing is left to repair.
+export GPL_TIMING_DRIVEN = 0
+
 # Fences are sized for their cells at this density and are never thinner than
 # the minimum, in microns. A 2 um strip holds one scan flop (1.35 um) a row,
 # and legalization failed on it once repair had resized the flops (DPL-0017);
