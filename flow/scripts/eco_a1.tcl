@@ -64,6 +64,11 @@ switch $level {
       {tap:bank_conflict[2] eco:write_first_2}
       {tap:bank_conflict[3] eco:write_first_3}
     }
+    # A fresh router session finds no access point on this scan enable pin
+    # while its net keeps its A0 wires (DRT-1231), so the net is routed again.
+    set reroute_pins {
+      {u_window/g_slot\[1\].g_row\[2\].word\[19\]$_DFF_P_/SE}
+    }
   }
   ire_project {
     # saturation = s4_valid & s4_tag[0] & (below_low | above_high) & (in_flight != 0)
@@ -81,6 +86,7 @@ switch $level {
       {st_spare_driver 0 {A eco:flag_qn} tap:st_spare}
     }
     set moves {}
+    set reroute_pins {}
   }
   default {
     note "ECO FAIL no A1 recipe for $level"
@@ -249,6 +255,16 @@ foreach entry $move_loads {
 
 # ROUTING
 # Every net whose pins changed loses its wires and is routed again.
+foreach pin_name $reroute_pins {
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr { $slash - 1 }]]]
+  set iterm [expr { $inst == "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr { $slash + 1 }] end]] }]
+  if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+    note "ECO FAIL no pin $pin_name on a net"
+    exit 1
+  }
+  touch [$iterm getNet]
+}
 foreach net $touched {
   if { [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
@@ -285,104 +301,45 @@ foreach inst [$block getInsts] {
 note ""
 note "FILL: [llength $fillers] filler cells taken out for routing"
 
-# ROUTING ROUNDS
-# On the routed database the router can find no access point on a pin of a
-# net that the ECO did not touch (DRT-1231, a scan enable pin of the slice
-# 16 um from the nearest edited spare), and stops; and it leaves shorts and
-# spacing faults between the new wires and neighbours that it does not rip
-# up (13 on the slice after 47 iterations, all beside the edited spares).
-# Each such net other than the supplies loses its wires too, and the round
-# is run again.
+# DETAILED ROUTE
+# One detailed route a session. A detailed_route that stops (DRT-1231)
+# leaves its violation markers in the router, and the next one in the same
+# session reports them again unchanged, though the wires there are clean.
+# The first ECO kept its 13 faults that way, even with every net rerouted.
 set_thread_count $::env(NUM_CORES)
 set drt_log [file rootname $::env(ECO_REPORT)].drt.log
 set drc_report [file rootname $::env(ECO_REPORT)].drc.rpt
-set extra_nets {}
-set rounds_max 6
-set full_reroute 0
-proc reroute_also { net why } {
-  note "  [plain [$net getName]] routed again too ($why)"
-  if { [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
+file delete -force $drc_report
+set start [clock seconds]
+utl::teeFileBegin $drt_log
+set failed [catch {
+  detailed_route -droute_end_iter 64 -or_seed 42 -verbose 1 -output_drc $drc_report
+} message]
+utl::teeFileEnd
+set handle [open $drt_log r]
+set text [read $handle]
+close $handle
+set seconds [expr { [clock seconds] - $start }]
+if { $failed } {
+  if { [regexp {DRT-1231\] Pin (\S+) does not have access point} $text - pin_name] } {
+    note "ECO FAIL no access point on $pin_name: add the pin to the reroute_pins of $level"
+  } else {
+    note "ECO FAIL detailed routing stopped: $message"
   }
-  if { $net ni $::touched } {
-    lappend ::touched $net
-  }
-  lappend ::extra_nets $net
+  exit 1
 }
-for { set round 1 } { 1 } { incr round } {
-  file delete -force $drc_report
-  utl::teeFileBegin $drt_log
-  set failed [catch {
-    detailed_route -droute_end_iter [expr { $full_reroute ? 64 : 24 }] -or_seed 42 -verbose 1 -output_drc $drc_report
-  } message]
-  utl::teeFileEnd
-  set handle [open $drt_log r]
-  set text [read $handle]
-  close $handle
-  if { $failed } {
-    if { ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text - pin_name] || $round >= $rounds_max } {
-      note "ECO FAIL detailed routing stopped in round $round: $message"
-      exit 1
-    }
-    set slash [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr { $slash - 1 }]]]
-    set iterm [expr { $inst == "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr { $slash + 1 }] end]] }]
-    if { $iterm == "NULL" || [$iterm getNet] == "NULL" || [$iterm getNet] in $extra_nets } {
-      note "ECO FAIL no access point on $pin_name, and its net cannot be routed again"
-      exit 1
-    }
-    note "ROUTING ROUND $round: no access point on $pin_name"
-    reroute_also [$iterm getNet] "pin access"
-    continue
-  }
-  set counts [regexp -all -inline {Number of violations = ([0-9]+)} $text]
-  set violations [lindex $counts end]
-  note "ROUTING ROUND $round: $violations violations"
-  if { $violations == 0 } {
-    break
-  }
-  file copy -force $drc_report [file rootname $drc_report].round$round.rpt
-  if { $round >= $rounds_max || $full_reroute } {
-    note "ECO FAIL $violations routing violations after $round rounds, see [file rootname $drc_report].round$round.rpt"
-    exit 1
-  }
-  # On the slice the same 13 shorts and spacing faults beside the edited
-  # spares came back after their neighbours were routed again. From the
-  # third round every signal and clock net is routed again on its guides,
-  # as the flow's own detailed route did; no cell and nothing on M1 or below
-  # changes, since the router works from M2 up.
-  if { $round >= 2 } {
-    set count 0
-    foreach net [$block getNets] {
-      if { [$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial] && [$net getWire] != "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-        incr count
-      }
-    }
-    set full_reroute 1
-    note "ROUTING: the wires of all $count signal and clock nets destroyed, for a detailed route of the whole block on its guides"
-    continue
-  }
-  set handle [open $drc_report r]
-  set nets {}
-  foreach line [split [read $handle] "\n"] {
-    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-      if { $name ni {VDD VSS} && $name ni $nets } {
-        lappend nets $name
-      }
-    }
-  }
-  close $handle
-  foreach name $nets {
-    set net [$block findNet $name]
-    if { $net == "NULL" } {
-      note "ECO FAIL the routing report names $name, which is not a net"
-      exit 1
-    }
-    reroute_also $net "in a routing violation"
-  }
+set counts {}
+foreach {- count} [regexp -all -inline {Number of violations = ([0-9]+)} $text] {
+  lappend counts $count
 }
-note "ROUTING: clean after $round rounds, [expr { $full_reroute ? "every net routed again in the last" : "[llength $extra_nets] nets besides the edited ones routed again" }]"
+set peak [lindex [regexp -all -inline {peak = ([0-9.]+) \(MB\)} $text] end]
+note ""
+note "ROUTING: violations by iteration [join $counts { }], $seconds s, router peak $peak MB"
+if { [lindex $counts end] != 0 } {
+  note "ECO FAIL [lindex $counts end] routing violations, see $drc_report"
+  exit 1
+}
+note "ROUTING: clean after [llength $counts] iterations"
 
 set db [ord::get_db]
 foreach filler $fillers {
