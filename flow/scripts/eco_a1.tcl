@@ -312,8 +312,10 @@ set drc_report [file rootname $::env(ECO_REPORT)].drc.rpt
 file delete -force $drc_report
 set start [clock seconds]
 utl::teeFileBegin $drt_log
+# The access points that A0's route stored in the database serve again, in
+# place of five minutes of pin access.
 set failed [catch {
-  detailed_route -droute_end_iter 64 -or_seed 42 -verbose 1 -output_drc $drc_report
+  detailed_route -no_pin_access -droute_end_iter 64 -or_seed 42 -verbose 1 -output_drc $drc_report
 } message]
 utl::teeFileEnd
 set handle [open $drt_log r]
