@@ -62,11 +62,15 @@ export PARTITION_PLAN = \
 
 # A memory's 270 pins leave its west edge on M4. A 10 um gap gives about 480
 # vertical tracks on M3 and M5 for them and room for five hold buffers on each
-# input. The lift leaves the input stream's port buffers, registers and hold
-# buffers a strip below. With a 10 um strip the first routed top still had
-# 840 violations after five detailed-route passes, every one of them in that
-# strip and four in five on u_stream_in nets, so the strip is 24 um.
-export TOP_MEMORY_GAP  = 10.0
+# input, but placed without its timing-driven mode the top put u_broadcast and
+# u_residual logic there too, and global routing ended with 406 overflows,
+# 314 of its 318 congestion markers in the first gap (commit 29bdedc). The
+# gaps are 16 um. The lift leaves the input stream's port buffers, registers
+# and hold buffers a strip below. With a 10 um strip the first routed top
+# still had 840 violations after five detailed-route passes, every one of
+# them in that strip and four in five on u_stream_in nets, so the strip is
+# 24 um.
+export TOP_MEMORY_GAP  = 16.0
 export TOP_MEMORY_LIFT = 24.0
 export TOP_MEMORY_HEADROOM = 12.0
 
