@@ -152,9 +152,9 @@ Top on the routed partitions
 ----------------------------
 
 The top was started on the routed views of the slice (commit 08dfcdb) and
-the project (commit 08dfcdb, before the spare buffer fix below), and
-stopped during global routing, since its placement missed setup far
-beyond what routing can recover. Its global placement (without the
+the project (commit 08dfcdb, before the spare buffer fix below). The first
+run was stopped during global routing, since its placement missed setup
+far beyond what routing can recover. Its global placement (without the
 routability mode, commit 4291ad3) spread the top's 2,322 um2 of logic over
 most of the region south of the project instead of the compact unit
 clusters of the third pass, and timing after it read -1,993.4 ps from
@@ -172,10 +172,58 @@ Repair left -734.9 ps at ``scan_out[0]``::
 The pin of ``u_slice0`` stands at (148.0, 234.9) and the port 235 um
 below it, but the buffers of the net were legalized in the channels east
 of the project and of ``u_slice1``, 200 to 345 um off the straight way.
-The clock tree stage also gave the first stage of the hresetn synchronizer
-a buffer of its own as a stray register. The top's placement, its channel
-buffering and its scan port routes are the next work on the top; no routed
-top exists in this round.
+
+The run of the second round on the partitions' placed views (commit
+4291ad3, same configuration) had placed the same logic in compact unit
+clusters and ended placement at +7.9 ps. The two global placement logs
+agree to iteration 190; the difference comes with the second
+timing-driven reweighting (iteration 247), after which the wire length
+rose by 43% and then 50% in twenty iterations::
+
+   290 |   0.3209 |  3.970728e+05 |   -6.20% |
+   300 |   0.2991 |  5.680382e+05 |  +43.06% |
+   310 |   0.0835 |  8.524154e+05 |  +50.06% |
+
+Repair after placement then found 1,355 slew violations and buffered
+1,354 nets (84 on the placed views), and the legalized wire length was
+862,235 um (363,437 um). The worst paths at that point are the slices'
+scan port routes, whose routed views carry about 80 ps more
+clock-to-output (``scan_out[0]``: 453 to 748 ps against 373 to 669 ps over
+the load index) and 120 ps more setup at ``scan_in[0]`` (104.1 ps against
+-15.9 ps) than the placed ones, and no cell move mends them. The top now
+places without the timing-driven mode (commit 29bdedc). The fences keep
+the port registers in place, and repair does the timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top placement, routed views
+     - timing-driven (commit 076de53)
+     - without it (commit 29bdedc)
+   * - nets buffered by repair
+     - 1,354
+     - 372
+   * - legalized wire length
+     - 862,235 um
+     - 360,871 um
+   * - worst setup after placement
+     - -690.8 ps
+     - -34.4 ps (``u_stream_in/half`` to ``u_slot0`` address)
+
+Placed so, the top's global route ended with congestion (GRT-0116): 406
+overflows, most on M6 (137), M4 (65), M7 (65) and M3 (64), and 314 of the
+318 congestion markers lay in the 10 um gap between the first two slot
+memories (x 180 to 200 um, y 40 to 80 um), on ``u_broadcast`` and
+``u_residual`` nets. Without the timing-driven mode the placer had packed
+their logic into the gap, which also carries the east memory's 270 pins.
+Two fixes were tried:
+
+* a placement blockage over each gap with a maximum density of 30%: global
+  placement stopped at once with GPL-0305 (diverged), since it counts the
+  blockages' area as fixed area inside every fence region (the AHB fence
+  read a utilization of -41.5%); not kept;
+* gaps of 16 um (commit 6ccb7f9): placement ended at -80.2 ps, with 368
+  nets buffered and a legalized wire length of 355,575 um.
 
 Project sign-off
 ----------------
@@ -233,3 +281,58 @@ Both rows stand in ``signoff/pending``; a run of ``clocks`` and
    * - utilization
      - 52.5%
      - 52.8%
+
+Slice A1 ECO routing
+--------------------
+
+The second round's slice ECO kept 13 routing faults after three rounds,
+even after every net was routed again. Each variant below was run on a
+copy of the slice's A0 database (the signed-off one) with one detailed
+route in a session of its own (4 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - violations after each pass
+   * - the second round's ECO replayed: the first route stops on DRT-1231,
+       the second runs in the same session
+     - 84, 23, 22, 14, 14, 13
+   * - the scan-enable net of the DRT-1231 pin (``net17936``) routed again
+       from the start, 4 passes
+     - 71, 10, 9, 1, 1
+   * - the same, up to 64 passes
+     - 71, 10, 9, 1, 1, 0
+   * - with ``-no_pin_access``, the scan-enable net kept
+     - stopped again by DRT-1231
+
+The 13 faults were markers that the stopped first route had left in the
+router; the second route of the same session reported them again
+unchanged, and a fresh ``check_drc`` of the database it wrote found
+nothing at any of the 13 places. The clock-to-VDD spacing faults and the
+shorts at the spare cluster are first-pass conflicts that the router
+repairs by its fourth and second passes; taking the fillers out or running
+the incremental global route with no edit adds no fault there.
+
+The ECO now runs one detailed route a session (commit 40a2949): the net of
+the pin that a fresh session cannot reach is routed again with the edited
+nets (``reroute_pins``), and a new DRT-1231 or any violation left fails the
+ECO. The route reuses the access points that A0 stored (commit 3127a23).
+On the slice it ended "ROUTING: clean after 6 iterations" (80, 10, 9, 1,
+1, 0), in 18 min 36 s (1,103 s of routing) at a peak of 14.6 GB on 4
+threads. Every one of the 122,256 instances, fillers included, matches A0
+in name, cell, place, orientation and status, and nothing changed on Active
+or V0.
+
+M1 does not match A0 at 30 places (a geometry comparison of our own, not
+the sign-off's ``[frozen]`` check, which was not run). The V1 vias of a
+rerouted net come back at other places on its pins, and their M1 pads
+reach outside the pin shapes: 10 unedited spare inputs on the tie net, 7
+inputs and 3 outputs of the chosen spares, 9 pins of the tapped nets and
+``clkbuf_0_clk/A``. A pin-access run with vias held inside the M1 pin
+(``-via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1``) found an access
+point for every pin, but that was not tried in a route, and the A0 vias
+that a reroute removes would have to be kept as well. So the slice's A1 is
+not yet metal-only in the sense of its ``[frozen]`` table, and the A1 run of
+``make eco-a1`` in the main build folder, its final report and GDS, its
+sign-off run and the XOR were not run.
