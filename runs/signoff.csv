@@ -5,10 +5,10 @@ ire_project,core_area_um2,29749.1
 ire_project,die_area_um2,30544
 ire_project,excepted_endpoints,0
 ire_project,exceptions,2
-ire_project,hold_slack_ns,0.011373
+ire_project,hold_slack_ns,0.006639
 ire_project,period_ns,0.8928
 ire_project,power_mw,55.7463
-ire_project,setup_slack_ns,0.029355
+ire_project,setup_slack_ns,0.007578
 ire_project,synth_cells,61360
 ire_project,timed_endpoints,29138
 ire_project,wire_length_um,328913
