@@ -86,7 +86,11 @@ export SPARE_REACH           = 20
 # over it. Legalization must reach the nearest channel, up to 90 um away, to
 # place those buffers.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {100 100}
-export PLACE_DENSITY        = 0.55
+# The top's logic takes 6% of its free area. At 0.55 one 12 x 11 um spot by
+# the pins of u_slot1 held 758 cells at 75% density and 31 pins a square
+# micron after repair (commit 6ccb7f9), and detailed routing stalled there
+# at 81 violations.
+export PLACE_DENSITY        = 0.40
 
 # The routability mode of global placement inflated the top's cells round
 # after round against a weighted congestion that stayed at 1.07 to 1.22,
