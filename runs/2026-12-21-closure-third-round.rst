@@ -225,6 +225,15 @@ Two fixes were tried:
 * gaps of 16 um (commit 6ccb7f9): placement ended at -80.2 ps, with 368
   nets buffered and a legalized wire length of 355,575 um.
 
+With the 16 um gaps the global route had no overflow (425,575 um of wire),
+and its repair ended with a worst setup slack of +9.0 ps in its own table
+(against its 15 ps margin) after buffering 1,660 long or wide nets and
+186 hold buffers. Detailed routing went 8,341, 2,339, 1,952, 407, 174,
+134, 126, 82, 81 and 81 violations in its first ten passes (peak 14.9 GB
+on 8 threads), and every violation left lies in one 5 x 5 um spot of the
+widened gap (x 200 to 205 um, y 55 to 60 um), on ``u_broadcast`` and
+``u_residual`` nets beside the pins of ``u_slot1``.
+
 Project sign-off
 ----------------
 
@@ -382,3 +391,53 @@ GB). The whole sign-off run (``-j 4``, 23 minutes,
    * - utilization
      - 52.8%
      - 52.9%
+
+Stage times
+-----------
+
+Wall times of this round's stages, from ``scripts/flow.sh`` and the
+sign-off runs' own logs (the runs shared the 15 cores with each other and
+with the A1 work, so they are not those of a clean ``make signoff``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - slice (8 threads)
+     - project (6 threads), 08dfcdb
+     - project, 076de53
+   * - clock tree
+     - 443 s
+     - 1,058 s
+     - 938 s
+   * - global and detailed route
+     - 2,248 s
+     - 3,981 s
+     - 3,626 s
+   * - finishing
+     - 225 s
+     - 339 s
+     - 240 s
+   * - sign-off run (``-j 4``)
+     - 23 min
+     - 33 min
+     - 23 min
+
+What was not done or not checked
+--------------------------------
+
+* No ``make signoff`` from a clean checkout ran in this round; each level
+  was built by ``scripts/flow.sh`` from its surviving stages, and the
+  sign-off runs were started by hand.
+* The project's port skew (0.4 ps over at one scan chain head) has no fix
+  yet. The 31 ps of setup that the project's second build lost were not
+  traced.
+* The project's clock insertion was traced but not changed, so the
+  partition insertion and flat skew rows stay open.
+* The top has no sign-off run and no routed layout without violations in
+  this round, so flat timing, the scan check, targets and the IR spread
+  check were not run on it. The project's views that the top read are
+  those of commit 08dfcdb, not of 076de53.
+* A1: only the slice's ECO was run, on a copy of A0 outside the build
+  folder; M1 still moves at 30 pins. The project's and the top's ECOs, A1
+  sign-off, the XOR and the A1 hand-off were not run.

@@ -557,6 +557,74 @@ the clock tree or routing. Pictures are in ``runs/pictures``, made by
      - not recorded
      - global placement diverged until its routability mode was left out;
        stray clock sinks found and moved
+   * - 2026-12-21 closure, third round, commit 08dfcdb
+     - ``ire_slice``
+     - routed
+     - +15.9 (sign-off)
+     - 0
+     - +7.4 at FF (sign-off)
+     - 0
+     - 0
+     - 5,898
+     - 51.1%
+     - SIGNOFF PASS; the same database as f16a5b8's
+   * - 2026-12-21 closure, third round, commit 08dfcdb
+     - ``ire_project``
+     - routed
+     - +38.6 (sign-off)
+     - 0
+     - +4.8 at FF (sign-off)
+     - 0
+     - 0
+     - not recorded
+     - 52.8%
+     - SIGNOFF FAIL: clock slew at spare flops, port skew, a stale row;
+       detailed route 11,549 to 0 in five passes
+   * - 2026-12-21 closure, third round, commit 076de53
+     - ``ire_project``
+     - routed
+     - +7.6 (sign-off)
+     - 0
+     - +6.6 at FF (sign-off)
+     - 0
+     - 0
+     - 10,014
+     - 52.9%
+     - SIGNOFF FAIL on a stale row and the recorded setup; port skew
+       45.0 ps pending
+   * - 2026-12-21 closure, third round, commit 076de53
+     - ``ire_top``
+     - detailed placement
+     - -690.8
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+     - timing-driven placement spread the logic; stopped in global routing
+   * - 2026-12-21 closure, third round, commit 29bdedc
+     - ``ire_top``
+     - global route
+     - -34.4 (placement)
+     - -51.7 (placement)
+     - not recorded
+     - 406
+     - not run
+     - not recorded
+     - not recorded
+     - global route failed (GRT-0116) in the first slot memory gap
+   * - 2026-12-21 closure, third round, commit 6ccb7f9
+     - ``ire_top``
+     - detailed route
+     - +9.0 (global route repair)
+     - not recorded
+     - not recorded
+     - 0
+     - 81 after ten passes, one spot
+     - not recorded
+     - not recorded
+     - detailed route still running when this table was written
 
 Records
 -------
@@ -572,3 +640,4 @@ Records
 * `2026-12-21, A1 provisions <2026-12-21-a1-provisions.rst>`_
 * `2026-12-21, closure, first round <2026-12-21-closure-first-round.rst>`_
 * `2026-12-21, closure, second round <2026-12-21-closure-second-round.rst>`_
+* `2026-12-21, closure, third round <2026-12-21-closure-third-round.rst>`_
