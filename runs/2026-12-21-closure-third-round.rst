@@ -234,6 +234,23 @@ on 8 threads), and every violation left lies in one 5 x 5 um spot of the
 widened gap (x 200 to 205 um, y 55 to 60 um), on ``u_broadcast`` and
 ``u_residual`` nets beside the pins of ``u_slot1``.
 
+That spot held 758 cells in 12 x 11 um (x 197 to 209 um, y 52 to 63 um)
+at 75% density and 31.4 pins a square micron after repair: 441 cells of
+``u_broadcast``, 194 of ``u_residual`` and 105 wire and slew buffers of the
+repair. The top's logic takes 6% of its free area, so the top now places
+at a density of 0.40 instead of 0.55 (commit 91018ed). Placement then ended
+at +4.4 ps (348,967 um of legalized wire), the same spot held 491 cells at
+49% (20.9 pins a square micron) before the tree, global routing had no
+overflow, and its repair ended at +10.5 ps in its own table with 299 hold
+buffers. The detailed route converged in six passes and 17 min 10 s
+(5,826, 970, 608, 32, 1 and 0 violations, peak 15.2 GB on 8 threads), so
+the top has a routed layout again (``runs/pictures/ire_top_layout_91018ed.png``).
+The flow's final report with extracted parasitics gives -41.6 ps of setup
+at SS (TNS -117.4 ps), worst from ``u_ahb/cfg_hi_e[7]`` to
+``u_control/shadow_hi_e[7]``, no slew or capacitance violation, and one
+fanout violation (slack -7). The top's sign-off run, flat timing and the
+other own checks were not run on it in this round.
+
 Project sign-off
 ----------------
 
@@ -434,9 +451,10 @@ What was not done or not checked
   traced.
 * The project's clock insertion was traced but not changed, so the
   partition insertion and flat skew rows stay open.
-* The top has no sign-off run and no routed layout without violations in
-  this round, so flat timing, the scan check, targets and the IR spread
-  check were not run on it. The project's views that the top read are
+* The top was routed clean only at the end of the round (commit 91018ed),
+  and it misses setup by 41.6 ps in the flow's own report; its sign-off
+  run, flat timing, the scan check, targets and the IR spread check were
+  not run on it. The project's views that the top read are
   those of commit 08dfcdb, not of 076de53.
 * A1: only the slice's ECO was run, on a copy of A0 outside the build
   folder; M1 still moves at 30 pins. The project's and the top's ECOs, A1

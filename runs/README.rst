@@ -624,7 +624,18 @@ the clock tree or routing. Pictures are in ``runs/pictures``, made by
      - 81 after ten passes, one spot
      - not recorded
      - not recorded
-     - detailed route still running when this table was written
+     - stopped; a 12 x 11 um spot at 75% cell density
+   * - 2026-12-21 closure, third round, commit 91018ed
+     - ``ire_top``
+     - routed
+     - -41.6
+     - -117.4
+     - not recorded
+     - 0
+     - 0 after six passes
+     - not recorded
+     - not recorded
+     - flow's final report; no sign-off run
 
 Records
 -------
