@@ -63,6 +63,10 @@ export CTS_LEAF_SPAN = 60
 # flops moves to them.
 export CTS_SPARE_REACH = 15
 
+# Delay buffers above a gate tree whose registers come later than the median
+# register are bypassed after the tree (flow/scripts/cts_leaf_split.tcl).
+export CTS_DELAY_TRIM = 1
+
 # The repair after global routing keeps a slew margin, in percent.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route_slew.tcl
 export REPAIR_SLEW_MARGIN   = 20

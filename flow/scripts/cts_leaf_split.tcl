@@ -49,7 +49,7 @@ foreach net [$block getNets] {
   }
   set axis [expr { $width >= $height ? 0 : 1 }]
   set low [tcl::mathfunc::min {*}[expr { $axis ? $ys : $xs }]]
-  set count [expr { int(ceil($extent / $span)) }]
+  set count [expr { int(ceil(double($extent) / $span)) }]
 
   # STRIPS
   set strips [dict create]
@@ -133,7 +133,105 @@ foreach buffer [$block getInsts] {
   }
 }
 puts "Clock tree: $moved spare buffers moved to their flops"
-if { $moved > 0 } {
+
+# DELAY TRIM
+# The builder balances each clock gate's tree by delay buffers above it, from
+# its own wire estimate. In the project of commit 076de53 it put one more
+# delay buffer (delaybuf_10_clk) above the leaf of parameter gates 9, 11, 14
+# and 15 than above the other 28, and their 280 registers came at 407 to 417
+# ps against 384 to 395 ps for the other parameter gates and a median of
+# about 390 ps at placement. The head of scan chain 8 under gate 14 then
+# missed port skew by 0.4 ps at SS. A delay buffer is bypassed while the
+# mean arrival of the register clock pins below it, less half its own delay,
+# is later than the median of all register clock pins, so that bypassing it
+# brings those registers nearer the median. One buffer goes at a time, the
+# one farthest past the median, and the tree is timed again after each.
+proc clock_sink_arrivals { } {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set arrival [get_property $pin arrival_max_rise]
+    if { $arrival ne "" && $arrival ne "INF" && $arrival ne "-INF" } {
+      lappend arrivals [list $pin $arrival]
+    }
+  }
+  return $arrivals
+}
+proc delay_buffers_above { pin } {
+  set above {}
+  set net [get_nets -quiet -of_objects $pin]
+  for { set level 0 } { $level < 24 && $net != "" } { incr level } {
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if { $driver == "" } {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    set name [get_full_name $cell]
+    if { [string match *delaybuf_* $name] } {
+      lappend above $name
+    }
+    set inputs [get_pins -quiet -of_objects $cell -filter "direction==input"]
+    set clock_input ""
+    foreach input $inputs {
+      if { [get_property $input lib_pin_name] in {A CLK} } {
+        set clock_input $input
+      }
+    }
+    if { $clock_input == "" } {
+      break
+    }
+    set net [get_nets -quiet -of_objects $clock_input]
+  }
+  return $above
+}
+set trimmed 0
+if { [info exists ::env(CTS_DELAY_TRIM)] && $::env(CTS_DELAY_TRIM) } {
+  for { set round 0 } { $round < 40 } { incr round } {
+    estimate_parasitics -placement
+    set arrivals [clock_sink_arrivals]
+    if { [llength $arrivals] == 0 } {
+      utl::error FLW 925 "delay trim: no register clock pin has an arrival"
+    }
+    set sorted [lsort -real [lmap item $arrivals { lindex $item 1 }]]
+    set median [lindex $sorted [expr { [llength $sorted] / 2 }]]
+    set below [dict create]
+    foreach item $arrivals {
+      lassign $item pin arrival
+      foreach buffer [delay_buffers_above $pin] {
+        dict lappend below $buffer $arrival
+      }
+    }
+    set best ""
+    dict for {buffer list} $below {
+      set mean [expr { [tcl::mathop::+ {*}$list] / [llength $list] }]
+      set delay [expr { [get_property [get_pins $buffer/Y] arrival_max_rise] - [get_property [get_pins $buffer/A] arrival_max_rise] }]
+      set excess [expr { $mean - $delay / 2.0 - $median }]
+      if { $excess > 0 && ($best == "" || $excess > [lindex $best 1]) } {
+        set best [list $buffer $excess $mean $delay [llength $list]]
+      }
+    }
+    if { $best == "" } {
+      break
+    }
+    lassign $best name excess mean delay count
+    set inst [$block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if { [$iterm isInputSignal] } {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    puts [format "Clock tree: %s bypassed, %d registers below at a mean of %.1f ps against a median of %.1f ps, its delay %.1f ps" \
+      $name $count $mean $median $delay]
+    incr trimmed
+  }
+}
+puts "Clock tree: $trimmed delay buffers bypassed"
+
+if { $moved > 0 || $trimmed > 0 } {
   detailed_placement
   estimate_parasitics -placement
   repair_timing_helper
