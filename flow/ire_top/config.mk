@@ -121,6 +121,14 @@ export TOP_FENCE_DENSITY = 0.35
 export TOP_FENCE_MINIMUM = 3.0
 export TOP_AHB_BAND      = 3.0
 
+# The result buffer's occupancy count and read pointer are two and three
+# gates behind out_ready, which also enables its 256 output registers. Placed
+# by their 256 multiplexer loads, they stood 120 um north of the port, and the
+# path from out_ready ran up to the count's gate, back down to the enable
+# tree and up again to the read pointer: -32.5 ps at SS (layout of commit
+# 91018ed). They join the output stream's strip.
+export TOP_FENCE_EXTRA = stream_out u_result/count* stream_out u_result/read_pointer*
+
 # CLOCK TREE
 # The partitions' clock pins get branches of their own from the port, and
 # every leaf of clk is then delayed to the latest, partitions with their view
@@ -135,6 +143,15 @@ export CTS_BALANCE_CLOCKS   = clk
 # Registers that the builder left on upper-level nets move to a leaf buffer
 # within this reach, in um, or get a buffer of their own.
 export CTS_STRAY_REACH      = 30
+# Leaves whose registers spread over more than CTS_LEAF_SPAN um are split.
+# Leaf 96 drove 30 u_broadcast registers over 26 x 32 um with 17.6 fF of
+# wire, three times a compact leaf, and 14 of them saw up to 80.0 ps of clock
+# slew at TT against 60 ps (layout of commit 91018ed). 17 of 129 leaves spread
+# over more than 30 um. A spare group's clock buffer farther than
+# CTS_SPARE_REACH um from its flops moves to them, as in the project.
+export POST_CTS_TCL    = $(FLOW_DIR)/scripts/cts_leaf_split.tcl
+export CTS_LEAF_SPAN   = 30
+export CTS_SPARE_REACH = 15
 export ABSTRACT_DIR
 
 # GLOBAL ROUTE
@@ -144,6 +161,12 @@ export ABSTRACT_DIR
 # repair keeps a slew margin, in percent, as the project's does.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route_slew.tcl
 export REPAIR_SLEW_MARGIN   = 20
+
+# Repair aims at a setup margin, in ps, from the tree on. On the top's long
+# channel nets the estimate after global routing read +10.5 ps where
+# extraction after detailed routing read -40.1 ps at SS (layout of commit
+# 91018ed), so the top keeps a wider margin than the partitions' 15 ps.
+export REPAIR_SETUP_MARGIN = 40
 
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route_post.tcl
 export REPAIR_MAX_WIRE       = 60

@@ -224,6 +224,22 @@ foreach {name patterns} {stream_in {in_*} stream_out {out_*}} {
     }
     lappend registers {*}$found
   }
+  foreach {fence pattern} $::env(TOP_FENCE_EXTRA) {
+    if { $fence != $name } {
+      continue
+    }
+    set matched 0
+    foreach inst [$block getInsts] {
+      if { [string match $pattern [$inst getName]] && [[$inst getMaster] isSequential] } {
+        lappend registers $inst
+        incr matched
+      }
+    }
+    if { $matched == 0 } {
+      utl::error FLW 945 "TOP_FENCE_EXTRA: $pattern names no register for fence $name"
+    }
+    puts "Fence $name: $matched registers of $pattern join it"
+  }
   set registers [claim [lsort -unique $registers]]
   if { $unregistered != {} } {
     puts "Fence $name: no register next to [join $unregistered {, }]"

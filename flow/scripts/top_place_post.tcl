@@ -3,6 +3,7 @@ source [file join $hooks timing_report.tcl]
 
 # SCAN CHAINS AND SPARES
 source [file join $hooks scan_stitch.tcl]
+source [file join $hooks scan_tail.tcl]
 source [file join $hooks top_spares.tcl]
 estimate_parasitics -placement
 
