@@ -167,6 +167,17 @@ export REPAIR_SLEW_MARGIN   = 20
 # extraction after detailed routing read -40.1 ps at SS (layout of commit
 # 91018ed), so the top keeps a wider margin than the partitions' 15 ps.
 export REPAIR_SETUP_MARGIN = 40
+# Hold is repaired to 35 ps: scan hops from u_residual to u_broadcast read
+# -2.3 and -0.6 ps at FF after extraction against the 20 ps margin of the
+# repair (layout of commit eeafdcb).
+export HOLD_SLACK_MARGIN = 35
+
+# The scan ports on the south edge reach the slices' scan pins halfway up
+# their inner edges, 235 um away, and those routes took 218 ps on M2 to M5
+# while M7 carried 0.4% of its capacity: scan_in[9] to u_slice1 missed setup
+# by 11.5 ps at SS (layout of commit eeafdcb). Global routing puts the nets
+# of the worst paths on the layers of least resistance.
+export ENABLE_RESISTANCE_AWARE = 1
 
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route_post.tcl
 export REPAIR_MAX_WIRE       = 60

@@ -56,6 +56,7 @@ PROJECT = {
     "CTS_GATE_CELL": "cts",
     "CTS_GATE_PROXY": "cts",
     "GRT_LAYER_ADJUSTMENTS": "route",
+    "ENABLE_RESISTANCE_AWARE": "route",
     "CTS_PARTITION_BUFFER": "cts",
     "CTS_ROOT_BUFFER": "cts",
     "CTS_DELAY_CELL": "cts",
