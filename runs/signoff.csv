@@ -1,17 +1,17 @@
 name,figure,value
 ire_project,bench_tile_cycles,10005
-ire_project,cell_area_um2,9900.55
+ire_project,cell_area_um2,10024.6
 ire_project,core_area_um2,29749.1
 ire_project,die_area_um2,30544
 ire_project,excepted_endpoints,0
 ire_project,exceptions,2
-ire_project,hold_slack_ns,0.006639
+ire_project,hold_slack_ns,0.002234
 ire_project,period_ns,0.8928
-ire_project,power_mw,55.7463
-ire_project,setup_slack_ns,0.007578
-ire_project,synth_cells,61360
+ire_project,power_mw,56.0145
+ire_project,setup_slack_ns,0.033439
+ire_project,synth_cells,61344
 ire_project,timed_endpoints,29138
-ire_project,wire_length_um,328913
+ire_project,wire_length_um,329034
 ire_slice,bench_tile_cycles,10005
 ire_slice,cell_area_um2,5950.74
 ire_slice,core_area_um2,19534.3
