@@ -68,25 +68,39 @@ set groups {}
 lappend groups [list bottom [expr { $centre - 0.5 }] [expr { $centre + 0.5 }] {clk}]
 lappend groups [list bottom [expr { $centre + 0.5 }] [expr { $centre + 2.0 }] {rst_n}]
 lappend groups [list bottom [expr { $centre - 2.0 }] [expr { $centre - 0.5 }] {scan_en}]
-lappend groups [list bottom [expr { $column_west + 1.0 }] [expr { $centre - 2.0 }] {in_valid in_ready in_data*}]
-lappend groups [list bottom [expr { $centre + 2.0 }] [expr { $column_east - 1.0 }] {out_valid out_ready out_data*}]
+lappend groups [list bottom [expr { $column_west + 1.0 }] [expr { $centre - 17.0 }] {in_valid in_ready in_data*}]
+lappend groups [list bottom [expr { $centre + 17.0 }] [expr { $column_east - 1.0 }] {out_valid out_ready out_data*}]
 lappend groups [list left [expr { $channel_south + 0.5 }] [expr { $channel_north - 0.5 }] \
   {hclk hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready hrdata* hreadyout hresp irq}]
 
+# The project's chain ports stand at the centre, between the streams and
+# below its scan pins, which are on its south edge 142 um up. Among the west
+# chain ports they were 244 um from those pins, and the route from
+# u_project/scan_out[11] to scan_out[35] missed setup by 30.4 ps.
 set scan_west {}
 set scan_east {}
+set scan_project_in {}
+set scan_project_out {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if { ![string match scan_in* $name] && ![string match scan_out* $name] } {
     continue
   }
   set partition [partition_of_port $bterm]
-  if { $partition != "NULL" && [[$partition getBBox] xMin] > [[$project getBBox] xMax] } {
+  if { $partition == $project } {
+    if { [string match scan_in* $name] } {
+      lappend scan_project_in [exact_pattern $name]
+    } else {
+      lappend scan_project_out [exact_pattern $name]
+    }
+  } elseif { $partition != "NULL" && [[$partition getBBox] xMin] > [[$project getBBox] xMax] } {
     lappend scan_east [exact_pattern $name]
   } else {
     lappend scan_west [exact_pattern $name]
   }
 }
+lappend groups [list bottom [expr { $centre - 16.0 }] [expr { $centre - 2.0 }] $scan_project_in]
+lappend groups [list bottom [expr { $centre + 2.0 }] [expr { $centre + 16.0 }] $scan_project_out]
 lappend groups [list bottom 2.0 [expr { $column_west - 2.0 }] $scan_west]
 if { $scan_east != {} } {
   lappend groups [list bottom [expr { $column_east + 2.0 }] [expr { $die_east - 2.0 }] $scan_east]
