@@ -167,10 +167,13 @@ export REPAIR_SLEW_MARGIN   = 20
 # extraction after detailed routing read -40.1 ps at SS (layout of commit
 # 91018ed), so the top keeps a wider margin than the partitions' 15 ps.
 export REPAIR_SETUP_MARGIN = 40
-# Hold is repaired to 35 ps: scan hops from u_residual to u_broadcast read
-# -2.3 and -0.6 ps at FF after extraction against the 20 ps margin of the
-# repair (layout of commit eeafdcb).
-export HOLD_SLACK_MARGIN = 35
+# Hold is repaired to 25 ps. With the 20 ps of the partitions, scan hops
+# from u_residual to u_broadcast read -2.3 and -0.6 ps at FF after
+# extraction (layout of commit eeafdcb). With 35 ps, repair put a 177 ps
+# delay cell (HB4xp67) on the net that u_stream_in/half shares with the
+# beat data on its way to u_slot2, and that setup path missed by 3.6 ps at
+# SS (layout of commit 747fa25).
+export HOLD_SLACK_MARGIN = 25
 
 # The scan ports on the south edge reach the slices' scan pins halfway up
 # their inner edges, 235 um away, and those routes took 218 ps on M2 to M5
