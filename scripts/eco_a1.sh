@@ -24,7 +24,7 @@ esac
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 export TMPDIR=/tmp
 threads=$(sed -nE "s/^export FLOW_THREADS *= *([0-9]+)/\1/p" "flow/$level/config.mk")
-threads=${threads:-8}
+threads=${ECO_THREADS:-${threads:-8}}
 config=$root/flow/$level/config.mk
 work=$root/build/flow/$level
 a0=$work/results/asap7/$level/base
