@@ -69,6 +69,16 @@ switch $level {
     set reroute_pins {
       {u_window/g_slot\[1\].g_row\[2\].word\[19\]$_DFF_P_/SE}
     }
+    # The router found no route onto these pins through their A0 vias (cut
+    # shorts with the V1 blockages after sixteen passes), so they are left
+    # open: the drivers of bank_conflict[2] and [3], whose A0 loads moved,
+    # and two AO22 inputs of the spare cluster.
+    set open_pins {
+      u_arbiter/u_conflict/_09_/Y
+      u_arbiter/u_conflict/_14_/Y
+      spare_6_ao22x1_29/B2
+      spare_6_ao22x1_21/A2
+    }
   }
   ire_project {
     # saturation = s4_valid & s4_tag[0] & (below_low | above_high) & (in_flight != 0)
@@ -87,6 +97,7 @@ switch $level {
     }
     set moves {}
     set reroute_pins {}
+    set open_pins {}
   }
   default {
     note "ECO FAIL no A1 recipe for $level"
@@ -138,6 +149,557 @@ proc signal_net { signal xy } {
   exit 1
 }
 
+# WIRE PIECES
+# A net's wire as a list of pieces, each written back as a path of its own:
+#   seg LAYER RULE TYPE X1 Y1 EXT1 X2 Y2 EXT2
+#   via LAYER RULE TYPE X Y KIND VIA   (LAYER is the layer the path came from)
+#   rect LAYER RULE TYPE X Y X1 Y1 X2 Y2
+proc wire_pieces { net } {
+  set wire [$net getWire]
+  if { $wire == "NULL" } {
+    return {}
+  }
+  # The decoder's getRect takes references that Tcl cannot pass, so the
+  # patch offsets are read from the wire's own stream (opcode 14 and three
+  # operands).
+  set rects {}
+  set length [$wire length]
+  for { set i 0 } { $i < $length } { incr i } {
+    if { ([$wire getOpcode $i] & 31) == 14 } {
+      lappend rects [list [$wire getData $i] [$wire getData [expr { $i + 1 }]] \
+        [$wire getData [expr { $i + 2 }]] [$wire getData [expr { $i + 3 }]]]
+    }
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set pieces {}
+  set points {}
+  set layer ""
+  set rule ""
+  set type ""
+  set at ""
+  while { 1 } {
+    set op [$decoder next]
+    if { $op == $::odb::dbWireDecoder_END_DECODE } {
+      break
+    }
+    switch $op {
+      0 {
+        set layer [$decoder getLayer]
+        set type [$decoder getWireType]
+        set rule ""
+        set at ""
+      }
+      1 - 2 {
+        set layer [$decoder getLayer]
+        set type [$decoder getWireType]
+        set rule ""
+        set at [dict get $points [$decoder getJunctionValue]]
+      }
+      4 - 5 {
+        if { $op == 5 } {
+          set point [$decoder getPoint_ext]
+        } else {
+          set point [concat [$decoder getPoint] {""}]
+        }
+        if { $at != "" && ([lrange $at 0 1] != [lrange $point 0 1] || [lindex $point 2] != "") } {
+          lappend pieces [list seg $layer $rule $type {*}$at {*}$point]
+        }
+        set at $point
+        dict set points [$decoder getJunctionId] $at
+      }
+      6 - 7 {
+        if { $op == 7 } {
+          set via [$decoder getTechVia]
+          set kind tech
+        } else {
+          set via [$decoder getVia]
+          set kind block
+        }
+        lappend pieces [list via $layer $rule $type [lindex $at 0] [lindex $at 1] $kind $via]
+        set bottom [$via getBottomLayer]
+        set layer [expr { [$layer getName] == [$bottom getName] ? [$via getTopLayer] : $bottom }]
+        set at [list [lindex $at 0] [lindex $at 1] ""]
+        dict set points [$decoder getJunctionId] $at
+      }
+      8 {
+        lappend pieces [list rect $layer $rule $type [lindex $at 0] [lindex $at 1] {*}[lindex $rects 0]]
+        set rects [lrange $rects 1 end]
+      }
+      11 {
+        set rule [$decoder getRule]
+      }
+      9 - 10 {
+      }
+      default {
+        note "ECO FAIL the wire of [plain [$net getName]] holds opcode $op"
+        exit 1
+      }
+    }
+  }
+  return $pieces
+}
+
+proc wire_write { net pieces } {
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if { $pieces == {} } {
+    return
+  }
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  foreach piece $pieces {
+    lassign $piece what layer rule type
+    if { $rule == "" } {
+      $encoder newPath $layer $type
+    } else {
+      $encoder newPath $layer $type $rule
+    }
+    switch $what {
+      seg {
+        foreach { x y ext } [lrange $piece 4 end] {
+          if { $ext == "" } {
+            $encoder addPoint $x $y
+          } else {
+            $encoder addPoint $x $y $ext
+          }
+        }
+      }
+      via {
+        lassign [lrange $piece 4 end] x y kind via
+        $encoder addPoint $x $y
+        if { $kind == "tech" } {
+          $encoder addTechVia $via
+        } else {
+          $encoder addVia $via
+        }
+      }
+      rect {
+        lassign [lrange $piece 4 end] x y x1 y1 x2 y2
+        $encoder addPoint $x $y
+        $encoder addRect $x1 $y1 $x2 $y2
+      }
+    }
+  }
+  $encoder end
+}
+
+# The layers and points at which a piece meets others.
+proc piece_ends { piece } {
+  lassign $piece what layer
+  switch $what {
+    seg {
+      lassign [lrange $piece 4 end] x1 y1 - x2 y2
+      return [list [list [$layer getName] $x1 $y1] [list [$layer getName] $x2 $y2]]
+    }
+    via {
+      lassign [lrange $piece 4 end] x y - via
+      return [list [list [[$via getBottomLayer] getName] $x $y] [list [[$via getTopLayer] getName] $x $y]]
+    }
+    rect {
+      lassign [lrange $piece 4 end] x y
+      return [list [list [$layer getName] $x $y]]
+    }
+  }
+}
+
+proc piece_covers { piece end } {
+  lassign $end name x y
+  lassign $piece what layer
+  switch $what {
+    seg {
+      if { [$layer getName] != $name } {
+        return 0
+      }
+      lassign [lrange $piece 4 end] x1 y1 - x2 y2
+      return [expr { $x >= min($x1, $x2) && $x <= max($x1, $x2) && $y >= min($y1, $y2) && $y <= max($y1, $y2) }]
+    }
+    via {
+      return [expr { $end in [piece_ends $piece] }]
+    }
+    rect {
+      if { [$layer getName] != $name } {
+        return 0
+      }
+      lassign [lrange $piece 4 end] px py x1 y1 x2 y2
+      return [expr { $x >= $px + $x1 && $x <= $px + $x2 && $y >= $py + $y1 && $y <= $py + $y2 }]
+    }
+  }
+}
+
+# A point of a master on the die.
+proc die_point { inst x y } {
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  set w [$master getWidth]
+  set h [$master getHeight]
+  switch [$inst getOrient] {
+    R0 { return [list [expr { [$box xMin] + $x }] [expr { [$box yMin] + $y }]] }
+    MX { return [list [expr { [$box xMin] + $x }] [expr { [$box yMin] + $h - $y }]] }
+    MY { return [list [expr { [$box xMin] + $w - $x }] [expr { [$box yMin] + $y }]] }
+    R180 { return [list [expr { [$box xMin] + $w - $x }] [expr { [$box yMin] + $h - $y }]] }
+  }
+  note "ECO FAIL [$inst getName] has orientation [$inst getOrient]"
+  exit 1
+}
+
+proc die_box { inst shape } {
+  lassign [die_point $inst [$shape xMin] [$shape yMin]] ax ay
+  lassign [die_point $inst [$shape xMax] [$shape yMax]] bx by
+  return [list [expr { min($ax, $bx) }] [expr { min($ay, $by) }] [expr { max($ax, $bx) }] [expr { max($ay, $by) }]]
+}
+
+# Pin shapes as {layer x1 y1 x2 y2}.
+proc pin_boxes { iterms } {
+  set boxes {}
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        set layer [$shape getTechLayer]
+        if { $layer != "NULL" } {
+          lappend boxes [list [$layer getName] {*}[die_box $inst $shape]]
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
+proc on_boxes { end boxes } {
+  lassign $end name x y
+  foreach box $boxes {
+    lassign $box layer x1 y1 x2 y2
+    if { $layer == $name && $x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2 } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Drops the pieces that lead only to pins that left the net: first every via
+# down onto a pin shape of LEFT, then, until none is left, every piece with
+# an end that meets neither another wire piece nor a pin shape of KEPT. A via
+# down onto a kept pin always stays.
+proc prune_pieces { pieces kept left } {
+  set pieces [lmap piece $pieces {
+    if { [lindex $piece 0] == "via" && [on_boxes [lindex [piece_ends $piece] 0] $left] } {
+      continue
+    }
+    set piece
+  }]
+  set dropped 1
+  while { $dropped } {
+    set dropped 0
+    set next {}
+    set count [llength $pieces]
+    for { set i 0 } { $i < $count } { incr i } {
+      set piece [lindex $pieces $i]
+      if { [lindex $piece 0] == "via" && [on_boxes [lindex [piece_ends $piece] 0] $kept] } {
+        lappend next $piece
+        continue
+      }
+      set loose 0
+      foreach end [piece_ends $piece] {
+        if { [on_boxes $end $kept] } {
+          continue
+        }
+        set met 0
+        for { set j 0 } { $j < $count && !$met } { incr j } {
+          set other [lindex $pieces $j]
+          if { $j != $i && [lindex $other 0] != "rect" && [piece_covers $other $end] } {
+            set met 1
+          }
+        }
+        if { !$met } {
+          set loose 1
+        }
+      }
+      if { $loose } {
+        set dropped 1
+      } else {
+        lappend next $piece
+      }
+    }
+    set pieces $next
+  }
+  return $pieces
+}
+
+# BOXES
+# Boxes are {x1 y1 x2 y2} in database units.
+proc box_minus { boxes cut } {
+  lassign $cut cx1 cy1 cx2 cy2
+  set out {}
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    if { $cx1 >= $x2 || $cx2 <= $x1 || $cy1 >= $y2 || $cy2 <= $y1 } {
+      lappend out $box
+      continue
+    }
+    if { $cy1 > $y1 } {
+      lappend out [list $x1 $y1 $x2 $cy1]
+    }
+    if { $cy2 < $y2 } {
+      lappend out [list $x1 $cy2 $x2 $y2]
+    }
+    set my1 [expr { max($y1, $cy1) }]
+    set my2 [expr { min($y2, $cy2) }]
+    if { $cx1 > $x1 } {
+      lappend out [list $x1 $my1 $cx1 $my2]
+    }
+    if { $cx2 < $x2 } {
+      lappend out [list $cx2 $my1 $x2 $my2]
+    }
+  }
+  return $out
+}
+
+proc grow { box by } {
+  lassign $box x1 y1 x2 y2
+  return [list [expr { $x1 - $by }] [expr { $y1 - $by }] [expr { $x2 + $by }] [expr { $y2 + $by }]]
+}
+
+proc around { x y half_x half_y } {
+  return [list [expr { $x - $half_x }] [expr { $y - $half_y }] [expr { $x + $half_x }] [expr { $y + $half_y }]]
+}
+
+# Bins of 0.5 um for boxes that are looked up by place.
+proc bin_add { name box value } {
+  upvar #0 $name bins
+  lassign $box x1 y1 x2 y2
+  for { set bx [expr { $x1 / 500 }] } { $bx <= $x2 / 500 } { incr bx } {
+    for { set by [expr { $y1 / 500 }] } { $by <= $y2 / 500 } { incr by } {
+      dict lappend bins "$bx,$by" $value
+    }
+  }
+}
+
+proc bin_find { name box } {
+  upvar #0 $name bins
+  lassign $box x1 y1 x2 y2
+  set found {}
+  for { set bx [expr { $x1 / 500 }] } { $bx <= $x2 / 500 } { incr bx } {
+    for { set by [expr { $y1 / 500 }] } { $by <= $y2 / 500 } { incr by } {
+      if { [dict exists $bins "$bx,$by"] } {
+        lappend found {*}[dict get $bins "$bx,$by"]
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# VIA12 GEOMETRY
+set via12 [[ord::get_db_tech] findVia VIA12]
+foreach box [$via12 getBoxes] {
+  set layer_name [[$box getTechLayer] getName]
+  dict set via12_box $layer_name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set cut_space [expr { round([[[ord::get_db_tech] findLayer V1] getSpacing]) }]
+lassign [dict get $via12_box M1] - - pad_x pad_y
+lassign [dict get $via12_box V1] - - cut_half
+
+# A0 VIAS
+# ::via_at maps a pin to the points of its M1 vias, ::m1_vias maps every
+# such point to its via's name, and ::cuts holds the V1 shapes of the nets
+# and of the cells. A pin shape on M2 or V1 (scan flops, XOR2) is reached
+# from M2 and has no M1 via.
+proc m1_via_pieces { net } {
+  set found {}
+  foreach piece [wire_pieces $net] {
+    if { [lindex $piece 0] == "via" && [[[lindex $piece 7] getBottomLayer] getName] == "M1" } {
+      lappend found $piece
+    }
+  }
+  return $found
+}
+
+proc a0_vias { } {
+  set block [ord::get_db_block]
+  set ::via_at {}
+  set ::m1_vias {}
+  set ::cuts {}
+  set ::pin_bins {}
+  foreach inst [$block getInsts] {
+    foreach shape [concat [[$inst getMaster] getObstructions] [pin_shapes [$inst getMaster]]] {
+      set layer [$shape getTechLayer]
+      if { $layer != "NULL" && [$layer getName] == "V1" } {
+        lappend ::cuts [die_box $inst $shape]
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getNet] == "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND} } {
+        continue
+      }
+      foreach box [pin_boxes [list $iterm]] {
+        if { [lindex $box 0] == "M1" } {
+          bin_add ::pin_bins [lrange $box 1 end] [list $iterm {*}[lrange $box 1 end]]
+        }
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    foreach piece [m1_via_pieces $net] {
+      lassign [lrange $piece 4 7] x y - via
+      dict set ::m1_vias "$x $y" [$via getName]
+      lappend ::cuts [around $x $y $::cut_half $::cut_half]
+      foreach entry [bin_find ::pin_bins [list $x $y $x $y]] {
+        lassign $entry iterm x1 y1 x2 y2
+        if { [$iterm getNet] == $net && $x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2 } {
+          if { ![dict exists $::via_at $iterm] || [list $x $y] ni [dict get $::via_at $iterm] } {
+            dict lappend ::via_at $iterm [list $x $y]
+          }
+        }
+      }
+    }
+  }
+}
+
+proc pin_shapes { master } {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      lappend shapes {*}[$mpin getGeometry]
+    }
+  }
+  return $shapes
+}
+
+# Whether a box lies inside the union of boxes.
+proc covered { box boxes } {
+  set rest [list $box]
+  foreach other $boxes {
+    set rest [box_minus $rest $other]
+  }
+  return [expr { $rest == {} }]
+}
+
+# V1 BLOCKAGES
+# A pin with A0 vias is blocked on V1 but at those vias: the blockage covers
+# its M1 shapes grown by the cut spacing, less a window of one spacing around
+# each A0 cut, so that a cut anywhere else on the pin breaks the spacing.
+# Every other V1 shape keeps its spacing to the blockages, and so does the
+# cell edge, where the supply rails hold their V1 cuts. A pin without an A0
+# via (a spare output, or a pin that A0 reaches on M2) stays open, and the
+# blockages keep a cut's spacing from its M1 shapes. Blocking those too did
+# not route: the slice's route kept 17 V1 faults after eleven passes with
+# the outputs blocked where the VIA12 pad would reach out of them, and 59
+# after six with the M1 of the M2 pins blocked. The pins of OPEN stay open
+# in the same way.
+proc block_pins { iterms open } {
+  set block [ord::get_db_block]
+  set v1 [[ord::get_db_tech] findLayer V1]
+  set ::cut_bins {}
+  set keep [expr { $::cut_half + $::cut_space }]
+  foreach cut $::cuts {
+    bin_add ::cut_bins [grow $cut $::cut_space] $cut
+  }
+  foreach iterm $iterms {
+    if { [$iterm getNet] == "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}
+         || ([dict exists $::via_at $iterm] && $iterm ni $open) } {
+      continue
+    }
+    foreach box [pin_boxes [list $iterm]] {
+      if { [lindex $box 0] == "M1" } {
+        set reach [grow [lrange $box 1 end] $::cut_half]
+        bin_add ::cut_bins [grow $reach $::cut_space] $reach
+      }
+    }
+  }
+  set made {}
+  foreach iterm $iterms {
+    if { [$iterm getNet] == "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set windows {}
+    if { $iterm in $open } {
+      continue
+    } elseif { [dict exists $::via_at $iterm] } {
+      foreach point [dict get $::via_at $iterm] {
+        lappend windows [around {*}$point $keep $keep]
+      }
+    } else {
+      continue
+    }
+    set cell [[$iterm getInst] getBBox]
+    set low [expr { [$cell yMin] + $keep }]
+    set high [expr { [$cell yMax] - $keep }]
+    set rects {}
+    foreach box [pin_boxes [list $iterm]] {
+      if { [lindex $box 0] != "M1" } {
+        continue
+      }
+      lassign [grow [lrange $box 1 end] $::cut_space] x1 y1 x2 y2
+      set y1 [expr { max($y1, $low) }]
+      set y2 [expr { min($y2, $high) }]
+      if { $y2 > $y1 } {
+        lappend rects [list $x1 $y1 $x2 $y2]
+      }
+    }
+    foreach window $windows {
+      set rects [box_minus $rects $window]
+    }
+    set near {}
+    foreach rect $rects {
+      lappend near {*}[bin_find ::cut_bins $rect]
+    }
+    foreach cut [lsort -unique $near] {
+      set rects [box_minus $rects [grow $cut $::cut_space]]
+    }
+    foreach rect $rects {
+      lassign $rect x1 y1 x2 y2
+      if { $x2 > $x1 && $y2 > $y1 } {
+        lappend made [odb::dbObstruction_create $block $v1 $x1 $y1 $x2 $y2]
+      }
+    }
+  }
+  return $made
+}
+
+# Groups of the net's pins that its wire joins, as lists of pin names.
+proc find_root { name i } {
+  upvar 1 $name parent
+  while { $parent($i) != $i } {
+    set i $parent($i)
+  }
+  return $i
+}
+
+proc pin_groups { net } {
+  set pieces [wire_pieces $net]
+  set pins [signal_iterms $net]
+  set base [llength $pins]
+  for { set i 0 } { $i < $base + [llength $pieces] } { incr i } {
+    set parent($i) $i
+  }
+  set boxes [lmap iterm $pins { pin_boxes [list $iterm] }]
+  for { set p 0 } { $p < [llength $pieces] } { incr p } {
+    set node [expr { $base + $p }]
+    foreach end [piece_ends [lindex $pieces $p]] {
+      for { set i 0 } { $i < $base } { incr i } {
+        if { [on_boxes $end [lindex $boxes $i]] } {
+          set parent([find_root parent $node]) [find_root parent $i]
+        }
+      }
+      for { set q 0 } { $q < [llength $pieces] } { incr q } {
+        if { $q != $p && [piece_covers [lindex $pieces $q] $end] } {
+          set parent([find_root parent $node]) [find_root parent [expr { $base + $q }]]
+        }
+      }
+    }
+  }
+  set groups {}
+  for { set i 0 } { $i < $base } { incr i } {
+    set iterm [lindex $pins $i]
+    dict lappend groups [find_root parent $i] "[plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+  }
+  return [dict values $groups]
+}
+
 # A0 LOADS
 # The loads to move are taken before any spare is wired to the tapped nets.
 set move_loads {}
@@ -157,6 +719,11 @@ foreach move $moves {
   lappend move_loads [list $from $to $net $loads]
 }
 
+# A0 VIAS ON PINS
+a0_vias
+note "A0: [dict size $::m1_vias] M1 vias, [dict size $::via_at] pins with one or more"
+note ""
+
 # EDITS
 # Global routing keeps its state from here, so that only the nets whose
 # wires are destroyed below get new guides.
@@ -167,6 +734,7 @@ global_route -start_incremental
 # their tie nets) are released for the edit and held again afterwards.
 set touched {}
 set ::held_nets {}
+set ::a0_pins {}
 proc touch { net } {
   if { $net == "NULL" } {
     return
@@ -177,6 +745,7 @@ proc touch { net } {
   }
   if { $net ni $::touched } {
     lappend ::touched $net
+    dict set ::a0_pins $net [signal_iterms $net]
   }
 }
 
@@ -254,26 +823,83 @@ foreach entry $move_loads {
 }
 
 # ROUTING
-# Every net whose pins changed loses its wires and is routed again.
-foreach pin_name $reroute_pins {
+# A net that keeps some of its A0 pins keeps the wires that join them: the
+# router adds the new branches and leaves A0's V1 vias in place. Only the
+# branches to pins that left the net are taken away, and a net of
+# reroute_pins loses all its wires.
+proc find_pin { pin_name } {
   set slash [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr { $slash - 1 }]]]
+  set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr { $slash - 1 }]]]
   set iterm [expr { $inst == "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr { $slash + 1 }] end]] }]
   if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
     note "ECO FAIL no pin $pin_name on a net"
     exit 1
   }
-  touch [$iterm getNet]
+  return $iterm
+}
+
+set rerouted {}
+foreach pin_name $reroute_pins {
+  set net [[find_pin $pin_name] getNet]
+  touch $net
+  lappend rerouted $net
+}
+set open_iterms [lmap pin_name $open_pins { find_pin $pin_name }]
+
+# A pin that moves to another net takes its A0 via along, so that the router
+# finds it there and the via stays where A0 has it.
+set wire_text {}
+set pruned {}
+set taken {}
+foreach net $touched {
+  if { [$net getWire] == "NULL" } {
+    continue
+  }
+  if { $net in $rerouted } {
+    odb::dbWire_destroy [$net getWire]
+    lappend wire_text "  [plain [$net getName]]: all wires removed"
+    continue
+  }
+  set now [signal_iterms $net]
+  set gone {}
+  foreach iterm [dict get $::a0_pins $net] {
+    if { $iterm ni $now } {
+      lappend gone $iterm
+    }
+  }
+  set pieces [wire_pieces $net]
+  foreach iterm $gone {
+    set boxes [pin_boxes [list $iterm]]
+    foreach piece $pieces {
+      if { [lindex $piece 0] == "via" && [on_boxes [lindex [piece_ends $piece] 0] $boxes] } {
+        dict lappend taken [$iterm getNet] $piece
+      }
+    }
+  }
+  set kept [prune_pieces $pieces [pin_boxes $now] [pin_boxes $gone]]
+  dict set pruned $net $kept
+  lappend wire_text "  [plain [$net getName]]: [llength $kept] of [llength $pieces] wire pieces kept, [llength $gone] pins gone"
 }
 foreach net $touched {
-  if { [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
+  if { ![dict exists $pruned $net] && ![dict exists $taken $net] } {
+    continue
   }
+  set pieces [expr { [dict exists $pruned $net] ? [dict get $pruned $net] : {} }]
+  if { [dict exists $taken $net] } {
+    lappend pieces {*}[dict get $taken $net]
+    lappend wire_text "  [plain [$net getName]]: [llength [dict get $taken $net]] A0 vias of its new pins"
+  }
+  wire_write $net $pieces
 }
 note ""
 note "NETS ROUTED AGAIN: [llength $touched]"
 foreach net $touched {
   note "  [plain [$net getName]]"
+}
+note ""
+note "A0 WIRES"
+foreach line $wire_text {
+  note $line
 }
 global_route -end_incremental
 
@@ -301,6 +927,50 @@ foreach inst [$block getInsts] {
 note ""
 note "FILL: [llength $fillers] filler cells taken out for routing"
 
+# V1 BLOCKAGES
+# Every blockage costs the router about 15 kB, and blockages on all 147,000
+# pins of the slice took it past 26 GB, so only the cells within 10 um of a
+# net routed again are blocked, and the pins of the clock nets anywhere: a
+# fresh route session moves the V1 via of clkbuf_0_clk/A, far from the ECO.
+set reach [expr { 10 * [$block getDbUnitsPerMicron] }]
+set areas {}
+foreach net $touched {
+  set boxes {}
+  foreach iterm [concat [signal_iterms $net] [dict get $::a0_pins $net]] {
+    lappend boxes [[$iterm getInst] getBBox]
+  }
+  if { $boxes == {} } {
+    continue
+  }
+  set x1 [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
+  set y1 [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
+  set x2 [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
+  set y2 [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
+  lappend areas [grow [list $x1 $y1 $x2 $y2] $reach]
+}
+set iterms {}
+set cells 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set near 0
+  foreach area $areas {
+    lassign $area x1 y1 x2 y2
+    if { [$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2 } {
+      set near 1
+      break
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $near || ($net != "NULL" && [$net getSigType] == "CLOCK") } {
+      lappend iterms $iterm
+    }
+  }
+  incr cells $near
+}
+set blockages [block_pins $iterms $open_iterms]
+note "V1 BLOCKAGES: [llength $blockages] on [llength $iterms] pins ($cells cells near the nets routed again, and the clock pins), taken out after routing"
+
 # DETAILED ROUTE
 # One detailed route a session. A detailed_route that stops (DRT-1231)
 # leaves its violation markers in the router, and the next one in the same
@@ -315,7 +985,8 @@ utl::teeFileBegin $drt_log
 # The access points that A0's route stored in the database serve again, in
 # place of five minutes of pin access.
 set failed [catch {
-  detailed_route -no_pin_access -droute_end_iter 64 -or_seed 42 -verbose 1 -output_drc $drc_report
+  detailed_route -no_pin_access -droute_end_iter 64 -or_seed 42 -verbose 1 -output_drc $drc_report \
+    -drc_report_iter_step 4
 } message]
 utl::teeFileEnd
 set handle [open $drt_log r]
@@ -343,6 +1014,79 @@ if { [lindex $counts end] != 0 } {
 }
 note "ROUTING: clean after [llength $counts] iterations"
 
+foreach blockage $blockages {
+  odb::dbObstruction_destroy $blockage
+}
+
+# M1 AGAINST A0
+# Every VIA12 has an M1 pad, so a via that is new or gone changes M1 as the
+# sign-off's [frozen] check counts it, by name and place. The mask changes
+# only where the pad reaches out of the pin's own M1.
+set pin_at {}
+dict for {iterm points} $::via_at {
+  foreach point $points {
+    dict set pin_at [join $point] $iterm
+  }
+}
+proc pad_text { iterm x y } {
+  set boxes {}
+  foreach box [pin_boxes [list $iterm]] {
+    if { [lindex $box 0] == "M1" } {
+      lappend boxes [lrange $box 1 end]
+    }
+  }
+  set pin "[plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+  if { [covered [around $x $y $::pad_x $::pad_y] $boxes] } {
+    return "$pin, pad inside the pin"
+  }
+  return "$pin, pad reaches out of the pin"
+}
+set now {}
+set new_vias {}
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set pins {}
+  foreach piece [m1_via_pieces $net] {
+    lassign [lrange $piece 4 7] x y - via
+    dict set now "$x $y" [$via getName]
+    if { [dict exists $::m1_vias "$x $y"] && [dict get $::m1_vias "$x $y"] == [$via getName] } {
+      continue
+    }
+    if { $pins == {} } {
+      set pins [signal_iterms $net]
+    }
+    set text "no pin"
+    foreach iterm $pins {
+      if { [on_boxes [list M1 $x $y] [pin_boxes [list $iterm]]] } {
+        set text [pad_text $iterm $x $y]
+      }
+    }
+    lappend new_vias "[plain [$net getName]] [$via getName] at [microns $x] [microns $y] ($text)"
+  }
+}
+set gone_vias {}
+dict for {point name} $::m1_vias {
+  if { ![dict exists $now $point] || [dict get $now $point] != $name } {
+    lassign $point x y
+    set text [expr { [dict exists $pin_at $point] ? [pad_text [dict get $pin_at $point] $x $y] : "no pin" }]
+    lappend gone_vias "$name at [microns $x] [microns $y] ($text)"
+  }
+}
+note ""
+if { $new_vias == {} && $gone_vias == {} } {
+  note "M1: unchanged, [dict size $now] M1 vias as in A0"
+} else {
+  note "M1: changed, [llength $new_vias] M1 vias new and [llength $gone_vias] gone"
+  foreach line $new_vias {
+    note "  new $line"
+  }
+  foreach line $gone_vias {
+    note "  gone $line"
+  }
+}
+
 set db [ord::get_db]
 foreach filler $fillers {
   lassign $filler name master x y orient status
@@ -356,14 +1100,16 @@ note "FILL: [llength $fillers] filler cells put back"
 
 set open_nets {}
 foreach net $touched {
-  if { [$net getWire] == "NULL" && [llength [signal_iterms $net]] > 1 } {
-    lappend open_nets [plain [$net getName]]
+  set groups [pin_groups $net]
+  if { [llength $groups] > 1 } {
+    lappend open_nets "[plain [$net getName]] ([llength $groups] parts: [join [lmap group $groups { lindex $group 0 }] {, }])"
   }
 }
 if { $open_nets != {} } {
-  note "ECO FAIL nets without wires after routing: $open_nets"
+  note "ECO FAIL open nets after routing: [join $open_nets {; }]"
   exit 1
 }
+note "CONNECTIVITY: every pin of the [llength $touched] nets routed again is joined by its wires"
 
 # Spares and kept nets keep dont_touch, as in A0.
 foreach net $::held_nets {
