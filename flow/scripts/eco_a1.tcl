@@ -586,10 +586,10 @@ proc covered { box boxes } {
 # cell edge, where the supply rails hold their V1 cuts. A pin without an A0
 # via (a spare output, or a pin that A0 reaches on M2) stays open, and the
 # blockages keep a cut's spacing from its M1 shapes. Blocking those too did
-# not route: the slice's route kept 17 V1 faults after eleven passes with
-# the outputs blocked where the VIA12 pad would reach out of them, and 59
-# after six with the M1 of the M2 pins blocked. The pins of OPEN stay open
-# in the same way.
+# not route on the slice. With the outputs blocked where the VIA12 pad would
+# reach out of them, 17 V1 faults were left after eleven passes (49 after
+# six with the pins of OPEN blocked so too), and with the M1 of the M2 pins
+# blocked, 59 faults after six. The pins of OPEN stay open in the same way.
 proc block_pins { iterms open } {
   set block [ord::get_db_block]
   set v1 [[ord::get_db_tech] findLayer V1]
