@@ -11,7 +11,8 @@
 #  4. ORFS's final report and GDS of that database, as the flow variant a1
 #     beside A0's results (build/flow/LEVEL/results/asap7/LEVEL/a1).
 # The stage is redone when the content of A0's database, the patches or these
-# scripts changes.
+# scripts changes. ECO_THREADS sets the thread count, else the level's
+# FLOW_THREADS.
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"

@@ -823,10 +823,10 @@ foreach entry $move_loads {
 }
 
 # ROUTING
-# A net that keeps some of its A0 pins keeps the wires that join them: the
-# router adds the new branches and leaves A0's V1 vias in place. Only the
-# branches to pins that left the net are taken away, and a net of
-# reroute_pins loses all its wires.
+# A net that keeps some of its A0 pins keeps the wires that join them, less
+# the branches to the pins that left it, and a net of reroute_pins loses all
+# its wires. On their own the kept wires do not hold A0's vias: the route
+# tore up the tie net's and moved 47 vias. The V1 blockages below do that.
 proc find_pin { pin_name } {
   set slash [string last / $pin_name]
   set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr { $slash - 1 }]]]
