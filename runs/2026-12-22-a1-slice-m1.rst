@@ -41,7 +41,8 @@ detailed route picks again among the stored access points of each pin
 for example). One is ``clkbuf_0_clk/A``, 17 um from the nearest net of the
 ECO, which every route without blockages moved. Keeping the tie net's wires
 and cutting only the branches to the pins that left it did not help: the
-route tore them up and moved 34 of its 73 vias.
+route tore them up and moved 25 of the 52 vias on the pins that stayed on
+the tie net.
 
 The router has no option to keep a pin on a given access point, and
 access patterns of our own in the database did not change its choice (a

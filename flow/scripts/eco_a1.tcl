@@ -826,8 +826,8 @@ foreach entry $move_loads {
 # A net that keeps some of its A0 pins keeps the wires that join them, less
 # the branches to the pins that left it, and a net of reroute_pins loses all
 # its wires. On their own the kept wires do not hold A0's vias: the route
-# tore up those of the tie net and moved 34 of its 73 vias. The V1
-# blockages below hold them.
+# tore up those of the tie net and moved 25 of the 52 vias on the pins that
+# stayed on it. The V1 blockages below hold them.
 proc find_pin { pin_name } {
   set slash [string last / $pin_name]
   set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr { $slash - 1 }]]]
