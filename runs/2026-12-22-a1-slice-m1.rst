@@ -35,11 +35,11 @@ Cause
 We compared the VIA12 of every net in A0 and A1 by place. In the ECO of
 commit ed39abb, 44 of A0's VIA12 moved to another access point of the same
 pin, 10 new ones landed on the spare outputs, and 3 on XOR2 inputs that A0
-reaches on their M2 shapes. The 44 are on the nets routed again, where the
-detailed route picks again among the stored access points of each pin
-(``spare_6_ao22x1_37/B2`` went from (40.635, 71.667) to (40.635, 71.703),
-for example). One is ``clkbuf_0_clk/A``, 17 um from the nearest net of the
-ECO, which every route without blockages moved. Keeping the tie net's wires
+reaches on their M2 shapes. 43 of the 44 are on the nets routed again,
+where the detailed route picks again among the stored access points of each
+pin (``spare_6_ao22x1_37/B2`` went from (40.635, 71.667) to (40.635,
+71.703), for example). The other is ``clkbuf_0_clk/A``, 17 um from the
+nearest net of the ECO, which both routes without blockages moved. Keeping the tie net's wires
 and cutting only the branches to the pins that left it did not help: the
 route tore them up and moved 25 of the 52 vias on the pins that stayed on
 the tie net.
@@ -57,8 +57,9 @@ Fix
   anywhere else on the pin then breaks the spacing, so the router lands
   where A0 did. The blockages keep the cut spacing to every other V1 shape
   and to the cell edge, and they are removed after the route. Blocking every
-  pin with an A0 via (147,304 pins, 833,983 blockages) took the router past
-  26 GB before its first pass ended, so that run was stopped.
+  pin with an A0 via (147,304 pins, 833,983 blockages) took the ECO's
+  process past 26 GB before the route's first pass ended, so that run was
+  stopped.
 * Wires. A net that keeps pins keeps its A0 wires less the branches to the
   pins that left it, and a pin that moves to another net takes its A0 via
   along.
@@ -98,29 +99,29 @@ Results
      - 57, 44
      - 19 nets
      - 30 polygons, 0.095 um2
-   * - commit f7752bc
+   * - commit 582568b
      - 195, 67, 71, 3, 1, 1, 0
-     - 824 s, 17.1 GB
+     - 822 s, 17.2 GB
      - 15, 5
      - 13 nets
      - 7 polygons, 0.022 um2
 
-Commit f7752bc differs from 74b7130 only in a comment, and both runs wrote
-the same DEF. The whole ECO took 17 min 24 s, with the final report and
-GDS. Peaks are the router's own. The M1 XOR is our KLayout comparison of the
+Commit 582568b differs from 74b7130 only in comments, and both runs wrote
+the same DEF. The whole ECO took 17 min 29 s, with the final report and
+GDS, and its process peaked at 17.7 GB. Peaks are the router's own. The M1 XOR is our KLayout comparison of the
 merged M1 (19/0) of both GDS files, not the sign-off's. On every other base
 layer of the stream (1, 2, 7, 10, 11, 12, 13, 16, 17 and 18, and the Vt
 layers 88, 97 and 98) the XOR of commit 74b7130 is empty, and so it is on
 layers 1 and 18 for the ECO of ed39abb.
 
-The ``--only frozen`` check of commit f7752bc gives::
+The ``--only frozen`` check of commit 582568b gives::
 
-    FAIL  frozen       7 of 9 items passed, 58 s
+    FAIL  frozen       7 of 9 items passed, 65 s
         error layer/Active: the layers are V0, M1, V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7, V7, M8, V8, M9, V9, Pad
         fail layer/M1: 13 changes: eco_a1_any_conflict (VIA12 new at 42.147 72.513), eco_a1_columns_below_two (VIA12 new at 42.525 70.245), ...
 
 The whole output and the ECO's list of M1 vias are in
-``runs/excerpts/ire_slice_a1-f7752bc-frozen.txt``. Base layers, placement,
+``runs/excerpts/ire_slice_a1-582568b-frozen.txt``. Base layers, placement,
 ports, pins, outline, clock tree and V0 pass. Of the 15 new vias, 10 are on
 the spare outputs, which have no via in A0 and, being on M1 only, can be
 reached only through a new VIA12. 7 of their pads lie inside the
@@ -146,7 +147,7 @@ What is open
   of their pins, and so did the A0 pads of ``u_arbiter/u_conflict/_14_/Y``
   and ``spare_6_xor2x1_19/A`` that are gone, so the M1 mask differs from A0
   at 7 places.
-* A1 timing. The flow's final report of commit f7752bc gives -262.63 ps of
+* A1 timing. The flow's final report of commit 582568b gives -262.63 ps of
   setup (TNS -45,350.7 ps) on ``u_dw_control/out_column[1]`` to
   ``u_fill/fill_address[5]`` through ``spare_6_nor2x1_26``,
   ``spare_6_nand2x1_9`` and ``spare_6_ao22x1_29``. We did not look into it.
