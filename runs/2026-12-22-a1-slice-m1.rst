@@ -38,15 +38,15 @@ pin, 10 new ones landed on the spare outputs, and 3 on XOR2 inputs that A0
 reaches on their M2 shapes. 43 of the 44 are on the nets routed again,
 where the detailed route picks again among the stored access points of each
 pin (``spare_6_ao22x1_37/B2`` went from (40.635, 71.667) to (40.635,
-71.703), for example). The other is ``clkbuf_0_clk/A``, 17 um from the
-nearest net of the ECO, which both routes without blockages moved. Keeping the tie net's wires
-and cutting only the branches to the pins that left it did not help: the
-route tore them up and moved 25 of the 52 vias on the pins that stayed on
-the tie net.
+71.703), for example). The other is on ``clkbuf_0_clk/A``, 17 um from the
+nearest net of the ECO, and both routes without blockages moved it.
+Keeping the tie net's wires and cutting only the branches to the pins that
+left it did not help: the route tore them up and moved 25 of the 52 vias on
+the pins that stayed on the tie net.
 
-The router has no option to keep a pin on a given access point, and
-access patterns of our own in the database did not change its choice (a
-trial on the flow's ``gcd`` example).
+``detailed_route`` has no option that keeps a pin on a given access point
+(its help lists none), and access patterns of our own in the database did
+not change its choice (a trial on the flow's ``gcd`` example).
 
 Fix
 ---
