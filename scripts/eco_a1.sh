@@ -11,7 +11,8 @@
 #  4. ORFS's final report and GDS of that database, as the flow variant a1
 #     beside A0's results (build/flow/LEVEL/results/asap7/LEVEL/a1).
 # The stage is redone when the content of A0's database, the patches or these
-# scripts changes.
+# scripts changes. ECO_THREADS sets the thread count, else the level's
+# FLOW_THREADS.
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
@@ -24,7 +25,7 @@ esac
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 export TMPDIR=/tmp
 threads=$(sed -nE "s/^export FLOW_THREADS *= *([0-9]+)/\1/p" "flow/$level/config.mk")
-threads=${threads:-8}
+threads=${ECO_THREADS:-${threads:-8}}
 config=$root/flow/$level/config.mk
 work=$root/build/flow/$level
 a0=$work/results/asap7/$level/base
