@@ -636,6 +636,50 @@ the clock tree or routing. Pictures are in ``runs/pictures``, made by
      - not recorded
      - not recorded
      - flow's final report; no sign-off run
+   * - 2026-12-22 closure, fourth round, commit 0ee47e5
+     - ``ire_project``
+     - routed
+     - +33.4
+     - 0
+     - +2.2 (sign-off, FF)
+     - 0
+     - 0 after seven passes
+     - 10,025
+     - 52.9%
+     - SIGNOFF PASS, 29 checks
+   * - 2026-12-22 closure, fourth round, commit eeafdcb
+     - ``ire_top``
+     - routed
+     - -13.6
+     - not recorded
+     - -2.3 (sign-off, FF)
+     - 0
+     - 0 after five passes
+     - not recorded
+     - not recorded
+     - on the project views of 08dfcdb; sign-off setup -11.5 ps at two scan inputs
+   * - 2026-12-22 closure, fourth round, commit 747fa25
+     - ``ire_top``
+     - routed
+     - -30.4
+     - -48.2
+     - +5.6 (sign-off, FF)
+     - 0
+     - 0
+     - 3,639
+     - not recorded
+     - SIGNOFF FAIL, 26 checks pass; setup -27.2 ps at ``scan_out[35]``, -3.6 ps at ``u_slot2``
+   * - 2026-12-22 closure, fourth round, commit 1ce36d9
+     - ``ire_top``
+     - routed
+     - -0.4
+     - -0.4
+     - +11.5 (sign-off, FF)
+     - 0
+     - 0 after seven passes
+     - 3,474
+     - not recorded
+     - SIGNOFF OPEN, 28 checks pass; output setup -1.4 ps at ``scan_out[0]`` (pending)
 
 Records
 -------
@@ -652,3 +696,5 @@ Records
 * `2026-12-21, closure, first round <2026-12-21-closure-first-round.rst>`_
 * `2026-12-21, closure, second round <2026-12-21-closure-second-round.rst>`_
 * `2026-12-21, closure, third round <2026-12-21-closure-third-round.rst>`_
+* `2026-12-22, slice A1 against A0's base layers <2026-12-22-a1-slice-m1.rst>`_
+* `2026-12-22, closure, fourth round <2026-12-22-closure-fourth-round.rst>`_

@@ -26,16 +26,16 @@ ire_slice,synth_cells,41898
 ire_slice,timed_endpoints,15174
 ire_slice,wire_length_um,201178
 ire_top,bench_tile_cycles,10005
-ire_top,cell_area_um2,2757.09
+ire_top,cell_area_um2,3474.33
 ire_top,core_area_um2,146320
 ire_top,die_area_um2,159310
 ire_top,excepted_endpoints,476
 ire_top,exceptions,10
-ire_top,hold_slack_ns,0.01407
+ire_top,hold_slack_ns,0.011471
 ire_top,max_delays_ns,17.7784
 ire_top,period_ns,0.8928
-ire_top,power_mw,307.587
-ire_top,setup_slack_ns,-0.002859
-ire_top,synth_cells,13965
-ire_top,timed_endpoints,17976
-ire_top,wire_length_um,401227
+ire_top,power_mw,311.852
+ire_top,setup_slack_ns,-0.001385
+ire_top,synth_cells,14225
+ire_top,timed_endpoints,19004
+ire_top,wire_length_um,373469
