@@ -197,3 +197,10 @@ export ADDITIONAL_GDS = $(foreach p,$(PARTITIONS),$(PROJECT_ROOT)/build/flow/$(p
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/top_layer_rc.tcl
+
+# The last setup misses on the routed top are fixed by Vt swaps before the
+# final database is written (final_eco.tcl). The margin covers the 1 ps by
+# which the flow's timing of the top read more optimistic than sign-off's
+# (commit 1ce36d9, scan_out[0]: -0.4 against -1.4 ps).
+export FINAL_ECO_MARGIN = 10
+export FINAL_ECO_HOLD   = 10

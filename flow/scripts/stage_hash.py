@@ -69,6 +69,8 @@ PROJECT = {
     "REPAIR_MAX_FANOUT": "route",
     "GATED_TREE_NDR": "route",
     "GDS_ALLOW_EMPTY": "final",
+    "FINAL_ECO_MARGIN": "final",
+    "FINAL_ECO_HOLD": "final",
     "PARTITIONS": None,
     "ABSTRACT_DIR": None,
     "FLOW_DIR": None,

@@ -5,3 +5,7 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 source [file join [file dirname [info script]] final_pre.tcl]
+
+if { [info exists ::env(FINAL_ECO_MARGIN)] } {
+  source [file join [file dirname [info script]] final_eco.tcl]
+}
