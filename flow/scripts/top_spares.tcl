@@ -4,15 +4,13 @@ set dbu [$block getDbUnitsPerMicron]
 
 # The top's cells lie in the channels, the fences and the top region, so a
 # regular grid puts most of its groups on the partitions. Groups are chosen
-# greedily instead, among free spots between the cells, until every cell is
-# within SPARE_REACH of one.
+# greedily instead, among free spots between the cells, until every free
+# spot of the core is within SPARE_REACH of one.
 set bin [expr { 4.0 * $dbu }]
 set reach [expr { $::env(SPARE_REACH) * $dbu }]
 
 # BLOCKED AREAS
 # Partitions and memories with their halo, and the fences of other units.
-# Cells that global placement left on a macro are legalized off it later, so
-# only the cells elsewhere need a group.
 set macros {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getType] == "BLOCK" } {
@@ -39,27 +37,34 @@ proc ::spare_inside { x y boxes } {
   return 0
 }
 
-# CELLS BY BIN
+# CELL AREA
 set cell_area 0.0
-set occupied {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if { [$master getType] != "CORE" } {
-    continue
+  if { [$master getType] == "CORE" } {
+    set cell_area [expr { $cell_area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu) }]
   }
-  set cell_area [expr { $cell_area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu) }]
-  set box [$inst getBBox]
-  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-  if { ![spare_inside $x $y $macros] } {
-    dict incr occupied "[expr { int($x / $bin) }] [expr { int($y / $bin) }]"
+}
+
+# BINS TO COVER
+# Every free bin of the core, not only those that hold cells now. The repair
+# after the tree and after global routing adds about 40% to the top's cells,
+# mostly buffers on long nets in channels and in the top region where global
+# placement left no cell (layout of commit 1ce36d9: 371 cells farther than
+# 25 um from a group, and the spares 1.76% of the final cell area).
+set core [$block getCoreArea]
+set wanted {}
+for { set column [expr { int([$core xMin] / $bin) + 1 }] } { ($column + 1) * $bin < [$core xMax] } { incr column } {
+  for { set row [expr { int([$core yMin] / $bin) + 1 }] } { ($row + 1) * $bin < [$core yMax] } { incr row } {
+    if { ![spare_inside [expr { ($column + 0.5) * $bin }] [expr { ($row + 0.5) * $bin }] $macros] } {
+      dict set wanted "$column $row" 1
+    }
   }
 }
 
 # CANDIDATES
-# A candidate is a free bin of the core. It covers every occupied bin whose
-# centre lies within the reach.
-set core [$block getCoreArea]
+# A candidate is a free bin of the core outside the fences. It covers every
+# bin to cover whose centre lies within the reach.
 set span [expr { int(ceil($reach / $bin)) }]
 set candidates {}
 for { set column [expr { int([$core xMin] / $bin) + 1 }] } { ($column + 1) * $bin < [$core xMax] } { incr column } {
@@ -73,7 +78,7 @@ for { set column [expr { int([$core xMin] / $bin) + 1 }] } { ($column + 1) * $bi
     for { set i -$span } { $i <= $span } { incr i } {
       for { set j -$span } { $j <= $span } { incr j } {
         set key "[expr { $column + $i }] [expr { $row + $j }]"
-        if { [dict exists $occupied $key] && hypot($i * $bin, $j * $bin) <= $reach } {
+        if { [dict exists $wanted $key] && hypot($i * $bin, $j * $bin) <= $reach } {
           lappend covers $key
         }
       }
@@ -87,7 +92,7 @@ for { set column [expr { int([$core xMin] / $bin) + 1 }] } { ($column + 1) * $bi
 # GREEDY COVER
 # Gains only fall, so a candidate whose last gain is below the best so far
 # is skipped without counting again.
-set uncovered $occupied
+set uncovered $wanted
 set gains {}
 foreach candidate $candidates {
   lappend gains [llength [lindex $candidate 2]]
