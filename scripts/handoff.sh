@@ -18,10 +18,12 @@ done
 revision=$1
 
 # REVISIONS
-# A1 is built and signed off beside A0, in folders of its own.
+# A1's databases are the flow variant a1 beside A0's, and its sign-off runs
+# have folders of their own.
+flow=${flow:-$root/build/flow}
 case $revision in
-  A0) flow=${flow:-$root/build/flow}; run_suffix="" ;;
-  A1) flow=${flow:-$root/build/a1/flow}; run_suffix=_a1 ;;
+  A0) variant=base; run_suffix="" ;;
+  A1) variant=a1; run_suffix=_a1 ;;
   *) echo "$usage" >&2; exit 2 ;;
 esac
 
@@ -35,7 +37,7 @@ session_limit=${HANDOFF_TIMEOUT_S:-3600}
 start=$SECONDS
 
 results() {
-  echo "$flow/$1/results/asap7/$1/base"
+  echo "$flow/$1/results/asap7/$1/$variant"
 }
 
 signoff_run() {
@@ -123,7 +125,7 @@ for level in $levels; do
     copy=$work/$level/6_final.odb
     [ $kind = gds ] && copy=$staging/$level/$level.gds
     actual=$(sha256sum "$copy" | cut -d' ' -f1)
-    expected=$(recorded_hash "$run/report.json" "results/asap7/$level/base/6_final.$kind")
+    expected=$(recorded_hash "$run/report.json" "results/asap7/$level/$variant/6_final.$kind")
     [ -n "$expected" ] || fail "$run/report.json records no single 6_final.$kind of $level"
     if [ "$actual" != "$expected" ]; then
       fail "$base/6_final.$kind ($actual) is not the one that $run read ($expected)"
