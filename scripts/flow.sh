@@ -61,8 +61,11 @@ settings=$(orfs $(printf 'print-%s ' $variables))
 declare -A hash rtl_hash
 stage_hashes() {
   local netlist="" stage value by_rtl
+  # Yosys names each source by its path from the flow's folder in src
+  # attributes, which the layout never reads, so they are left out.
   if [ -f "$results/1_2_yosys.v" ] && [ -f "$results/1_2_yosys.sdc" ]; then
-    netlist=$(cat "$results/1_2_yosys.v" "$results/1_2_yosys.sdc" | sha256sum | cut -d' ' -f1)
+    netlist=$(cat "$results/1_2_yosys.v" "$results/1_2_yosys.sdc" | sed -E 's/\(\* src = "[^"]*" \*\)//g' \
+      | sha256sum | cut -d' ' -f1)
   fi
   while read -r stage value by_rtl; do
     hash[$stage]=$value

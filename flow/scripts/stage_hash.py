@@ -137,11 +137,15 @@ RTL_VARIABLES = {"VERILOG_FILES", "RTL_SEARCH"}
 
 
 # Paths inside the checkout count relative to it, so that a clone at another
-# path keeps its results valid.
+# path keeps its results valid. build/ is usually a link, and the top's
+# partition stubs are named by their resolved path, so the link's target
+# counts as build/ too.
 ROOT = os.environ.get("PROJECT_ROOT") or str(Path(__file__).resolve().parents[2])
+BUILD = os.path.realpath(os.path.join(ROOT, "build"))
 
 
 def relative(value):
+    value = re.sub(rf"{re.escape(BUILD)}(?=/|$)", "<root>/build", value)
     return re.sub(rf"{re.escape(ROOT)}(?=/|$)", "<root>", value)
 
 
