@@ -4,82 +4,36 @@
 # of its cells. The twins share the LEF of the cells they replace, so every
 # route stays as it is. A swap that takes the hold slack through the cell
 # below FINAL_ECO_HOLD ps at the fast corner, or below what it was, is undone.
-set margin $::env(FINAL_ECO_MARGIN)
-set hold_floor $::env(FINAL_ECO_HOLD)
-set db [ord::get_db]
-set block [ord::get_db_block]
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set eco_spef $::env(RESULTS_DIR)/6_eco.spef
-write_spef $eco_spef
-read_spef $eco_spef
-
-set setup_before [sta::worst_slack_scene slow max]
-set hold_before [sta::worst_slack_scene fast min]
-
-# CANDIDATES
-set paths [find_timing_paths -path_delay max -scenes slow -sort_by_slack \
-  -slack_max $margin -group_path_count 1000 -endpoint_path_count 1]
-set candidates [dict create]
-foreach path $paths {
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if { [sta::Pin_is_top_level_port $pin] || [get_property $pin direction] != "output" } {
-      continue
-    }
-    set name [get_full_name [get_cells -of_objects $pin]]
-    set inst [$block findInst $name]
-    if { $inst == "NULL" || [$inst isDoNotTouch] } {
-      continue
-    }
-    set master [$inst getMaster]
-    if { [$master getType] != "CORE" || [$master isSequential] } {
-      continue
-    }
-    if { ![regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> stem vt] } {
-      continue
-    }
-    set twin [$db findMaster ${stem}SL]
-    if { $twin == "NULL" } {
-      continue
-    }
-    dict set candidates $name [list $inst $master $twin $pin]
+#
+# extract_parasitics drops the routes' patches from the database that it
+# reads, which then fails the minimum area rule on thousands of wires, so the
+# cells are chosen in a session of their own and only swapped here.
+set eco_list $::env(RESULTS_DIR)/6_eco_swaps.txt
+file delete $eco_list
+set ::env(FINAL_ECO_LIST) $eco_list
+set eco_log $::env(LOG_DIR)/6_eco_select.log
+if { [catch { exec openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+                [file join [file dirname [info script]] final_eco_select.tcl] \
+                >& $eco_log } error] } {
+  error "the setup ECO's selection failed, see $eco_log: $error"
+}
+if { ![file exists $eco_list] } {
+  error "the setup ECO's selection wrote no $eco_list, see $eco_log"
+}
+set handle [open $eco_list r]
+set swaps 0
+foreach line [split [string trim [read $handle]] "\n"] {
+  if { $line == "" } {
+    continue
   }
-}
-puts "Final ECO: [llength $paths] paths within $margin ps at the slow corner, [dict size $candidates] cells to swap"
-
-# SWAP
-proc ::final_eco_hold { pin } {
-  set worst [find_timing_paths -path_delay min -scenes fast -through $pin -group_path_count 1]
-  if { ![llength $worst] } {
-    return 1e30
+  lassign $line name master_name
+  set inst [[ord::get_db_block] findInst $name]
+  set master [[ord::get_db] findMaster $master_name]
+  if { $inst == "NULL" || $master == "NULL" } {
+    error "the setup ECO names $name or $master_name, which the database lacks"
   }
-  return [get_property [lindex $worst 0] slack]
+  $inst swapMaster $master
+  incr swaps
 }
-set hold_was [dict create]
-dict for {name entry} $candidates {
-  lassign $entry inst master twin pin
-  dict set hold_was $name [final_eco_hold $pin]
-  $inst swapMaster $twin
-}
-set undone 0
-dict for {name entry} $candidates {
-  lassign $entry inst master twin pin
-  set hold [final_eco_hold $pin]
-  if { $hold < $hold_floor && $hold < [dict get $hold_was $name] } {
-    $inst swapMaster $master
-    incr undone
-    puts [format "Final ECO: %s kept as %s, hold %.1f ps as SLVT" $name [$master getName] $hold]
-  } else {
-    puts [format "Final ECO: %s %s -> %s" $name [$master getName] [$twin getName]]
-  }
-}
-
-set setup_after [sta::worst_slack_scene slow max]
-set hold_after [sta::worst_slack_scene fast min]
-puts [format "Final ECO: %d cells swapped, %d undone; worst setup %.1f -> %.1f ps, worst hold %.1f -> %.1f ps" \
-  [expr { [dict size $candidates] - $undone }] $undone \
-  [expr { $setup_before * 1e12 }] [expr { $setup_after * 1e12 }] \
-  [expr { $hold_before * 1e12 }] [expr { $hold_after * 1e12 }]]
-file delete $eco_spef
+close $handle
+puts "Final ECO: $swaps cells swapped to SLVT, see $eco_log"
