@@ -79,11 +79,86 @@ dict for {name entry} $candidates {
     puts [format "Final ECO: %s %s -> %s" $name [$master getName] [$twin getName]]
   }
 }
+
+# HOLD
+# A hold miss that the route left is mended on its capture clock: a buffer
+# on the capture branch that the launch clock does not pass gets its SLVT
+# twin. A swap stands only if the miss closes, the worst hold of the design
+# rises and the worst setup stays above the margin or where it was.
+proc clock_chain { inst } {
+  set chain {}
+  set iterm [$inst findITerm CLK]
+  while { $iterm != "NULL" && [$iterm getNet] != "NULL" } {
+    set driver "NULL"
+    foreach other [[$iterm getNet] getITerms] {
+      if { [$other isOutputSignal] } {
+        set driver $other
+      }
+    }
+    if { $driver == "NULL" } {
+      break
+    }
+    set cell [$driver getInst]
+    lappend chain $cell
+    set iterm "NULL"
+    foreach input [$cell getITerms] {
+      if { [$input isInputSignal] && [$input getNet] != "NULL" && [[$input getNet] getSigType] == "CLOCK" } {
+        set iterm $input
+      }
+    }
+  }
+  return $chain
+}
+set hold_swaps 0
+set hold_paths [find_timing_paths -path_delay min -scenes fast -sort_by_slack -slack_max 0 \
+  -group_path_count 100 -endpoint_path_count 1]
+foreach path $hold_paths {
+  set endpoint [get_property $path endpoint]
+  set capture [$block findInst [get_full_name [get_cells -of_objects $endpoint]]]
+  set launch [$block findInst [get_full_name [get_cells -of_objects [get_property $path startpoint]]]]
+  if { $capture == "NULL" || $launch == "NULL" } {
+    puts "Final ECO: hold at [get_full_name $endpoint] has no flop at both ends, left"
+    continue
+  }
+  set shared [clock_chain $launch]
+  set mended 0
+  foreach cell [clock_chain $capture] {
+    if { [lsearch -exact $shared $cell] >= 0 || [$cell isDoNotTouch] } {
+      continue
+    }
+    set master [$cell getMaster]
+    if { ![regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> stem vt] } {
+      continue
+    }
+    set twin [$db findMaster ${stem}SL]
+    if { $twin == "NULL" } {
+      continue
+    }
+    set setup_now [sta::worst_slack_scene slow max]
+    set hold_now [sta::worst_slack_scene fast min]
+    $cell swapMaster $twin
+    set closed [get_property [lindex [find_timing_paths -to $endpoint -path_delay min -scenes fast] 0] slack]
+    set setup_new [sta::worst_slack_scene slow max]
+    set hold_new [sta::worst_slack_scene fast min]
+    if { $closed >= 0 && $hold_new > $hold_now && $setup_new * 1e12 >= min($setup_now * 1e12, $margin) } {
+      puts $list [list [$cell getName] [$twin getName]]
+      puts [format "Final ECO: hold at %s %.1f ps, %s %s -> %s" [get_full_name $endpoint] $closed \
+        [$cell getName] [$master getName] [$twin getName]]
+      incr hold_swaps
+      set mended 1
+      break
+    }
+    $cell swapMaster $master
+  }
+  if { !$mended } {
+    puts "Final ECO: hold at [get_full_name $endpoint] not mended"
+  }
+}
 close $list
 
 set setup_after [sta::worst_slack_scene slow max]
 set hold_after [sta::worst_slack_scene fast min]
-puts [format "Final ECO: %d cells to swap, %d kept; worst setup %.1f -> %.1f ps, worst hold %.1f -> %.1f ps" \
-  [expr { [dict size $candidates] - $kept }] $kept \
+puts [format "Final ECO: %d cells to swap for setup, %d kept, %d for hold; worst setup %.1f -> %.1f ps, worst hold %.1f -> %.1f ps" \
+  [expr { [dict size $candidates] - $kept }] $kept $hold_swaps \
   [expr { $setup_before * 1e12 }] [expr { $setup_after * 1e12 }] \
   [expr { $hold_before * 1e12 }] [expr { $hold_after * 1e12 }]]
