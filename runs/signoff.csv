@@ -34,8 +34,8 @@ ire_top,exceptions,10
 ire_top,hold_slack_ns,0.011471
 ire_top,max_delays_ns,17.7784
 ire_top,period_ns,0.8928
-ire_top,power_mw,311.852
-ire_top,setup_slack_ns,-0.001385
+ire_top,power_mw,311.853
+ire_top,setup_slack_ns,0.010299
 ire_top,synth_cells,14225
 ire_top,timed_endpoints,19004
 ire_top,wire_length_um,373469
