@@ -80,6 +80,58 @@ dict for {name entry} $candidates {
   }
 }
 
+# SLEW
+# A pin over its slew limit gets the SLVT twin of the cell that drives its
+# net, which drives harder. A swap that takes the hold slack through the
+# driver below the floor, or below what it was, is undone.
+set slew_report $::env(FINAL_ECO_LIST).slew
+report_check_types -max_slew -violators > $slew_report
+set handle [open $slew_report r]
+set drivers [dict create]
+foreach line [split [read $handle] "\n"] {
+  if { ![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line - pin_name] } {
+    continue
+  }
+  set iterm [$block findITerm $pin_name]
+  if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+    continue
+  }
+  foreach other [[$iterm getNet] getITerms] {
+    if { [$other isOutputSignal] } {
+      dict set drivers [[$other getInst] getName] $other
+    }
+  }
+}
+close $handle
+file delete $slew_report
+set slew_before [sta::max_slew_violation_count]
+set slew_swaps 0
+dict for {name driver} $drivers {
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if { [$inst isDoNotTouch] || ![regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> stem vt] } {
+    puts "Final ECO: slew at the net of $name left, its driver has no twin to take"
+    continue
+  }
+  set twin [$db findMaster ${stem}SL]
+  if { $twin == "NULL" } {
+    continue
+  }
+  set pin [get_pins $name/[[$driver getMTerm] getName]]
+  set hold_was [worst_hold $pin]
+  $inst swapMaster $twin
+  set hold [worst_hold $pin]
+  if { $hold < $hold_floor && $hold < $hold_was } {
+    $inst swapMaster $master
+    puts [format "Final ECO: %s kept as %s for slew, hold %.1f ps as SLVT" $name [$master getName] $hold]
+    continue
+  }
+  puts $list [list $name [$twin getName]]
+  puts [format "Final ECO: slew, %s %s -> %s" $name [$master getName] [$twin getName]]
+  incr slew_swaps
+}
+puts "Final ECO: $slew_swaps drivers swapped for slew, pins over their limit $slew_before -> [sta::max_slew_violation_count]"
+
 # HOLD
 # A hold miss that the route left is mended on its capture clock: a buffer
 # on the capture branch that the launch clock does not pass gets its SLVT
