@@ -26,16 +26,16 @@ ire_slice,synth_cells,41898
 ire_slice,timed_endpoints,15174
 ire_slice,wire_length_um,201178
 ire_top,bench_tile_cycles,10005
-ire_top,cell_area_um2,3474.33
+ire_top,cell_area_um2,3502.29
 ire_top,core_area_um2,146320
 ire_top,die_area_um2,159310
 ire_top,excepted_endpoints,476
 ire_top,exceptions,10
-ire_top,hold_slack_ns,0.011471
+ire_top,hold_slack_ns,0.010113
 ire_top,max_delays_ns,17.7784
 ire_top,period_ns,0.8928
-ire_top,power_mw,311.853
-ire_top,setup_slack_ns,0.010299
+ire_top,power_mw,312.416
+ire_top,setup_slack_ns,0.008582
 ire_top,synth_cells,14225
 ire_top,timed_endpoints,19004
-ire_top,wire_length_um,373469
+ire_top,wire_length_um,374259
