@@ -680,6 +680,39 @@ the clock tree or routing. Pictures are in ``runs/pictures``, made by
      - 3,474
      - not recorded
      - SIGNOFF OPEN, 28 checks pass; output setup -1.4 ps at ``scan_out[0]`` (pending)
+   * - 2026-12-22 closure, fifth round, commit d99481c
+     - ``ire_top``
+     - routed, final ECO
+     - +11.3
+     - 0
+     - +11.5 (sign-off, FF)
+     - 0
+     - 0 (route of 1ce36d9)
+     - 3,474
+     - not recorded
+     - SIGNOFF PASS, 29 checks; 12 buffers to SLVT on three scan paths, sign-off setup +10.3 ps
+   * - 2026-12-22 closure, fifth round, trial top (branch top-trial, first build)
+     - ``ire_top``
+     - routed
+     - +2.0
+     - 0
+     - -1.4 (sign-off, FF)
+     - 0
+     - 0 after five passes
+     - not recorded
+     - not recorded
+     - spares over every free bin; sign-off timing run only: hold -1.4 ps at one scan hop; stopped when its route was rebuilt
+   * - 2026-12-22 closure, fifth round, commit 0acabc6 (branch top-trial, rebuilt)
+     - ``ire_top``
+     - routed, final ECO
+     - +12.0
+     - 0
+     - +8.3 (flow, fast)
+     - 0
+     - 0 after five passes
+     - 3,502
+     - not recorded
+     - SIGNOFF PASS, 29 checks (commit 0acabc6); one flop to SLVT for slew, ten cells for setup; ``make targets`` passes
 
 Records
 -------
@@ -698,3 +731,4 @@ Records
 * `2026-12-21, closure, third round <2026-12-21-closure-third-round.rst>`_
 * `2026-12-22, slice A1 against A0's base layers <2026-12-22-a1-slice-m1.rst>`_
 * `2026-12-22, closure, fourth round <2026-12-22-closure-fourth-round.rst>`_
+* `2026-12-22, closure, fifth round <2026-12-22-closure-fifth-round.rst>`_
