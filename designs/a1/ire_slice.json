@@ -60,26 +60,18 @@
     ],
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload",
-      "+test=relu6_pad",
-      "+test=shapes",
-      "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
-      "+test=core_reset +blocks=1",
-      "+test=core_reset +blocks=2",
-      "+test=ahb_reset +blocks=1",
-      "+test=ahb_reset +blocks=2",
-      "+test=ahb_errors",
-      "+test=bad_shape",
-      "+test=reset_races",
-      "+test=a1_two_blocks",
-      "+test=a1_bounds",
-      "+test=a1_resets +reset=core",
-      "+test=a1_resets +reset=ahb",
-      "+test=a1_resets +reset=core_first",
-      "+test=a1_resets +reset=ahb_first",
-      "+test=a1_last_beat",
-      "+test=a1_revision"
+      "+test=workload +cases=build/a1/tree/tests/cases/",
+      "+test=relu6_pad +cases=build/a1/tree/tests/cases/",
+      "+test=shapes +cases=build/a1/tree/tests/cases/",
+      "+test=stalls +seed=1 +cases=build/a1/tree/tests/cases/",
+      "+test=stalls +seed=2 +cases=build/a1/tree/tests/cases/",
+      "+test=core_reset +blocks=1 +cases=build/a1/tree/tests/cases/",
+      "+test=core_reset +blocks=2 +cases=build/a1/tree/tests/cases/",
+      "+test=ahb_reset +blocks=1 +cases=build/a1/tree/tests/cases/",
+      "+test=ahb_reset +blocks=2 +cases=build/a1/tree/tests/cases/",
+      "+test=ahb_errors +cases=build/a1/tree/tests/cases/",
+      "+test=bad_shape +cases=build/a1/tree/tests/cases/",
+      "+test=reset_races +cases=build/a1/tree/tests/cases/"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps"

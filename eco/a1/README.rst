@@ -114,7 +114,11 @@ that they check the ``ID`` and ``STATUS`` bit 4 of A0. It passes only if
 every directed A1 run fails and every other run passes. The A1 cases
 (``no_saturation``, ``at_bound``, ``last_beat`` and ``stale_high``) and the
 ``saturation.hex`` file of every case are written into the build tree by
-``model/gen_cases.py --revision A1``.
+``model/gen_cases.py --revision A1``. Sign-off runs the testbench from the
+project's root, so each A1 run there names the tree's cases with
+``+cases=build/a1/tree/tests/cases/``, and the A1 configurations hold the
+directed runs of the top-level testbench as an extra bench, since a bench
+takes twelve runs at most.
 
 .. list-table:: Directed tests of A1
    :header-rows: 1
