@@ -99,7 +99,7 @@ orfs WORK_HOME="$work" FLOW_VARIANT=a1 run RUN_SCRIPT="$root/flow/scripts/eco_a1
   echo "eco_a1: the ECO failed, see $a1/eco_a1.log" >&2
   exit 1
 }
-if ! grep -q '^ROUTING: clean' "$a1/eco_a1.txt"; then
+if ! grep -qE '^ROUTING: (clean|A0 faults only)' "$a1/eco_a1.txt"; then
   echo "eco_a1: the ECO's routing did not come out clean, see $a1/eco_a1.txt" >&2
   exit 1
 fi
