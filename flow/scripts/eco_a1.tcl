@@ -1002,9 +1002,9 @@ set window [list $x0 $y0 [expr { $x0 + $nx * $step_x }] [expr { $y0 + $ny * $ste
 # V1 BLOCKAGES
 # Every blockage costs the router about 15 kB, and blockages on all 147,000
 # pins of the slice took it past 26 GB. Inside the window, the pins of the
-# cells within 10 um of a pin of a net routed again are blocked. The clock
-# pins elsewhere in the window are not: blocked, they made the router tear
-# up clock wires that it then routed into the supply rails without guides.
+# cells within 10 um of a pin of a net routed again are blocked. The other
+# clock pins are not: with them blocked, the route changed the wire of
+# clknet_0_clk on the slice.
 set near_bins {}
 foreach box $touched_boxes {
   bin_add near_bins [grow $box $reach] $box
