@@ -680,6 +680,39 @@ the clock tree or routing. Pictures are in ``runs/pictures``, made by
      - 3,474
      - not recorded
      - SIGNOFF OPEN, 28 checks pass; output setup -1.4 ps at ``scan_out[0]`` (pending)
+   * - 2026-12-22 A1 ECO, commit 582568b
+     - ``ire_slice``
+     - A1 ECO, routed
+     - -262.6
+     - -45,351
+     - +7.3 (sign-off, FF)
+     - not run
+     - 0 after seven passes
+     - 5,898
+     - 51.1%
+     - SIGNOFF FAIL, 27 checks pass: frozen (M1), setup, record
+   * - 2026-12-22 A1 ECO, commit 61492d6
+     - ``ire_slice``
+     - A1 ECO, routed in a window
+     - -264.1
+     - -45,764
+     - +7.3 (sign-off, FF)
+     - not run
+     - 2 supply-to-clock faults on A0 wires
+     - 5,898
+     - 51.1%
+     - SIGNOFF FAIL, 27 checks pass: frozen (M1), setup, record
+   * - 2026-12-22 A1 ECO, commit 61492d6
+     - ``ire_project``
+     - A1 ECO, routed in a window
+     - -6.1
+     - -6.1
+     - +2.2 (sign-off, FF)
+     - not run
+     - 1 supply-to-clock fault on A0 wires
+     - 10,025
+     - 52.9%
+     - SIGNOFF FAIL, 27 checks pass: frozen (M1), setup at the flag, record
 
 Records
 -------
@@ -698,3 +731,4 @@ Records
 * `2026-12-21, closure, third round <2026-12-21-closure-third-round.rst>`_
 * `2026-12-22, slice A1 against A0's base layers <2026-12-22-a1-slice-m1.rst>`_
 * `2026-12-22, closure, fourth round <2026-12-22-closure-fourth-round.rst>`_
+* `2026-12-22, A1 ECO timing and the project's ECO <2026-12-22-a1-eco-timing.rst>`_
