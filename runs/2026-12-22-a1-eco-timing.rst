@@ -220,9 +220,10 @@ did not, so the new driver's join to the port is checked.
      - 545 s, 13.2 GB
      - 45, 37
 
-Both end with every pin of their 19 nets joined by its wires and with
-only the faults named above (2 on the slice, 1 on the project) on clock
-wires that the route left as A0 has them. The slice's database differs from
+Peaks are the ECO process's, sampled every 10 s (the router's own: 8.7 and
+13.0 GB). Both end with every pin of their 19 nets joined by its wires,
+and with only the faults named above (2 on the slice, 1 on the project) on
+clock wires that the route left as A0 has them. The slice's database differs from
 that of commit 582568b: two vias of the scan enable net that it routes
 again moved, and two XOR2 inputs of the tie net, so it has 17 new and 7
 gone VIA12 against 15 and 5. The project's is worse. Of its 45 new vias, 12
@@ -230,9 +231,13 @@ are on its own nets (ten spare outputs, the open AO22 input and a spare
 flop's scan enable on the tie net), but 33 new and 32 gone are on nets of
 ``u_array/g_lane[0]`` that the ECO does not touch. They lie in the window
 more than 10 um from any pin of the nets routed again, where no pin was
-blocked, and the router moved them while it cleared its faults. Blocking
-every pin in the window would hold them (some 220,000 blockages, about 1 GB
-more), and that is written but not yet run, so it is not in this commit.
+blocked, around the spacing faults between VSS and
+``clknet_1_0_0_clk_regs`` at (50.24, 42.13), which the router cleared by
+moving them and two clock vias. A trial with every pin in the window
+blocked (269,607 blockages on 18,465 cells, 14.9 GB) followed the same
+passes down to 3 faults and then ended on 10 cut shorts of those
+``u_array`` nets against the blockages, so it is not committed. The
+clock-to-supply faults drive both results.
 
 Project A1 sign-off
 -------------------
@@ -273,15 +278,16 @@ What is open
 * ``[frozen]`` ``layer/M1`` fails at both levels. The slice's 17 new and 7
   gone VIA12 include the ten spare outputs, which only pre-provisioned stubs
   in A0 can avoid. The project's 45 and 37 include 33 and 32 on untouched
-  nets of ``u_array`` in the route window, which the blocking of every pin
-  in the window should hold; it is written, not run.
+  nets of ``u_array`` in the route window, moved to clear the clock-to-supply
+  faults, and blocking them left the route with 10 faults.
 * The project's flag path misses by 6.1 ps (proposal above, not run).
 * Neither A1 run recorded its figures (``record``), since both fail.
 * The ECO lets the route end on supply-to-clock spacing faults when the
-  clock wire is A0's (two on the slice, one on the project). The sign-off's
-  ``routing`` and ``drc`` checks passed on both layouts, but the faults are
-  the router's own, and we did not find why it sees them. Two clock vias
-  of the project (``clknet_leaf_72_clk_regs``, ``clknet_leaf_80_clk_regs``)
-  moved in the route.
+  clock wire is unchanged (two on the slice, one on the project). The
+  sign-off's ``routing`` and ``drc`` checks passed on both layouts, and the
+  router's own check on A0's project database (``check_drc`` in two boxes
+  around them) found nothing, so we did not find why the route sees them.
+  Two clock vias of the project (``clknet_leaf_72_clk_regs``,
+  ``clknet_leaf_80_clk_regs``) moved in the route.
 * The top's ECO, the A1 SDC of the top, XOR, hand-off and release of A1
   are not done, and the ``ID`` edit still needs the customer's agreement.
