@@ -286,7 +286,8 @@ What is open
   clock wire is unchanged (two on the slice, one on the project). The
   sign-off's ``routing`` and ``drc`` checks passed on both layouts, and the
   router's own check on A0's project database (``check_drc`` in two boxes
-  around them) found nothing, so we did not find why the route sees them.
+  around them) wrote an empty report, which we did not confirm on a known
+  fault. We did not find why the route sees them.
   Two clock vias of the project (``clknet_leaf_72_clk_regs``,
   ``clknet_leaf_80_clk_regs``) moved in the route.
 * The top's ECO, the A1 SDC of the top, XOR, hand-off and release of A1
