@@ -92,13 +92,15 @@ Layout
 ``scripts/eco_a1.sh`` makes the A1 database of a level from A0's routed one
 (``flow/scripts/eco_a1.tcl``). The A1 gates are wired onto the spares that
 the map chooses, and the nets whose pins changed are routed again in one
-detailed route on A0's stored access points. The route must leave M1 as A0
-has it, so V1 is blocked on the pins near the edit, and on every clock pin,
-but at their A0 vias. A net keeps the A0 wires between the pins it keeps,
-and a pin that moves to another net takes its A0 via along. Pins that the
-route cannot reach through their A0 via are listed in ``open_pins`` with
-their reason. The ECO report lists every M1 via that is new or gone against
-A0, and whether its pad lies inside the pin.
+detailed route on A0's stored access points. The route works in a window
+of the die, the cells of those nets and 10 um around, with the die and its
+gcell grid cut to it, because a route over the whole project needs more
+than 24 GB. The route must leave M1 as A0 has it, so V1 is blocked on the
+pins near the edit but at their A0 vias. A net keeps the A0 wires between
+the pins it keeps, and a pin that moves to another net takes its A0 via
+along. Pins that the route cannot reach through their A0 via are listed in
+``open_pins`` with their reason. The ECO report lists every M1 via that is
+new or gone against A0, and whether its pad lies inside the pin.
 
 A spare output has no via in A0, so each one adds a VIA12, and the
 ``[frozen]`` check counts it as a change of M1 even when the pad lies inside
@@ -114,7 +116,11 @@ that they check the ``ID`` and ``STATUS`` bit 4 of A0. It passes only if
 every directed A1 run fails and every other run passes. The A1 cases
 (``no_saturation``, ``at_bound``, ``last_beat`` and ``stale_high``) and the
 ``saturation.hex`` file of every case are written into the build tree by
-``model/gen_cases.py --revision A1``.
+``model/gen_cases.py --revision A1``. Sign-off runs the testbench from the
+project's root, so each A1 run there names the tree's cases with
+``+cases=build/a1/tree/tests/cases/``, and the A1 configurations hold the
+directed runs of the top-level testbench as an extra bench, since a bench
+takes twelve runs at most.
 
 .. list-table:: Directed tests of A1
    :header-rows: 1
