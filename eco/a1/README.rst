@@ -76,15 +76,17 @@ signal has its spare cells.
      - 2 SDFH
    * - ``ire_top``
      - ``STATUS`` bit 4 read term, masked by the core reset
-     - NOR2, INV, NAND2, AO22
+     - NAND2, NOR2, AO22 (the read's blocking term and the complement of
+       the core reset level are nets of A0)
    * - ``ire_top``
      - ``ID`` bit 0
      - an AO22 on the ``hrdata_q[0]`` path, and a NAND2 or NOR2 more if
        the routed netlist has no ID select net to tap
 
-That is 10 gates in each slice, 9 gates and a flop in the project, and 5 or
-6 gates and two flops in the top. The ``ID`` edit is not yet in the A1 spare
-map, so its spare group has not been checked.
+That is 10 gates in each slice, 9 gates and a flop in the project, and 3
+gates and two flops in the top, with one or two gates more for ``ID``. The
+``ID`` edit is not yet in the A1 spare map or in the top's ECO, so its spare
+group has not been checked.
 
 Layout
 ------

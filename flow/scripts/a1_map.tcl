@@ -326,6 +326,62 @@ proc core_reset_level { } {
   return [list $levels ""]
 }
 
+# The read data register loads 0 outside a read, through an AOI21 ahead of
+# every hrdata_q D pin whose B input is the one blocking term. That term is
+# the complement of the read enable at the STATUS address.
+proc read_blocked { } {
+  set data [flop_pin_net {^u_ahb/hrdata_q\[4\]} D]
+  if { $data == {} } {
+    return [list {} "no hrdata_q\[4\] flop with a D net"]
+  }
+  set driver [driver_of [lindex $data 0]]
+  if { $driver == "" || ![string match AOI21* [[[$driver getInst] getMaster] getName]] } {
+    return [list {} "hrdata_q\[4\]/D is not driven by an AOI21"]
+  }
+  set blocked [[[$driver getInst] findITerm B] getNet]
+  set root $blocked
+  while { [set source [driver_of $root]] != "" && [is_buffer [[$source getInst] getMaster]] } {
+    set root [[[$source getInst] findITerm A] getNet]
+  }
+  set tree [buffer_tree $root]
+  set missing {}
+  for { set bit 0 } { $bit < 32 } { incr bit } {
+    set net [flop_pin_net "^u_ahb/hrdata_q\\\[$bit\\\]" D]
+    set gate [expr { $net == {} ? "" : [driver_of [lindex $net 0]] }]
+    if { $gate == "" || ![string match AOI21* [[[$gate getInst] getMaster] getName]]
+         || [[[$gate getInst] findITerm B] getNet] ni $tree } {
+      lappend missing $bit
+    }
+  }
+  if { $missing != {} } {
+    return [list {} "the blocking term of hrdata_q\[4\] is not on the B input of the D drivers of bits $missing"]
+  }
+  return [list [list $blocked] ""]
+}
+
+# The complement of the core reset level, as A0 reads it into the busy and
+# pending bits: the NOR2 of both core_reset_level nets, or the inverter of
+# the one.
+proc core_ready { } {
+  lassign [core_reset_level] levels reason
+  if { $levels == {} } {
+    return [list {} $reason]
+  }
+  set kind [expr { [llength $levels] == 2 ? "NOR2" : "INV" }]
+  set found {}
+  foreach iterm [signal_iterms [lindex $levels 0]] {
+    set gate [$iterm getInst]
+    if { [$iterm isInputSignal] && [string match $kind* [[$gate getMaster] getName]]
+         && [lsort [input_nets $gate]] == [lsort $levels] && [output_net $gate] != "NULL" } {
+      lappend found [output_net $gate]
+    }
+  }
+  if { [llength $found] != 1 } {
+    return [list {} "[llength $found] $kind gates of the core reset level"]
+  }
+  return [list $found ""]
+}
+
 # CLOCK OF A FLOP
 # Returns the clock net, its driver, the root port and whether a clock gate
 # lies on the way.
@@ -485,12 +541,14 @@ switch $level {
       status_select {status_select}
       core_reset_level {core_reset_level}
       hrdata_d4 {flop_pin_net {^u_ahb/hrdata_q\[4\]} D}
+      read_blocked {read_blocked}
+      core_ready {core_ready}
     }
     set functions {
       {st_spare_sync "two-flop synchronizer of st_spare on hclk, placed at the AHB read mux"
         {SDFH SDFH} {{st_spare 0} {hrdata_d4 1}} {} hclk}
-      {status_bit4 "STATUS bit 4 read-mux term: NOR2 and INV give the core reset level, NAND2 of the STATUS select and the synchronized flag, and an AO22 as A & (B | C) on the bit 4 path ahead of hrdata_q[4]"
-        {NOR2 INV NAND2 AO22} {{status_select 1} {core_reset_level 1} {hrdata_d4 1}} {st_spare_sync} ""}
+      {status_bit4 "STATUS bit 4 read-mux term: NAND2 of the STATUS select and the synchronized flag, NOR2 of that with the read's blocking term, and an AO22 that ORs the result, masked by the core reset, into the bit 4 path ahead of hrdata_q[4]"
+        {NAND2 NOR2 AO22} {{status_select 1} {read_blocked 1} {core_ready 1} {hrdata_d4 1}} {st_spare_sync} ""}
     }
   }
   default {
