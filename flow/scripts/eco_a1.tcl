@@ -9,7 +9,8 @@
 #
 # Environment: ECO_ODB (A0's 6_final.odb), ECO_OUT (the A1 database to
 # write), ECO_REPORT (the list of edits), MIN_ROUTING_LAYER and
-# MAX_ROUTING_LAYER from the level's configuration.
+# MAX_ROUTING_LAYER from the level's configuration, and ECO_ROUTE_ODB (A0's
+# 6_1_fill.odb) where A0 swapped cells after its route.
 
 set eco_report [open $::env(ECO_REPORT) w]
 proc note { text } {
@@ -96,6 +97,24 @@ switch $level {
       {st_spare_driver 0 {A eco:flag_qn} tap:st_spare}
     }
     set moves {}
+    set reroute_pins {}
+    set open_pins {}
+  }
+  ire_top {
+    # saturated_sync: st_spare through two flops on hclk
+    # hrdata_q[4].D = D (A0) | (!read_blocked & status_select & saturated_sync & core_ready)
+    # The scan flops have QN alone, so the first stage holds the flag inverted
+    # and the second gives it true.
+    set gates {
+      {st_spare_sync 0 {D tap:st_spare} eco:saturated_meta_n}
+      {st_spare_sync 1 {D eco:saturated_meta_n} eco:saturated_sync}
+      {status_bit4 0 {A tap:status_select B eco:saturated_sync} eco:status_flag_n}
+      {status_bit4 1 {A eco:status_flag_n B tap:read_blocked} eco:status_flag_read}
+      {status_bit4 2 {A1 tap:hrdata_d4 A2 tap:hrdata_d4 B1 eco:status_flag_read B2 tap:core_ready} eco:hrdata_d4}
+    }
+    set moves {
+      {tap:hrdata_d4 eco:hrdata_d4}
+    }
     set reroute_pins {}
     set open_pins {}
   }
@@ -719,6 +738,109 @@ foreach move $moves {
   lappend move_loads [list $from $to $net $loads]
 }
 
+# A0 ROUTE
+# The top's final hook extracts parasitics before its final database is
+# written (final_eco.tcl), and the extraction re-encodes every wire and drops
+# the router's patches: A0's final top lacks 30,484 of them, on M2 to M7. On
+# those wires the router found faults at nearly every pin (375,834 at 30% of
+# its first pass). The same hook swaps cells of paths near setup to their
+# SLVT twins after the route, and a swapped cell keeps the access pattern
+# index of its old master, which the new one lacks, so the router stopped on
+# an assertion in its guide processing (wire7323). With ECO_ROUTE_ODB, the
+# database of A0's route and fill, every net takes its routed wires back,
+# whose vias must equal the final ones, and each swapped cell is routed as
+# its old master and takes its final master again afterwards. The twins
+# share one LEF. The extraction also joined ends of the route with wires of
+# its own (on 361 nets of the top, one piece on M1), and the final M1 pieces
+# stay, so that M1 is left as A0 has it.
+proc wire_vias { pieces } {
+  set vias {}
+  foreach piece $pieces {
+    if { [lindex $piece 0] == "via" } {
+      lappend vias "[lindex $piece 4] [lindex $piece 5] [[lindex $piece 7] getName]"
+    }
+  }
+  return [lsort $vias]
+}
+
+proc local_piece { piece } {
+  set tech [ord::get_db_tech]
+  lassign $piece what layer rule type
+  set layer [$tech findLayer [$layer getName]]
+  if { $rule != "" } {
+    set name [[$rule getNonDefaultRule] getName]
+    set ndr [[ord::get_db_block] findNonDefaultRule $name]
+    if { $ndr == "NULL" } {
+      set ndr [$tech findNonDefaultRule $name]
+    }
+    set rule [$ndr getLayerRule $layer]
+  }
+  set piece [lreplace $piece 1 2 $layer $rule]
+  if { $what == "via" } {
+    set via [lindex $piece 7]
+    if { [lindex $piece 6] == "tech" } {
+      set via [$tech findVia [$via getName]]
+    } else {
+      set via [[ord::get_db_block] findVia [$via getName]]
+    }
+    set piece [lreplace $piece 7 7 $via]
+  }
+  return $piece
+}
+
+set swapped {}
+if { [info exists ::env(ECO_ROUTE_ODB)] && $::env(ECO_ROUTE_ODB) != "" } {
+  set routed_db [odb::dbDatabase_create]
+  odb::read_db $routed_db $::env(ECO_ROUTE_ODB)
+  set routed_block [[$routed_db getChip] getBlock]
+  set restored 0
+  set patches 0
+  set m1_kept {}
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set before [$routed_block findNet [$net getName]]
+    if { $before == "NULL" || [$before getWire] == "NULL" } {
+      continue
+    }
+    set pieces [wire_pieces $before]
+    set final [wire_pieces $net]
+    if { [wire_vias $pieces] != [wire_vias $final] } {
+      note "ECO FAIL the routed vias of [plain [$net getName]] differ from its final ones"
+      exit 1
+    }
+    set pieces [lmap piece $pieces { local_piece $piece }]
+    incr patches [llength [lsearch -all -index 0 $pieces rect]]
+    foreach piece $final {
+      if { [lindex $piece 0] != "via" && [[lindex $piece 1] getName] == "M1" && $piece ni $pieces } {
+        lappend pieces $piece
+        lappend m1_kept "[plain [$net getName]] [lrange $piece 4 end]"
+      }
+    }
+    wire_write $net $pieces
+    incr restored
+  }
+  foreach inst [$block getInsts] {
+    set before [$routed_block findInst [$inst getName]]
+    if { $before != "NULL" && [[$before getMaster] getName] != [[$inst getMaster] getName] } {
+      lappend swapped [list $inst [$inst getMaster] [[ord::get_db] findMaster [[$before getMaster] getName]]]
+    }
+  }
+  odb::dbDatabase_destroy $routed_db
+  foreach entry $swapped {
+    lassign $entry inst final routed
+    if { $routed == "NULL" || ![$inst swapMaster $routed] } {
+      note "ECO FAIL [$inst getName] does not take its routed master back"
+      exit 1
+    }
+  }
+  note "A0 ROUTE: $restored nets take the wires of $::env(ECO_ROUTE_ODB), with $patches patches"
+  note "A0 ROUTE: [llength $m1_kept] M1 pieces of the final wires that the route has not kept as they are ([join $m1_kept {; }])"
+  note "A0 ROUTE: [llength $swapped] cells routed as their A0 route left them ([join [lmap entry $swapped { [lindex $entry 0] getName }] {, }])"
+  note ""
+}
+
 # A0 VIAS ON PINS
 a0_vias
 note "A0: [dict size $::m1_vias] M1 vias, [dict size $::via_at] pins with one or more"
@@ -1017,6 +1139,10 @@ note "ROUTING: clean after [llength $counts] iterations"
 
 foreach blockage $blockages {
   odb::dbObstruction_destroy $blockage
+}
+foreach entry $swapped {
+  lassign $entry inst final
+  $inst swapMaster $final
 }
 
 # M1 AGAINST A0
