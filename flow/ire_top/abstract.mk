@@ -8,11 +8,14 @@ ABSTRACT_DIR   = $(PROJECT_ROOT)/build/flow/abstracts
 # Routed views by default. The top's early placement can run on placed ones,
 # and ABSTRACT_STAGE_<partition> sets the stage of one partition alone.
 ABSTRACT_STAGE ?= 6_final
+# Revision A1 takes the flow variant a1 into a folder of its own
+# (scripts/eco_a1.sh ire_top).
+ABSTRACT_VARIANT ?= base
 
 # Slew of the top's buffer at each partition clock pin, in ps.
 ABSTRACT_CLOCK_SLEW ?= 15
 
-placed_db = $(PARTITION_WORK)/$(1)/results/asap7/$(1)/base/$(or $(ABSTRACT_STAGE_$(1)),$(ABSTRACT_STAGE)).odb
+placed_db = $(PARTITION_WORK)/$(1)/results/asap7/$(1)/$(ABSTRACT_VARIANT)/$(or $(ABSTRACT_STAGE_$(1)),$(ABSTRACT_STAGE)).odb
 
 # Views are redone when the content of the database, this script or the
 # partition's SDC changes. Their digest is rewritten only when it differs, so

@@ -12,10 +12,13 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 # corner's own list rather than ADDITIONAL_LIBS, which both corners read.
 PARTITIONS   = ire_slice ire_project
 ABSTRACT_DIR = $(PROJECT_ROOT)/build/flow/abstracts
+# The port copies are written wherever the makefile is read, so revision A1,
+# whose RTL differs, keeps its own (scripts/eco_a1.sh).
+STUB_DIR     = $(PROJECT_ROOT)/build/flow/stubs
 
 export SYNTH_BLACKBOXES = $(PARTITIONS)
 export VERILOG_FILES   := $(shell $(FLOW_DIR)/ire_top/top_rtl_files.py $(DESIGN_NAME) "$(PARTITIONS)" \
-                            $(PROJECT_ROOT)/build/flow/stubs $(RTL_SEARCH))
+                            $(STUB_DIR) $(RTL_SEARCH))
 export ADDITIONAL_LEFS += $(foreach p,$(PARTITIONS),$(ABSTRACT_DIR)/$(p).lef)
 export SLOW_LIB_FILES  += $(foreach p,$(PARTITIONS),$(ABSTRACT_DIR)/$(p)_slow.lib)
 export FAST_LIB_FILES  += $(foreach p,$(PARTITIONS),$(ABSTRACT_DIR)/$(p)_fast.lib)

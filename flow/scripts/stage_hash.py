@@ -73,6 +73,7 @@ PROJECT = {
     "FINAL_ECO_HOLD": "final",
     "PARTITIONS": None,
     "ABSTRACT_DIR": None,
+    "STUB_DIR": None,
     "FLOW_DIR": None,
     "PROJECT_ROOT": None,
     "NUM_CORES": None,
