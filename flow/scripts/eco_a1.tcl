@@ -116,7 +116,12 @@ switch $level {
       {tap:hrdata_d4 eco:hrdata_d4}
     }
     set reroute_pins {}
-    set open_pins {}
+    # The route kept one cut short against the V1 blockages on this AO22
+    # input, which takes u_ahb/_0846_ with its A0 via, from the fourth pass to
+    # the twenty-first, so the pin is left open.
+    set open_pins {
+      spare_8_ao22x1_5/B2
+    }
   }
   default {
     note "ECO FAIL no A1 recipe for $level"
