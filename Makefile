@@ -167,12 +167,14 @@ a1-map:
 	exit $$status
 
 # REVISION A1 ECO
-# Each partition's A1 database from A0's routed one (scripts/eco_a1.sh),
-# written beside A0's results as the flow variant a1.
+# Each level's A1 database from A0's routed one (scripts/eco_a1.sh), written
+# beside A0's results as the flow variant a1. The top comes last, since it is
+# made on the partitions' A1.
 .PHONY: eco-a1
 eco-a1:
 	scripts/eco_a1.sh ire_slice
 	scripts/eco_a1.sh ire_project
+	scripts/eco_a1.sh ire_top
 
 # REVISION A1 XOR
 # A1 changes A0 in V1 and above only. The XOR of each level's two GDS files

@@ -64,6 +64,20 @@ else
   status=1
 fi
 
+# The top's A1 is made on the partitions' A1, and its levels check reads
+# their A1 sign-off reports.
+if [ "$(cat build/signoff/flow_ire_top.status 2>/dev/null)" = 0 ] \
+   && [ "$(cat build/signoff/eco_a1_ire_slice.status 2>/dev/null)" = 0 ] \
+   && [ "$(cat build/signoff/eco_a1_ire_project.status 2>/dev/null)" = 0 ]; then
+  step eco_a1_ire_top scripts/eco_a1.sh ire_top || status=1
+  if [ "$(cat build/signoff/eco_a1_ire_top.status)" = 0 ]; then
+    step signoff_ire_top_a1 level_signoff ire_top_a1 12 || status=1
+  fi
+else
+  stamp "top's A1 not built: the top's flow or a partition's A1 failed"
+  status=1
+fi
+
 # OWN CHECKS
 for check in scan-check flat-timing targets ir-spread a1-map; do
   step "$check" make --no-print-directory "$check" || status=1
