@@ -80,6 +80,7 @@ switch $level {
       spare_6_ao22x1_29/B2
       spare_6_ao22x1_21/A2
     }
+    set near_pins 0
   }
   ire_project {
     # saturation = s4_valid & s4_tag[0] & (below_low | above_high) & (in_flight != 0)
@@ -99,6 +100,7 @@ switch $level {
     set moves {}
     set reroute_pins {}
     set open_pins {}
+    set near_pins 0
   }
   ire_top {
     # saturated_sync: st_spare through two flops on hclk
@@ -122,6 +124,7 @@ switch $level {
     set open_pins {
       spare_8_ao22x1_5/B2
     }
+    set near_pins 1
   }
   default {
     note "ECO FAIL no A1 recipe for $level"
@@ -1060,14 +1063,23 @@ note "FILL: [llength $fillers] filler cells taken out for routing"
 # pins of the slice took it past 26 GB, so only the cells within 10 um of a
 # net routed again are blocked, and the pins of the clock nets anywhere: a
 # fresh route session moves the V1 via of clkbuf_0_clk/A, far from the ECO.
+# With near_pins, the reach is taken from each pin of those nets rather than
+# from the box of the net. The box of st_spare in the top spans the project
+# and 230 um of channel, which put 130,873 blockages on 9,868 cells.
 set reach [expr { 10 * [$block getDbUnitsPerMicron] }]
 set areas {}
 foreach net $touched {
   set boxes {}
   foreach iterm [concat [signal_iterms $net] [dict get $::a0_pins $net]] {
-    lappend boxes [[$iterm getInst] getBBox]
+    lappend boxes [expr { $near_pins ? [$iterm getBBox] : [[$iterm getInst] getBBox] }]
   }
   if { $boxes == {} } {
+    continue
+  }
+  if { $near_pins } {
+    foreach box $boxes {
+      lappend areas [grow [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $reach]
+    }
     continue
   }
   set x1 [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
