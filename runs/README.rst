@@ -698,3 +698,4 @@ Records
 * `2026-12-21, closure, third round <2026-12-21-closure-third-round.rst>`_
 * `2026-12-22, slice A1 against A0's base layers <2026-12-22-a1-slice-m1.rst>`_
 * `2026-12-22, closure, fourth round <2026-12-22-closure-fourth-round.rst>`_
+* `2026-12-22, top A1 ECO <2026-12-22-a1-top.rst>`_
