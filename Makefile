@@ -85,11 +85,14 @@ check-floorplan-bad:
 	fi
 
 # SIGN-OFF
-# Every level from its RTL to GDS, the partitions' routed views, the whole
-# sign-off run of each level and the project's own checks. The slice and the
-# project build side by side, and each level's run starts once its layout
-# exists. Every step runs, the wall time of each is written to
-# build/signoff/times.log, and the target fails at the end if any failed.
+# Every level of A0 from its RTL to GDS, the partitions' routed views, the
+# whole sign-off run of each level, the project's own checks, and revision
+# A1 of every level by its ECO with its sign-off run. The slice and the
+# project build side by side, each level's run starts once its layout
+# exists, the top starts once both partitions' layouts exist, and the
+# partitions' A1 is made while the top builds. Every step runs, the wall time
+# of each is written to build/signoff/times.log, and the target fails at the
+# end if any failed.
 signoff:
 	scripts/signoff_all.sh
 
@@ -167,12 +170,14 @@ a1-map:
 	exit $$status
 
 # REVISION A1 ECO
-# Each partition's A1 database from A0's routed one (scripts/eco_a1.sh),
-# written beside A0's results as the flow variant a1.
+# Each level's A1 database from A0's routed one (scripts/eco_a1.sh), written
+# beside A0's results as the flow variant a1. The top comes last, since it is
+# made on the partitions' A1.
 .PHONY: eco-a1
 eco-a1:
 	scripts/eco_a1.sh ire_slice
 	scripts/eco_a1.sh ire_project
+	scripts/eco_a1.sh ire_top
 
 # REVISION A1 XOR
 # A1 changes A0 in V1 and above only. The XOR of each level's two GDS files

@@ -766,3 +766,4 @@ Records
 * `2026-12-22, closure, fourth round <2026-12-22-closure-fourth-round.rst>`_
 * `2026-12-22, closure, fifth round <2026-12-22-closure-fifth-round.rst>`_
 * `2026-12-22, A1 ECO timing and the project's ECO <2026-12-22-a1-eco-timing.rst>`_
+* `2026-12-22, top A1 ECO <2026-12-22-a1-top.rst>`_

@@ -28,45 +28,95 @@ level_signoff() {
   signoff run "signoff/$1.toml" -j "$2" --out "build/signoff/$1"
 }
 
+# Waits until each named step has left its status, and fails unless every
+# one of them passed.
+await() {
+  local name
+  for name in "$@"; do
+    until [ -f "build/signoff/$name.status" ]; do
+      sleep 20
+    done
+  done
+  for name in "$@"; do
+    [ "$(cat "build/signoff/$name.status")" = 0 ] || return 1
+  done
+}
+
+# Leaves the status of a step that cannot run, so that no one waits for it.
+not_run() {
+  local name
+  for name in "$@"; do
+    stamp "not run $name"
+    echo "not run" > "build/signoff/$name.status"
+  done
+}
+
+rm -f build/signoff/*.status
+
 # PARTITIONS
-# The slice (8 threads) and the project (6) build side by side, and each
-# level's sign-off run starts as soon as its layout exists. Revision A1 of
-# each is then made by its ECO on A0's routed database and signed off.
+# The slice (8 threads) and the project (6) build side by side. Each level's
+# sign-off run starts as soon as its layout exists, and revision A1 of each
+# is then made by its ECO on A0's routed database (4 threads) and signed off,
+# while the top builds.
 partition() {
   local level=$1 threads=$2
-  step flow_$level scripts/flow.sh $level final || return 1
+  if ! step flow_$level scripts/flow.sh $level final; then
+    not_run signoff_$level eco_a1_$level signoff_${level}_a1
+    return 1
+  fi
   step signoff_$level level_signoff $level $threads
-  step eco_a1_$level scripts/eco_a1.sh $level || return 1
+  if ! ECO_THREADS=4 step eco_a1_$level scripts/eco_a1.sh $level; then
+    not_run signoff_${level}_a1
+    return 1
+  fi
   step signoff_${level}_a1 level_signoff ${level}_a1 $threads
 }
 partition ire_slice 2 &
 slice=$!
 partition ire_project 4 &
 project=$!
-wait $slice
-wait $project
 
 # TOP
-# The top's levels check reads the partitions' sign-off reports, so its run
-# starts after theirs.
+# The top builds once both partitions' layouts exist, on their routed views.
+# Its levels check reads the partitions' sign-off reports, so its run waits
+# for theirs.
 status=0
-for name in flow_ire_slice flow_ire_project signoff_ire_slice signoff_ire_project \
-            eco_a1_ire_slice eco_a1_ire_project signoff_ire_slice_a1 signoff_ire_project_a1; do
-  [ "$(cat build/signoff/$name.status 2>/dev/null)" = 0 ] || status=1
-done
-if [ "$(cat build/signoff/flow_ire_slice.status 2>/dev/null)" = 0 ] \
-   && [ "$(cat build/signoff/flow_ire_project.status 2>/dev/null)" = 0 ]; then
+if await flow_ire_slice flow_ire_project; then
   step abstracts make --no-print-directory abstracts || status=1
   step flow_ire_top scripts/flow.sh ire_top final || status=1
-  step signoff_ire_top level_signoff ire_top 12 || status=1
+  await signoff_ire_slice signoff_ire_project
+  step signoff_ire_top level_signoff ire_top 8 || status=1
 else
   stamp "top not built: a partition flow failed"
   status=1
 fi
 
 # OWN CHECKS
+# They read A0's sign-off runs of every level.
 for check in scan-check flat-timing targets ir-spread a1-map; do
   step "$check" make --no-print-directory "$check" || status=1
+done
+
+# TOP A1
+# The top's A1 is made on the partitions' A1, and its levels check reads
+# their A1 sign-off reports.
+wait $slice
+wait $project
+if [ "$(cat build/signoff/flow_ire_top.status 2>/dev/null)" = 0 ] \
+   && await eco_a1_ire_slice eco_a1_ire_project signoff_ire_slice_a1 signoff_ire_project_a1; then
+  if step eco_a1_ire_top scripts/eco_a1.sh ire_top; then
+    step signoff_ire_top_a1 level_signoff ire_top_a1 8 || status=1
+  else
+    status=1
+  fi
+else
+  stamp "top's A1 not built: the top's flow or a partition's A1 or its sign-off failed"
+  status=1
+fi
+
+for name in flow_ire_slice flow_ire_project signoff_ire_slice signoff_ire_project \
+            eco_a1_ire_slice eco_a1_ire_project signoff_ire_slice_a1 signoff_ire_project_a1; do
+  [ "$(cat build/signoff/$name.status 2>/dev/null)" = 0 ] || status=1
 done
 
 stamp "end status $status"
