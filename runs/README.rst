@@ -767,3 +767,4 @@ Records
 * `2026-12-22, closure, fifth round <2026-12-22-closure-fifth-round.rst>`_
 * `2026-12-22, A1 ECO timing and the project's ECO <2026-12-22-a1-eco-timing.rst>`_
 * `2026-12-22, top A1 ECO <2026-12-22-a1-top.rst>`_
+* `2026-12-22, make signoff from a clean checkout <2026-12-22-make-signoff.rst>`_
