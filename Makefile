@@ -89,8 +89,9 @@ check-floorplan-bad:
 # whole sign-off run of each level, the project's own checks, and revision
 # A1 of every level by its ECO with its sign-off run. The slice and the
 # project build side by side, each level's run starts once its layout
-# exists, the top starts once both partitions' layouts exist, and the
-# partitions' A1 is made while the top builds. Every step runs, the wall time
+# exists, the top starts once both partitions' layouts exist, the
+# partitions' A1 is made while the top builds, and the top's A1 is made as
+# soon as the top's A0 and the partitions' A1 databases exist. Every step runs, the wall time
 # of each is written to build/signoff/times.log, and the target fails at the
 # end if any failed.
 signoff:

@@ -79,43 +79,56 @@ project=$!
 # TOP
 # The top builds once both partitions' layouts exist, on their routed views.
 # Its levels check reads the partitions' sign-off reports, so its run waits
-# for theirs.
+# for theirs (whatever their verdict).
+top_a0() {
+  await signoff_ire_slice signoff_ire_project
+  step signoff_ire_top level_signoff ire_top 8 || return 1
+}
+# The own checks read A0's sign-off runs of every level.
+own_checks() {
+  local check code=0
+  for check in scan-check flat-timing targets ir-spread a1-map; do
+    step "$check" make --no-print-directory "$check" || code=1
+  done
+  return $code
+}
+# The top's A1 is made on the partitions' A1 databases as soon as they
+# exist, whatever the partitions' A1 verdicts, and its levels check reads
+# their A1 sign-off reports, so its run waits for those.
+top_a1() {
+  if ! await eco_a1_ire_slice eco_a1_ire_project; then
+    stamp "top's A1 not built: a partition's A1 ECO failed"
+    not_run eco_a1_ire_top signoff_ire_top_a1
+    return 1
+  fi
+  ECO_THREADS=6 step eco_a1_ire_top scripts/eco_a1.sh ire_top || { not_run signoff_ire_top_a1; return 1; }
+  await signoff_ire_slice_a1 signoff_ire_project_a1
+  step signoff_ire_top_a1 level_signoff ire_top_a1 8
+}
 status=0
 if await flow_ire_slice flow_ire_project; then
   step abstracts make --no-print-directory abstracts || status=1
-  step flow_ire_top scripts/flow.sh ire_top final || status=1
-  await signoff_ire_slice signoff_ire_project
-  step signoff_ire_top level_signoff ire_top 8 || status=1
-else
-  stamp "top not built: a partition flow failed"
-  status=1
-fi
-
-# OWN CHECKS
-# They read A0's sign-off runs of every level.
-for check in scan-check flat-timing targets ir-spread a1-map; do
-  step "$check" make --no-print-directory "$check" || status=1
-done
-
-# TOP A1
-# The top's A1 is made on the partitions' A1, and its levels check reads
-# their A1 sign-off reports.
-wait $slice
-wait $project
-if [ "$(cat build/signoff/flow_ire_top.status 2>/dev/null)" = 0 ] \
-   && await eco_a1_ire_slice eco_a1_ire_project signoff_ire_slice_a1 signoff_ire_project_a1; then
-  if step eco_a1_ire_top scripts/eco_a1.sh ire_top; then
-    step signoff_ire_top_a1 level_signoff ire_top_a1 8 || status=1
+  if step flow_ire_top scripts/flow.sh ire_top final; then
+    top_a1 &
+    top_a1_job=$!
+    top_a0 || status=1
+    own_checks || status=1
+    wait $top_a1_job || status=1
   else
+    not_run signoff_ire_top eco_a1_ire_top signoff_ire_top_a1
     status=1
   fi
 else
-  stamp "top's A1 not built: the top's flow or a partition's A1 or its sign-off failed"
+  stamp "top not built: a partition flow failed"
+  not_run abstracts flow_ire_top signoff_ire_top eco_a1_ire_top signoff_ire_top_a1
   status=1
 fi
+wait $slice
+wait $project
 
 for name in flow_ire_slice flow_ire_project signoff_ire_slice signoff_ire_project \
-            eco_a1_ire_slice eco_a1_ire_project signoff_ire_slice_a1 signoff_ire_project_a1; do
+            eco_a1_ire_slice eco_a1_ire_project signoff_ire_slice_a1 signoff_ire_project_a1 \
+            flow_ire_top signoff_ire_top eco_a1_ire_top signoff_ire_top_a1; do
   [ "$(cat build/signoff/$name.status 2>/dev/null)" = 0 ] || status=1
 done
 
