@@ -683,9 +683,15 @@ unnamed, so A0 holds them as follows.
   placement each kept net must still have a driver and at least one load.
 * In the top, one more spare group stands inside the AHB fence at the STATUS
   read mux. It holds two scan flops on ``hclk``, a NAND2, a NOR2, an
-  inverter and an AO22. A dont_touch buffer in the group is the load of
-  ``st_spare``, so that A0 routes the net from the project's pin to the read
-  mux.
+  inverter and an AO22. A dont_touch buffer (``BUFx4``) just outside the
+  project's edge at its ``st_spare`` pin is the load of that pin, and it
+  drives the top's net ``st_spare`` to a second dont_touch buffer in the
+  group, so that A0 routes the net from the project's pin to the read mux.
+  In A1 the project drives its pin from a spare inverter, which then drives
+  only the project's own wire and the buffer at the pin. With the first
+  buffer in the group, that inverter drove the whole route of about 230 um,
+  and the synchronizer's D pin read 725 ps of slew at SS against 320 ps
+  (top A1 ECO trial of commit 1731c54).
 
 Revision A1
 -----------

@@ -191,30 +191,70 @@ set hclk [[$block findBTerm hclk] getNet]
 set status_unit {SDFHx1 SDFHx1 NAND2x1 NOR2x1 INVx1 AO22x1}
 set spare_area [expr { $spare_area + [spare_group $group $status_x $status_y $status_unit 1 $hclk] }]
 
-# The project's st_spare has no load in A0's netlist. A dont_touch buffer in
-# the group becomes its load, so that the net is routed to the read mux,
-# where A1 connects the synchronizer to it.
+# The project's st_spare has no load in A0's netlist. A dont_touch buffer
+# at the project's pin becomes its load, and it drives the net st_spare to a
+# second dont_touch buffer in the group, so that A0 routes the net from the
+# project's pin to the read mux, where A1 connects the synchronizer to it.
+# In A1 the project drives st_spare_pin from a spare inverter; with the
+# receiver in the group, that inverter drove the whole 230 um route and the
+# synchronizer's D pin read 725 ps of slew at SS against 320 (top A1 ECO
+# trial of commit 1731c54). The receiver at the pin drives it in A1 instead.
 set st_spare [$block findNet st_spare]
 if { $st_spare == "NULL" } {
   utl::error FLW 933 "no net st_spare for the STATUS read group"
 }
-set receiver [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] st_spare_receiver]
+set project_pin "NULL"
+foreach iterm [$st_spare getITerms] {
+  if { [[$iterm getInst] getName] == "u_project" } {
+    set project_pin $iterm
+  }
+}
+if { $project_pin == "NULL" } {
+  utl::error FLW 934 "st_spare does not reach the pin of u_project"
+}
+# The receiver stands 1.5 um outside the project's edge nearest its pin.
+lassign [$project_pin getAvgXY] found pin_x pin_y
+if { !$found } {
+  utl::error FLW 935 "the pin u_project/st_spare has no shape"
+}
+set outline [[$project_pin getInst] getBBox]
+set gap [expr { int(1.5 * $dbu) }]
+set edges [list \
+  [list [expr { $pin_y - [$outline yMin] }] $pin_x [expr { [$outline yMin] - $gap }]] \
+  [list [expr { [$outline yMax] - $pin_y }] $pin_x [expr { [$outline yMax] + $gap }]] \
+  [list [expr { $pin_x - [$outline xMin] }] [expr { [$outline xMin] - $gap }] $pin_y] \
+  [list [expr { [$outline xMax] - $pin_x }] [expr { [$outline xMax] + $gap }] $pin_y]]
+lassign [lindex [lsort -integer -index 0 $edges] 0] - receiver_x receiver_y
 
 # The net is dont_touch from synthesis on, which also refuses a new pin, so
-# it is released for the one connection.
+# it is released for the edits: the project's side is renamed st_spare_pin
+# and st_spare becomes the receiver's output.
 $st_spare setDoNotTouch 0
+$st_spare rename st_spare_pin
+set receiver [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] st_spare_receiver]
 [$receiver findITerm A] connect $st_spare
 $st_spare setDoNotTouch 1
-$receiver setLocation $status_x $status_y
+$receiver setLocation $receiver_x $receiver_y
 $receiver setPlacementStatus PLACED
 lappend ::spare_held $receiver
 
+set relay [odb::dbNet_create $block st_spare]
+set load [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] st_spare_load]
+[$receiver findITerm Y] connect $relay
+[$load findITerm A] connect $relay
+$relay setDoNotTouch 1
+$load setLocation $status_x $status_y
+$load setPlacementStatus PLACED
+lappend ::spare_held $load
+puts [format "Spares: st_spare receiver at (%.2f, %.2f) by the project's pin, its load in the STATUS read group" \
+  [expr { $receiver_x / double($dbu) }] [expr { $receiver_y / double($dbu) }]]
+
 foreach inst [$block getInsts] {
-  if { [string match spare_${group}_* [$inst getName]] || $inst == $receiver } {
+  if { [string match spare_${group}_* [$inst getName]] || $inst == $load } {
     $ahb_fence addInst $inst
   }
 }
-puts [format "Spares: STATUS read group spare_%d at (%.2f, %.2f) in the AHB fence, with the st_spare receiver" \
+puts [format "Spares: STATUS read group spare_%d at (%.2f, %.2f) in the AHB fence, with the st_spare load" \
   $group [expr { $status_x / double($dbu) }] [expr { $status_y / double($dbu) }]]
 incr group
 
