@@ -207,3 +207,9 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/top_layer_rc.tcl
 # (commit 1ce36d9, scan_out[0]: -0.4 against -1.4 ps).
 export FINAL_ECO_MARGIN = 10
 export FINAL_ECO_HOLD   = 10
+# A hold path left under 5 ps at FF on the routed top is mended by clock
+# buffer Vt swaps (final_eco_select.tcl): the top built by make signoff at
+# commit c74897f missed hold at FF by 1.6 ps in its sign-off run, at
+# u_residual/stage_data[117] QN to stage_data[103] SI, where the top of
+# commit 0acabc6, from the same inputs, read +10.1 ps.
+export FINAL_ECO_HOLD_TARGET = 5

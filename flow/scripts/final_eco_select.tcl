@@ -133,10 +133,21 @@ dict for {name driver} $drivers {
 puts "Final ECO: $slew_swaps drivers swapped for slew, pins over their limit $slew_before -> [sta::max_slew_violation_count]"
 
 # HOLD
-# A hold miss that the route left is mended on its capture clock: a buffer
-# on the capture branch that the launch clock does not pass gets its SLVT
-# twin. A swap stands only if the miss closes, the worst hold of the design
-# rises and the worst setup stays above the margin or where it was.
+# A hold path that the route left below FINAL_ECO_HOLD_TARGET ps (0 unless
+# set) is mended on its clocks, with footprint twins only: a buffer on the
+# capture branch that the launch clock does not pass gets its faster twin
+# (capture earlier), or else a buffer on the launch branch that the capture
+# clock does not pass gets its slower twin (launch later). A swap stands
+# only if the path's slack rises, the worst
+# hold of the design does not fall and the worst setup stays above the
+# margin or where it was; swaps that raise the path's slack but leave it
+# short stand too, and the next cell is tried. The target covers the flow's timing reading up to
+# a few ps more optimistic than sign-off's.
+if { [info exists ::env(FINAL_ECO_HOLD_TARGET)] } {
+  set hold_target $::env(FINAL_ECO_HOLD_TARGET)
+} else {
+  set hold_target 0
+}
 proc clock_chain { inst } {
   set chain {}
   set iterm [$inst findITerm CLK]
@@ -161,28 +172,52 @@ proc clock_chain { inst } {
   }
   return $chain
 }
+# The twin one Vt step faster (toward SLVT) or slower (toward RVT).
+proc vt_twin { master direction } {
+  if { ![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> stem vt] } {
+    return "NULL"
+  }
+  set order {R L SL}
+  set index [expr { [lsearch -exact $order $vt] + $direction }]
+  if { $index < 0 || $index >= [llength $order] } {
+    return "NULL"
+  }
+  return [[ord::get_db] findMaster $stem[lindex $order $index]]
+}
 set hold_swaps 0
-set hold_paths [find_timing_paths -path_delay min -scenes fast -sort_by_slack -slack_max 0 \
+set hold_paths [find_timing_paths -path_delay min -scenes fast -sort_by_slack -slack_max [expr { $hold_target * 1e-12 }] \
   -group_path_count 100 -endpoint_path_count 1]
+puts "Final ECO: [llength $hold_paths] hold paths below $hold_target ps at the fast corner"
 foreach path $hold_paths {
   set endpoint [get_property $path endpoint]
+  set was [get_property $path slack]
   set capture [$block findInst [get_full_name [get_cells -of_objects $endpoint]]]
   set launch [$block findInst [get_full_name [get_cells -of_objects [get_property $path startpoint]]]]
   if { $capture == "NULL" || $launch == "NULL" } {
     puts "Final ECO: hold at [get_full_name $endpoint] has no flop at both ends, left"
     continue
   }
-  set shared [clock_chain $launch]
+  set launch_chain [clock_chain $launch]
+  set capture_chain [clock_chain $capture]
+  set tries {}
+  foreach cell $capture_chain {
+    if { [lsearch -exact $launch_chain $cell] < 0 } {
+      lappend tries [list $cell 1]
+    }
+  }
+  foreach cell $launch_chain {
+    if { [lsearch -exact $capture_chain $cell] < 0 } {
+      lappend tries [list $cell -1]
+    }
+  }
   set mended 0
-  foreach cell [clock_chain $capture] {
-    if { [lsearch -exact $shared $cell] >= 0 || [$cell isDoNotTouch] } {
+  foreach try $tries {
+    lassign $try cell direction
+    if { [$cell isDoNotTouch] } {
       continue
     }
     set master [$cell getMaster]
-    if { ![regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> stem vt] } {
-      continue
-    }
-    set twin [$db findMaster ${stem}SL]
+    set twin [vt_twin $master $direction]
     if { $twin == "NULL" } {
       continue
     }
@@ -192,18 +227,22 @@ foreach path $hold_paths {
     set closed [get_property [lindex [find_timing_paths -to $endpoint -path_delay min -scenes fast] 0] slack]
     set setup_new [sta::worst_slack_scene slow max]
     set hold_new [sta::worst_slack_scene fast min]
-    if { $closed >= 0 && $hold_new > $hold_now && $setup_new * 1e12 >= min($setup_now * 1e12, $margin) } {
+    if { $closed > $was && $hold_new >= $hold_now && $setup_new * 1e12 >= min($setup_now * 1e12, $margin) } {
       puts $list [list [$cell getName] [$twin getName]]
-      puts [format "Final ECO: hold at %s %.1f ps, %s %s -> %s" [get_full_name $endpoint] $closed \
-        [$cell getName] [$master getName] [$twin getName]]
+      puts [format "Final ECO: hold at %s %.1f -> %.1f ps, %s %s -> %s" [get_full_name $endpoint] \
+        [expr { $was * 1e12 }] [expr { $closed * 1e12 }] [$cell getName] [$master getName] [$twin getName]]
       incr hold_swaps
-      set mended 1
-      break
+      set was $closed
+      if { $closed * 1e12 >= $hold_target } {
+        set mended 1
+        break
+      }
+      continue
     }
     $cell swapMaster $master
   }
   if { !$mended } {
-    puts "Final ECO: hold at [get_full_name $endpoint] not mended"
+    puts [format "Final ECO: hold at %s left at %.1f ps" [get_full_name $endpoint] [expr { $was * 1e12 }]]
   }
 }
 close $list
