@@ -227,6 +227,16 @@ xor-bad:
 	  echo "PASS the XOR check fails a standard cell moved by one site"; \
 	fi
 
+# RELEASE
+# signoff run --release on every level of both revisions, each into
+# build/signoff/release/NAME (scripts/release_runs.sh); the verdicts are
+# listed in build/signoff/release/verdicts.txt, and the target fails unless
+# every level gives SIGNOFF PASS. It reads the databases that make signoff
+# built.
+.PHONY: release
+release:
+	scripts/release_runs.sh
+
 # IR DROP OVER THE PARTITIONS
 # The top's drop at the partitions' supply straps, with each partition's
 # current spread as its own run feeds it, plus the partition's own drop.
