@@ -30,8 +30,10 @@ foreach path $paths {
     if { [sta::Pin_is_top_level_port $pin] || [get_property $pin direction] != "output" } {
       continue
     }
-    set name [get_full_name [get_cells -of_objects $pin]]
-    set inst [$block findInst $name]
+    # The database names escape the brackets that the timer's names show,
+    # so the instance is taken from the timer's object.
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set name [$inst getName]
     if { $inst == "NULL" || [$inst isDoNotTouch] } {
       continue
     }
@@ -184,17 +186,32 @@ proc vt_twin { master direction } {
   }
   return [[ord::get_db] findMaster $stem[lindex $order $index]]
 }
+# Path slacks from get_property and -slack_max are in the library's unit
+# (ps in ASAP7); worst_slack_scene gives seconds.
 set hold_swaps 0
-set hold_paths [find_timing_paths -path_delay min -scenes fast -sort_by_slack -slack_max [expr { $hold_target * 1e-12 }] \
+set hold_paths [find_timing_paths -path_delay min -scenes fast -sort_by_slack -slack_max $hold_target \
   -group_path_count 100 -endpoint_path_count 1]
 puts "Final ECO: [llength $hold_paths] hold paths below $hold_target ps at the fast corner"
+# A swap times the design again and leaves the path objects stale, so each
+# path's ends and slack are read first.
+set hold_ends {}
 foreach path $hold_paths {
   set endpoint [get_property $path endpoint]
-  set was [get_property $path slack]
-  set capture [$block findInst [get_full_name [get_cells -of_objects $endpoint]]]
-  set launch [$block findInst [get_full_name [get_cells -of_objects [get_property $path startpoint]]]]
+  set startpoint [get_property $path startpoint]
+  set capture "NULL"
+  set launch "NULL"
+  if { ![sta::Pin_is_top_level_port $endpoint] } {
+    set capture [sta::sta_to_db_inst [get_cells -of_objects $endpoint]]
+  }
+  if { ![sta::Pin_is_top_level_port $startpoint] } {
+    set launch [sta::sta_to_db_inst [get_cells -of_objects $startpoint]]
+  }
+  lappend hold_ends [list $endpoint [get_full_name $endpoint] [get_property $path slack] $capture $launch]
+}
+foreach end $hold_ends {
+  lassign $end endpoint endpoint_name was capture launch
   if { $capture == "NULL" || $launch == "NULL" } {
-    puts "Final ECO: hold at [get_full_name $endpoint] has no flop at both ends, left"
+    puts "Final ECO: hold at $endpoint_name has no flop at both ends, left"
     continue
   }
   set launch_chain [clock_chain $launch]
@@ -229,11 +246,11 @@ foreach path $hold_paths {
     set hold_new [sta::worst_slack_scene fast min]
     if { $closed > $was && $hold_new >= $hold_now && $setup_new * 1e12 >= min($setup_now * 1e12, $margin) } {
       puts $list [list [$cell getName] [$twin getName]]
-      puts [format "Final ECO: hold at %s %.1f -> %.1f ps, %s %s -> %s" [get_full_name $endpoint] \
-        [expr { $was * 1e12 }] [expr { $closed * 1e12 }] [$cell getName] [$master getName] [$twin getName]]
+      puts [format "Final ECO: hold at %s %.1f -> %.1f ps, %s %s -> %s" $endpoint_name \
+        $was $closed [$cell getName] [$master getName] [$twin getName]]
       incr hold_swaps
       set was $closed
-      if { $closed * 1e12 >= $hold_target } {
+      if { $closed >= $hold_target } {
         set mended 1
         break
       }
@@ -242,7 +259,7 @@ foreach path $hold_paths {
     $cell swapMaster $master
   }
   if { !$mended } {
-    puts [format "Final ECO: hold at %s left at %.1f ps" [get_full_name $endpoint] [expr { $was * 1e12 }]]
+    puts [format "Final ECO: hold at %s left at %.1f ps" $endpoint_name $was]
   }
 }
 close $list
