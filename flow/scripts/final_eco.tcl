@@ -32,7 +32,11 @@ foreach line [split [string trim [read $handle]] "\n"] {
   if { $inst == "NULL" || $master == "NULL" } {
     error "the setup ECO names $name or $master_name, which the database lacks"
   }
+  # A dont_touch cell (the top's st_spare_receiver) takes its twin too.
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   $inst swapMaster $master
+  $inst setDoNotTouch $kept
   incr swaps
 }
 close $handle

@@ -126,10 +126,15 @@ dict for {name driver} $drivers {
   }
   set pin [get_pins $name/[[$driver getMTerm] getName]]
   set hold_was [worst_hold $pin]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   $inst swapMaster $twin
+  $inst setDoNotTouch $kept
   set hold [worst_hold $pin]
   if { $hold < $hold_floor && $hold < $hold_was } {
+    $inst setDoNotTouch 0
     $inst swapMaster $master
+    $inst setDoNotTouch $kept
     puts [format "Final ECO: %s kept as %s for slew, hold %.1f ps as SLVT" $name [$master getName] $hold]
     continue
   }
