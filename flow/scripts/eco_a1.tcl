@@ -851,7 +851,13 @@ if { [info exists ::env(ECO_ROUTE_ODB)] && $::env(ECO_ROUTE_ODB) != "" } {
   odb::dbDatabase_destroy $routed_db
   foreach entry $swapped {
     lassign $entry inst final routed
-    if { $routed == "NULL" || ![$inst swapMaster $routed] } {
+    # A dont_touch cell (the top's st_spare_receiver, swapped for slew in
+    # A0's final stage) is released for the swap and held again.
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set taken [expr { $routed != "NULL" && [$inst swapMaster $routed] }]
+    $inst setDoNotTouch $kept
+    if { !$taken } {
       note "ECO FAIL [$inst getName] does not take its routed master back"
       exit 1
     }
@@ -1333,7 +1339,10 @@ $grid addGridPatternX {*}$grid_x
 $grid addGridPatternY {*}$grid_y
 foreach entry $swapped {
   lassign $entry inst final
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   $inst swapMaster $final
+  $inst setDoNotTouch $kept
 }
 
 # M1 AGAINST A0
