@@ -119,7 +119,12 @@ switch $level {
     set moves {
       {tap:hrdata_d4 eco:hrdata_d4}
     }
-    set reroute_pins {}
+    # A fresh router session finds no access point on this scan enable pin
+    # while its net keeps its A0 wires (DRT-1231, top of commit 5bbeb8a), so
+    # the net is routed again.
+    set reroute_pins {
+      {u_residual/rs_data\[127\]$_DFF_P_/SE}
+    }
     # The route kept one cut short against the V1 blockages on this AO22
     # input, which takes u_ahb/_0846_ with its A0 via, from the fourth pass to
     # the twenty-first, so the pin is left open.
