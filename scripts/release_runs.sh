@@ -1,14 +1,13 @@
 #!/bin/bash
-# Usage: scripts/release_runs.sh [--record] [NAME...]
+# Usage: scripts/release_runs.sh [NAME...]
 # Runs `signoff run --release` on every level of both revisions, each into
 # build/signoff/release/NAME, and lists each verdict. The release bars take
 # nothing as pending, so a level whose miss stands in signoff/pending fails
 # here. Every run runs whatever the others give; the script fails unless
 # each gives SIGNOFF PASS. Named levels (for example ire_slice ire_top_a1)
 # run alone, and the list then gives the last run of every level, or 'not
-# run'. With --record, each run also writes its figures to
-# runs/signoff.csv (signoff run --record), for a level whose figures have
-# no row there yet or have moved.
+# run'. signoff refuses --record with --release ("write it in a run of
+# your own"), so a level's figures are recorded by a run of their own.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -19,16 +18,11 @@ summary=$out/verdicts.txt
 # Thread counts are pinned: the two tops take 4 each and the four partition
 # runs 2 each, 16 threads on 15 cores.
 runs=(ire_slice:2 ire_project:2 ire_top:4 ire_slice_a1:2 ire_project_a1:2 ire_top_a1:4)
-record=()
-if [ "${1:-}" = "--record" ]; then
-  record=(--record)
-  shift
-fi
 chosen=("$@")
 
 run_one() {
   local name=$1 threads=$2 start=$SECONDS code
-  signoff run "signoff/$name.toml" --release "${record[@]}" -j "$threads" --out "$out/$name" > "$out/$name.log" 2>&1
+  signoff run "signoff/$name.toml" --release -j "$threads" --out "$out/$name" > "$out/$name.log" 2>&1
   code=$?
   echo "$code $((SECONDS - start))" > "$out/$name.status"
 }
