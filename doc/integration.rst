@@ -9,13 +9,12 @@ subordinate port, an interrupt, 42 scan chains and the supply on M9. This
 note gives what the chip team needs to place, connect, supply, time and
 test it, and names the run that each figure comes from.
 
-Every figure of a routed layout below comes from the A0 layouts that are
-routed and signed off today: the slice of commit c406ab1, the project of
-commit e2eb799 and the top of commit 66a0322, built on the partitions'
-routed views (Third pass: every level routed and signed off). The flow has
-changed since then. The top's clock tree and supply grid and the partition
-views are built differently at the current commit, and no top has been
-routed that way yet. Where this matters, the section says so.
+Every figure of a routed layout below comes from the release build of
+2026-12-22 (run record Release build of both revisions): the slice and the
+project built at commit 05e9fe8 (the same databases as the layouts of
+commits 08dfcdb and 0ee47e5), and the top built at commit 823dea6 with its
+final stage at commit 5bbeb8a, on the partitions' routed views. Revision A1
+is the ECO of each level on those databases.
 
 Views
 -----
@@ -31,12 +30,9 @@ differs from the netlist of the database, when a line of the parasitics
 names nothing in the design, or when a session fails. ``make handoff-bad``
 shows it stopping on a sign-off run without its TT parasitics.
 
-The A0 set was written on 2026-12-21 at commit 08b814b, with this note's
-scripts not yet committed. It holds 33 files, 951 MB, and took 19.9 minutes
-in 15 openroad sessions of two threads each. Its databases and GDS are the
-ones that the sign-off runs read. Its SDC files were compared once with the
-constraints that the sign-off runs timed at SS, and they agree line for
-line, in ps in place of ns, apart from the order of the memory derates.
+The A0 set of the release build was written from the clean clone of commit
+e53bbfe: 33 files, 918 MB, in 7.9 minutes (``HANDOFF PASS``), from the
+databases and the sign-off runs that the release note names.
 
 .. list-table:: Views of each level
    :header-rows: 1
@@ -69,14 +65,7 @@ corner has a session of its own, because with several corners loaded the
 fast view took the slow clock-to-output. The SDC is read without
 ``set_driving_cell``, because the model would otherwise fold the driving
 cell into every arc, and every clock port gets a 15 ps input transition.
-The extraction is read back as SPEF before the model is written. Note that
-the partition views that the routed top of commit 66a0322 was built and
-signed off on were written without that step (before commit 6b0099b), so
-they lacked wire delays. The slice's slow view of the hand-off gives a mean
-register latency of 205.9 ps at SS, against 150.8 ps without the SPEF in the
-run recorded with commit 6b0099b. The top's model in the hand-off is written on the new partition
-views, so it matches them rather than the views of the top's sign-off run.
-The partitions' LEF files are the same as in that run.
+The extraction is read back as SPEF before the model is written.
 
 The SDC of each mode is written by the timer after the level's SDC is read
 with ``SIGNOFF_MODE`` set, on the final netlist with the sign-off run's SS
@@ -99,9 +88,9 @@ takes their LEF and Liberty from the ASAP7 platform. They have no layout,
 so the GDS holds empty cells of those names, which the chip's stream-out
 must allow as the flow's merge does.
 
-A1 is built and signed off in folders of its own (the flow in
-``build/a1/flow``, the sign-off runs as ``LEVEL_a1``). None of them exists
-yet, so ``make handoff REV=A1`` stops and lists the 21 missing inputs.
+A1 is built beside A0 as the flow variant ``a1`` (``results/.../a1``),
+and its sign-off runs have folders of their own (``build/signoff/LEVEL_a1``).
+``make handoff REV=A1`` writes its views from those.
 
 Outline
 -------
@@ -134,7 +123,7 @@ must not exceed.
      - 503.874 x 316.170
      - 159,309.8
      - 159,310
-     - the top's sign-off run, layout of commit 66a0322
+     - the top's sign-off run, layout of commit 5bbeb8a
 
 The engine's LEF is a ``CLASS BLOCK`` macro of that size. It blocks M1 to
 M9 from the lower left corner to (495.828, 308.093), because the top routes
@@ -146,12 +135,13 @@ Pins
 ----
 
 Pins are placed by the top's pin plan. The stream ports, ``clk``, ``rst_n``,
-``scan_en`` and the scan chains leave on the south edge under the centre
-column, which holds the project and the top region. AHB-Lite, ``hclk``,
+``scan_en`` and the scan chains leave on the south edge; the project's
+chains stand at the south centre below its scan pins, and each slice's
+chains on the side of the die that the slice is on. AHB-Lite, ``hclk``,
 ``hresetn`` and ``irq`` leave on the west edge at the channel between the
 west slices. Pins on the south edge are on M5 and those on the west edge on
-M4. Positions are from the layout of commit 66a0322, measured from the
-lower left corner of the outline.
+M4. Positions are measured from the lower left corner of the outline on the
+top's routed database of commit 5bbeb8a, by ``flow/scripts/pin_summary.tcl``.
 
 .. list-table:: Pins of ``ire_top``
    :header-rows: 1
@@ -167,16 +157,26 @@ lower left corner of the outline.
    * - ``in_valid``, ``in_ready``, ``in_data[255:0]``
      - south
      - M5
-     - x = 193.07 to 217.74
+     - x = 185.58 to 210.25
    * - ``out_valid``, ``out_ready``, ``out_data[255:0]``
      - south
      - M5
-     - x = 286.09 to 310.76
-   * - ``scan_in``, ``scan_out`` of chains 0 to 5, 12 to 17 and 24 to 41
+     - x = 293.58 to 318.25
+   * - ``scan_in``, ``scan_out`` of chains 0 to 5, 12 to 17 and 36 to 41
+       (``u_slice0``, ``u_slice2`` and the top's own flops)
      - south
      - M5
-     - x = 147.95 to 153.61
+     - x = 146.80 to 150.16
+   * - ``scan_in`` of chains 24 to 35 (``u_project``)
+     - south
+     - M5
+     - x = 248.65 to 249.71
+   * - ``scan_out`` of chains 24 to 35 (``u_project``)
+     - south
+     - M5
+     - x = 256.33 to 257.39
    * - ``scan_in``, ``scan_out`` of chains 6 to 11 and 18 to 23
+       (``u_slice1``, ``u_slice3``)
      - south
      - M5
      - x = 355.21 to 357.42
@@ -191,8 +191,6 @@ lower left corner of the outline.
      - M9
      - straps, see Supply
 
-The scan pins of each chain stand on the side of the die that its partition
-is on, so the pins of ``u_slice1`` and ``u_slice3`` are east of the centre.
 The port functions are given in the Fatwood-IRE interface specification,
 section Ports.
 
@@ -205,11 +203,10 @@ partition's own tree takes over. ``hclk`` enters at its west pin and
 reaches only the AHB block and its synchronizers. The two clocks are
 asynchronous. In ``shift`` both run at 10 ns.
 
-The chip sees the engine's clock pins as sinks with the insertion below. The
-figures come from ``make flat-timing`` of 2026-12-20, which timed the whole
-engine flat on the sign-off runs' netlists and parasitics of the three
-layouts named above, and from the top's own sign-off run on the layout of
-commit 66a0322.
+The chip sees the engine's clock pins as sinks with the insertion below.
+The figures come from ``make flat-timing`` of the release build, which
+timed the whole engine flat on the sign-off runs' netlists and parasitics
+of the three layouts named above, and from the top's own sign-off run.
 
 .. list-table:: Insertion from the clock pin
    :header-rows: 1
@@ -220,42 +217,42 @@ commit 66a0322.
      - FF
      - from
    * - ``clk``
-     - every flop and memory of every level, 24,575 sinks
-     - 344.2 to 541.3 ps, skew 197.2 ps
-     - 207.9 to 363.4 ps, skew 155.5 ps
+     - every flop and memory clock pin of every level, 24,840 sinks
+     - 419.4 to 537.8 ps, skew 118.4 ps
+     - 256.1 to 346.7 ps, skew 90.6 ps
+     - flat timing
+   * - ``clk``
+     - each partition's clock pin, from the top's clock port
+     - slices 279.9 to 288.4 ps, project 177.7 ps
+     - slices 170.4 to 185.1 ps, project 112.0 ps
+     - flat timing
+   * - ``clk``
+     - inside each partition, from its clock pin to its latest sink
+     - slices 249.3 to 249.6 ps, project 327.8 ps
+     - slices 161.6 to 161.8 ps, project 206.7 ps
      - flat timing
    * - ``clk``
      - the top's own registers, mean
-     - 362 ps
-     - 232 ps
+     - 435.1 ps
+     - 263.2 ps
      - top sign-off run
    * - ``hclk``
-     - 305 flops of the AHB block and its synchronizers
-     - 149.8 to 163.9 ps, skew 14.1 ps
-     - 81.9 to 92.3 ps, skew 10.4 ps
+     - 308 flops of the AHB block, its synchronizers and spares
+     - 153.0 to 169.1 ps, skew 16.1 ps
+     - 81.5 to 93.2 ps, skew 11.6 ps
      - flat timing
 
-The partition models carry their trees as ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs, which are sound (slice 167.4 to 261.2 ps,
-project 228.7 to 353.2 ps at SS, rising). The engine's own model must not be
-used that way. Its ``clk`` arcs read 301.4 ps for the minimum and 129.8 ps
+The skew over all levels (118.4 ps at SS) and the project's own tree
+(327.8 ps) miss the plan's 100 ps and 280 ps (rows of the sign-off's pending
+list). The chip's tree must be balanced against the flat figures above, not
+against the engine's own timing model: on the views of the layout of commit
+66a0322 that model's ``clk`` arcs read 301.4 ps for the minimum and 129.8 ps
 for the maximum at SS, the maximum below the minimum, and its ``hclk`` arcs
-read 99.6 to 116.6 ps against the 149.8 to 163.9 ps measured flat. In a
-session on the same layout the timer counts the five partition clock pins
-among the registers of ``clk``, at 153 to 240 ps and without the trees
-inside them. Why the model's maximum falls below its minimum is not traced.
-The chip's tree must be balanced against the flat figures above. Note also
-that the models are written with a 15 ps transition at each clock pin,
-while the engine's SDC drives every input, the clocks included, from a
+fell short of the flat figures. Those arcs were not read again on this
+build's views, and why the maximum fell below the minimum is not traced.
+The models are written with a 15 ps transition at each clock pin, while the
+engine's SDC drives every input, the clocks included, from a
 ``BUFx2_ASAP7_75t_R``.
-
-These figures are from a layout older than the current flow, and they miss
-the plan's 100 ps of skew over all levels. The current flow builds the
-top's tree from one root buffer with a branch to each partition clock pin,
-and delays every leaf to the latest, with each partition counted at the mean
-latency of its view (Fatwood-IRE specification, section Clock tree). No top
-has been routed with that tree or with the new views, so the chip must
-expect the insertion to change with the next top.
 
 Supply
 ------
@@ -264,44 +261,37 @@ The top's supply pins are its M9 straps, which run north and south over the
 core from y = 8.09 to 308.08 um. Each strap is 1.6 um wide, and each net has
 one every 25 um, VDD and VSS alternating 12.5 um apart. The 19 VDD straps
 are centred at x = 24.55 + 25 k um and the 20 VSS straps at
-x = 12.05 + 25 k um. The specification plans bumps every 50 um for each rail, about 8 x 5 a rail
-(Fatwood-IRE specification, section Supply and IR drop). The sign-off
-configuration of the top names no bump or feed points, so its IR analysis
-feeds each net along the whole length of every one of its M9 straps.
+x = 12.05 + 25 k um. The specification plans bumps every 50 um for each
+rail, about 8 x 5 a rail (Fatwood-IRE specification, section Supply and IR
+drop). Below M9 the top has M8 straps every 12.5 um, M7 every 5.4 um and
+M6 every 2.7 um for each net. The partitions' supply pins are their M5
+straps, which the top's grid reaches from M6.
 
-Below M9, the routed top of commit 66a0322 has M8 straps 1.6 um wide every
-25 um, M7 every 10.8 um and M6 every 5.4 um for each net. The current flow
-doubles M6 to M8 (M6 every 2.7 um, M7 every 5.4 um, M8 every 12.5 um), which
-no routed top has yet. M9 is the same in both.
-
-.. list-table:: Supply current and static drop, layout of commit 66a0322
+.. list-table:: Supply current and static drop, release build
    :header-rows: 1
 
    * - figure
      - value
      - from
    * - engine power at TT, workload activity
-     - 307.6 mW, of which 300.0 mW in the partitions and memories
+     - 312.5 mW, of which 301.4 mW in the partitions and memories
      - top sign-off run
    * - current per rail at 0.7 V
-     - 439 mA, 23 mA per VDD strap on average
+     - 446 mA, 23 mA per VDD strap on average
      - the power above
-   * - largest current in one segment of the VDD grid
-     - 6.51 mA
-     - top sign-off run, IR analysis
-   * - current drawn by each partition
-     - slices 80.7 mA, project 79.6 mA
-     - ``make ir-spread`` of 2026-12-21
+   * - current drawn by each partition (VDD, sum over its V5 vias)
+     - slices 84.4 to 85.6 mA, project 81.2 mA
+     - ``make ir-spread``
    * - static drop of the top, partitions fed at their pin midpoints
-     - 4.17% (VDD), 3.48% (VSS), limit 2.5%
+     - 1.77% (VDD), 1.72% (VSS), limit 2.5%
      - top sign-off run
    * - static drop of top and partition together, current spread as in
        each partition's own run
-     - 4.78% (VDD, ``u_slice3``), 3.68% (VSS), limit 3%
-     - ``make ir-spread`` of 2026-12-21
-
-The drop is over its limit on this layout. The denser M6 to M8 grid of the
-current flow is the fix, and it is not yet measured.
+     - 1.68% (VDD, ``u_slice1``), 1.51% (VSS, ``u_slice0``), limit 3%
+     - ``make ir-spread``
+   * - the partitions' own drop
+     - slice 0.41%, project 0.21%, limit 0.5%
+     - their sign-off runs
 
 Port budgets
 ------------
@@ -366,11 +356,11 @@ Scan
 The engine has 42 chains of scan flops, all stitched in the layout. Each is
 shifted with ``scan_en`` at 1 and its own clock at 10 ns. Every stage is an
 ``SDFHx1`` whose only output is ``QN``, so a chain with an odd number of
-stages returns the bits inverted. The 6 flops of the reset synchronizers are
-not scan flops, and the 767 spare flops are on no chain.
+inverting stages returns the bits inverted. The flops of the reset
+synchronizers are not scan flops, and the spare flops are on no chain.
 
-.. list-table:: Scan chains, ``make scan-check`` of 2026-12-20 on the
-   routed netlists of the three layouts
+.. list-table:: Scan chains, ``make scan-check`` of the release build on
+   the routed netlists of the three layouts
    :header-rows: 1
 
    * - chains
@@ -401,20 +391,20 @@ not scan flops, and the 767 spare flops are on no chain.
    * - 36 to 39
      - the top's own flops
      - ``clk``
-     - 620
-     - as shifted in
+     - 671
+     - inverted
    * - 40
      - the top's own flops
      - ``clk``
-     - 616
-     - as shifted in
+     - 669
+     - inverted
    * - 41
      - the top's own flops
      - ``hclk``
      - 300
      - as shifted in
 
-That is 24,058 flops, the longest chain 620 flops against the limit of 700.
+That is 24,315 flops, the longest chain 671 flops against the limit of 700.
 The shift simulation flushed every chain with no mismatch in that run.
 
 Resets
@@ -475,34 +465,26 @@ them. Software tells them apart by the ``ID`` register.
 
 Software that compares the whole ``ID`` word with 0x49524530 rejects A1,
 which the customer must agree to (Fatwood-IRE specification, section Points
-for the customer). A1 has not been implemented, simulated or
-signed off.
+for the customer). A1 is simulated (``make bench-a1``) and built as an ECO
+at the slice and the project, but it is not signed off, and the top's ECO
+did not route in the release build (Release 1.0, the release note in doc/).
 
 What is open
 ------------
 
-The A0 layouts above are not signed off as a set. The slice's layout gives
-``SIGNOFF PASS`` in its whole run. The run whose parasitics the hand-off
-copies read the same inputs and says ``FAIL``, only because two rows of the
-pending list had nothing left under them. The project's layout gives
-``SIGNOFF OPEN`` and the top's ``SIGNOFF FAIL``. The slice and the project
-were being rebuilt while the hand-off ran, so their views will change. The
-items below are open, and each has a row with its figure in the sign-off's
-pending list.
+The A0 layouts above give ``SIGNOFF PASS`` at every level in their own
+runs, but the engine is not signed off as a whole: flat timing misses the
+plan on three rows, each in the sign-off's pending list with its figure
+and cause.
 
-* Project: clock slew at spare flops and at one long leaf, and data slew on
-  five scan hops. The fixes are committed and the project is being routed
-  again.
-* Top: five pins over the slew limit on long channel nets, setup -2.9 ps
-  from ``in_valid`` to the input stream's registers, and port skew of
-  59.1 ps against 44.6 ps at those registers.
-* IR drop over the limit, as given under Supply.
-* Flat timing: setup -61.0 ps between the top and the partitions, skew
-  197.2 ps over all levels and partition trees of 288 to 377 ps against
-  280 ps. The top's new tree and the views with wire delays are meant to
-  close these and are not yet routed.
-* Flat timing in ``shift`` does not time the 10,328 registers behind clock
-  gates, so shift is judged at each level alone.
-* The top's ``rtl`` check is undecided for 14 registers of the input stream,
-  and its ``levels`` check waits for a project that passes.
-* A1 views do not exist.
+* Setup -24.2 ps at SS on the scan-in paths into ``u_slice0`` and
+  ``u_slice1`` (the slice's hold buffers behind its scan inputs). The chip
+  sees this only as a shorter budget on those scan inputs in ``func``,
+  where scan is not used; ``shift`` passes.
+* Skew 118.4 ps over all levels at SS against 100 ps.
+* The project's own tree, 327.8 ps against 280 ps.
+
+Revision A1 is not signed off: the slice misses setup by 264.1 ps through
+its A1 gates (an A0 provision miss), the project by 6.1 ps, both change M1
+(new V1 pads outside the cells' pins), and the top's ECO did not route. The
+A1 hand-off views do not exist.

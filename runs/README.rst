@@ -747,6 +747,29 @@ the clock tree or routing. Pictures are in ``runs/pictures``, made by
      - 52.9%
      - SIGNOFF FAIL, 27 checks pass: frozen (M1), setup at the flag, record
 
+   * - 2026-12-22 release build, top of commit 5bbeb8a
+     - ``ire_top``
+     - routed, final ECO, on the partitions' routed views
+     - +12.2
+     - 0
+     - +8.0 (sign-off, FF)
+     - 0
+     - 0
+     - 3,505
+     - 81.4%
+     - SIGNOFF PASS, 29 checks
+   * - 2026-12-22 release build, top A1 ECO of commit e53bbfe
+     - ``ire_top``
+     - A1 ECO, routed in a window
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 40 after 20 passes
+     - 3,505
+     - 81.4%
+     - ECO FAIL, no database
+
 Records
 -------
 
@@ -768,3 +791,4 @@ Records
 * `2026-12-22, A1 ECO timing and the project's ECO <2026-12-22-a1-eco-timing.rst>`_
 * `2026-12-22, top A1 ECO <2026-12-22-a1-top.rst>`_
 * `2026-12-22, make signoff from a clean checkout <2026-12-22-make-signoff.rst>`_
+* `2026-12-22, release build of both revisions <2026-12-22-release-build.rst>`_
