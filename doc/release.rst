@@ -8,7 +8,8 @@ This note gives the state of its two revisions at the release commit, the
 sign-off verdict of each level and every item that stays open.
 
 Release 1.0 is not signed off. Every level of revision A0 gives
-``SIGNOFF PASS`` in its own whole run, but flat timing of the whole engine
+``SIGNOFF PASS`` in its own whole run and in ``signoff run --release``,
+but flat timing of the whole engine
 fails, so A0 is not signed off as a whole engine. Revision A1 fails its
 sign-off at the slice and the project, and the top's A1 ECO did not route,
 so the top has no A1. The release commit is the one that last changed this
@@ -54,7 +55,7 @@ Sign-off verdicts
    * - ``ire_top``
      - SIGNOFF PASS, 29 checks (setup +12.2 ps, hold +8.0 ps), on the
        partitions' routed views
-     - not ended when this note was written (started at 20:01 UTC, ``-j 4``)
+     - SIGNOFF PASS, 29 checks (82.4 min, ``-j 4``)
 
 The whole engine is also judged by the project's own checks, on the same
 layouts. ``make scan-check`` (42 chains, 24,315 flops, longest 671),

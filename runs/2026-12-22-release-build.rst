@@ -223,8 +223,8 @@ What this build did not do
   partitions and ``-j 4`` for the top, from a second clone at commits
   6703c33 to e6c8128): slice SIGNOFF PASS (31.3 min), project SIGNOFF PASS
   (42.1 min), slice A1 and project A1 SIGNOFF FAIL on ``frozen``, ``slack``
-  and ``record`` (37.1 and 49.1 min); the top's run had not ended when this
-  record was written; the top's A1 was not run. The first two partition
+  and ``record`` (37.1 and 49.1 min), top SIGNOFF PASS with 29 checks
+  (82.4 min); the top's A1 was not run. The first two partition
   release runs, started beside ``make signoff``, were stopped after the
   OOM stop and run again.
 * ``make handoff REV=A1`` was not run, since the top has no A1.
