@@ -65,11 +65,7 @@ switch $level {
       {tap:bank_conflict[2] eco:write_first_2}
       {tap:bank_conflict[3] eco:write_first_3}
     }
-    # A fresh router session finds no access point on this scan enable pin
-    # while its net keeps its A0 wires (DRT-1231), so the net is routed again.
-    set reroute_pins {
-      {u_window/g_slot\[1\].g_row\[2\].word\[19\]$_DFF_P_/SE}
-    }
+    set reroute_pins {}
     # The router found no route onto these pins through their A0 vias (cut
     # shorts with the V1 blockages after sixteen passes), so they are left
     # open: the drivers of bank_conflict[2] and [3], whose A0 loads moved,
@@ -119,12 +115,7 @@ switch $level {
     set moves {
       {tap:hrdata_d4 eco:hrdata_d4}
     }
-    # A fresh router session finds no access point on this scan enable pin
-    # while its net keeps its A0 wires (DRT-1231, top of commit 5bbeb8a), so
-    # the net is routed again.
-    set reroute_pins {
-      {u_residual/rs_data\[127\]$_DFF_P_/SE}
-    }
+    set reroute_pins {}
     # The route kept one cut short against the V1 blockages on this AO22
     # input, which takes u_ahb/_0846_ with its A0 via, from the fourth pass to
     # the twenty-first, so the pin is left open.
@@ -1258,28 +1249,43 @@ foreach net [$block getNets] {
 }
 
 # DETAILED ROUTE
-# One detailed route a session. A detailed_route that stops (DRT-1231)
-# leaves its violation markers in the router, and the next one in the same
-# session reports them again unchanged, though the wires there are clean.
-# The first ECO kept its 13 faults that way, even with every net rerouted.
-set_thread_count $::env(NUM_CORES)
+# The router rips up and moves wires of regular nets that it was not asked
+# to route (A0's clock trunks at the top, vias on pins of the project's
+# array), whatever their wire type or dont_touch. So the route runs in a
+# session of its own (eco_route.py) in which every other net with a wire in
+# the window is special, with its shapes as special wires, and only the
+# wires of the nets routed again come back from it. One detailed route a
+# session, too: a detailed_route that stops (DRT-1231) leaves its markers in
+# the router, and the next one in the same session reports them again.
 set drt_log [file rootname $::env(ECO_REPORT)].drt.log
 set drc_report [file rootname $::env(ECO_REPORT)].drc.rpt
-file delete -force $drc_report
+set route_in [file rootname $::env(ECO_REPORT)].route_in.odb
+set route_out [file rootname $::env(ECO_REPORT)].route_out.odb
+set route_nets [file rootname $::env(ECO_REPORT)].route_nets.txt
+file delete -force $drc_report $drt_log $route_out
+write_db $route_in
+set handle [open $route_nets w]
+foreach net $touched {
+  puts $handle [$net getName]
+}
+close $handle
 set start [clock seconds]
-utl::teeFileBegin $drt_log
+set openroad [expr { [info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad" }]
 # The access points that A0's route stored in the database serve again, in
 # place of five minutes of pin access.
 set failed [catch {
-  detailed_route -no_pin_access -droute_end_iter 20 -or_seed 42 -verbose 1 -output_drc $drc_report \
-    -drc_report_iter_step 4
+  exec env ROUTE_IN=$route_in ROUTE_OUT=$route_out ROUTE_NETS=$route_nets ROUTE_THREADS=$::env(NUM_CORES) \
+    ROUTE_LOG=$drt_log ROUTE_DRC=$drc_report \
+    $openroad -python -no_init -exit [file join [file dirname [info script]] eco_route.py] >@ stdout 2>@ stderr
 } message]
-utl::teeFileEnd
-set handle [open $drt_log r]
-set text [read $handle]
-close $handle
+set text ""
+if { [file exists $drt_log] } {
+  set handle [open $drt_log r]
+  set text [read $handle]
+  close $handle
+}
 set seconds [expr { [clock seconds] - $start }]
-if { $failed } {
+if { $failed || ![file exists $route_out] } {
   if { [regexp {DRT-1231\] Pin (\S+) does not have access point} $text - pin_name] } {
     note "ECO FAIL no access point on $pin_name: add the pin to the reroute_pins of $level"
   } else {
@@ -1287,6 +1293,27 @@ if { $failed } {
   }
   exit 1
 }
+
+# WIRES OF THE ROUTE
+set routed_db [odb::dbDatabase_create]
+odb::read_db $routed_db $route_out
+set routed_block [[$routed_db getChip] getBlock]
+foreach net $touched {
+  set other [$routed_block findNet [$net getName]]
+  set pieces {}
+  foreach piece [wire_pieces $other] {
+    set piece [local_piece $piece]
+    if { [lindex $piece 0] == "via" && [lindex $piece 7] == "NULL" } {
+      note "ECO FAIL the route of [plain [$net getName]] uses a via that A0's database does not hold"
+      exit 1
+    }
+    lappend pieces $piece
+  }
+  wire_write $net $pieces
+}
+odb::dbDatabase_destroy $routed_db
+file delete -force $route_in $route_out
+
 set counts {}
 foreach {- count} [regexp -all -inline {Number of violations = ([0-9]+)} $text] {
   lappend counts $count
