@@ -527,10 +527,12 @@ switch $level {
     set functions {
       {saturation_or "either clamp condition, below_low or above_high (kept nets): NOR2 of the two, giving the saturation low-active"
         {NOR2} {{below_low 1} {above_high 1}} {} ""}
-      {saturation_event "saturation of a channel below Cout while a drain is outstanding: AO22 as AND of s4_valid and s4_tag[0], AO22 as AND of the in_flight QN pins, NOR2 of that with the saturation, NAND2 of both"
-        {AO22 AO22 NOR2 NAND2} {{s4_valid 1} {s4_keep 1} {in_flight_qn[0] 1} {in_flight_qn[1] 1}} {saturation_or} ""}
-      {sticky_flag "flag flop on clk: NAND2 of its QN and the event, NAND2 with rst_n_q, NOR2 with block_start_q into D, so the clear wins"
-        {NAND2 NAND2 NOR2 SDFH} {{block_start_q 1} {rst_n_q 1}} {saturation_event} clk}
+      {saturation_enable "every term of a saturation but the clamp, low-active: AO22 as AND of s4_valid and s4_tag[0], AO22 as AND of the next with rst_n_q, AOI22 of the in_flight QN pins and block_start_q (in_flight != 0 without a block start), NAND2 of both ANDs"
+        {AO22 AO22 AOI22 NAND2} {{s4_valid 1} {s4_keep 1} {in_flight_qn[0] 1} {in_flight_qn[1] 1} {block_start_q 1} {rst_n_q 1}} {saturation_or} ""}
+      {flag_hold "the flag kept without a saturation, low-active: NOR2 of its QN and block_start_q, NAND2 with rst_n_q"
+        {NOR2 NAND2} {{block_start_q 1} {rst_n_q 1}} {saturation_or} ""}
+      {sticky_flag "flag flop on clk behind an AOI22 of the hold, the enable and the saturation, so the clear wins; bound to the clamp nets, whose path ends at its D"
+        {AOI22 SDFH} {{below_low 1} {above_high 1}} {saturation_or saturation_enable flag_hold} clk}
       {st_spare_driver "inverter from the flag's QN onto st_spare, in place of the tie-low cell"
         {INV} {{st_spare 1}} {sticky_flag} ""}
     }

@@ -84,16 +84,21 @@ switch $level {
   ire_project {
     # saturation = s4_valid & s4_tag[0] & (below_low | above_high) & (in_flight != 0)
     # flag <= (flag | saturation) & rst_n_q & !block_start_q, read on st_spare
+    # The clamp condition settles last (above_high at 1,012.7 ps at SS), so
+    # every other term is ready before it and the clamp passes two gates:
+    # enable = s4_valid & s4_tag[0] & (in_flight != 0) & rst_n_q & !block_start_q
+    # hold = flag & rst_n_q & !block_start_q
+    # flag_next = hold | (enable & !no_saturation), an AOI22 of !hold, !enable and no_saturation
     set gates {
       {saturation_or 0 {A tap:below_low B tap:above_high} eco:no_saturation}
-      {saturation_event 0 {A1 tap:s4_valid A2 tap:s4_keep} eco:valid_kept}
-      {saturation_event 1 {A1 tap:in_flight_qn[0] A2 tap:in_flight_qn[1]} eco:none_in_flight}
-      {saturation_event 2 {A eco:no_saturation B eco:none_in_flight} eco:saturating_drain}
-      {saturation_event 3 {A eco:valid_kept B eco:saturating_drain} eco:no_saturation_event}
-      {sticky_flag 0 {A eco:flag_qn B eco:no_saturation_event} eco:flag_or_event}
-      {sticky_flag 1 {A eco:flag_or_event B tap:rst_n_q} eco:flag_cleared_n}
-      {sticky_flag 2 {A eco:flag_cleared_n B tap:block_start_q} eco:flag_next}
-      {sticky_flag 3 {D eco:flag_next} eco:flag_qn}
+      {saturation_enable 0 {A1 tap:s4_valid A2 tap:s4_keep} eco:valid_kept}
+      {saturation_enable 1 {A1 eco:draining A2 tap:rst_n_q} eco:draining_run}
+      {saturation_enable 2 {A1 tap:in_flight_qn[0] A2 tap:in_flight_qn[1] B1 tap:block_start_q B2 tap:block_start_q} eco:draining}
+      {saturation_enable 3 {A eco:valid_kept B eco:draining_run} eco:no_saturation_enable}
+      {flag_hold 0 {A eco:flag_qn B tap:block_start_q} eco:flag_staying}
+      {flag_hold 1 {A eco:flag_staying B tap:rst_n_q} eco:no_flag_hold}
+      {sticky_flag 0 {A1 eco:no_flag_hold A2 eco:no_saturation_enable B1 eco:no_flag_hold B2 eco:no_saturation} eco:flag_next}
+      {sticky_flag 1 {D eco:flag_next} eco:flag_qn}
       {st_spare_driver 0 {A eco:flag_qn} tap:st_spare}
     }
     set moves {}
