@@ -11,7 +11,7 @@ PYTHON ?= python3
 # side (12 + 3 threads), then the slice's floorplan and global placement
 # (8 threads) beside the early checks of the other two levels, then the
 # checks on the slice.
-test: ci-check model-test bench xcheck xcheck-bad a1-designs
+test: ci-check model-test bench xcheck xcheck-bad a1-designs a1-recipe a1-recipe-bad
 	$(MAKE) --no-print-directory -O -j4 function ci-netlist-ire_slice ci-netlist-ire_project ci-netlist-ire_top
 	$(MAKE) --no-print-directory -O -j3 ci-flow early-ire_project early-ire_top
 	$(MAKE) --no-print-directory early-ire_slice check-floorplan check-floorplan-bad scan-demo scan-check-bad
@@ -169,6 +169,33 @@ a1-map:
 	  grep -E "^(PASS|FAIL) " build/a1_map/$$level.txt || { tail -n 5 build/a1_map/$$level.log; status=1; }; \
 	done; \
 	exit $$status
+
+# REVISION A1 RECIPE
+# The project's A1 gates as eco_a1.tcl wires them, on the spare kinds that
+# a1_map.tcl gives their functions, with the cells' Liberty functions, in
+# all 512 cases against the saturation flag of the specification. The
+# clamp condition may enter at most two gates before the flag's D.
+.PHONY: a1-recipe a1-recipe-bad
+
+a1-recipe:
+	$(PYTHON) scripts/a1_recipe.py
+
+# It must fail on a copy of the recipe whose final AOI22 reads the enable in
+# place of the hold on B1.
+a1-recipe-bad:
+	rm -rf build/a1_recipe_bad && mkdir -p build/a1_recipe_bad
+	sed '/^      {sticky_flag 0 /s/B1 eco:no_flag_hold/B1 eco:no_saturation_enable/' \
+	  flow/scripts/eco_a1.tcl > build/a1_recipe_bad/eco_a1.tcl
+	@if cmp -s flow/scripts/eco_a1.tcl build/a1_recipe_bad/eco_a1.tcl; then \
+	  echo "FAIL the bad copy still reads the hold on B1 of the final AOI22"; exit 1; fi
+	@if $(PYTHON) scripts/a1_recipe.py --recipe build/a1_recipe_bad/eco_a1.tcl > build/a1_recipe_bad/log 2>&1; then \
+	  cat build/a1_recipe_bad/log; echo "FAIL the recipe check passed a wrong final AOI22"; exit 1; \
+	elif ! grep -q '^MISMATCH ' build/a1_recipe_bad/log; then \
+	  cat build/a1_recipe_bad/log; echo "FAIL the recipe check failed, but not on a mismatch"; exit 1; \
+	else \
+	  grep -m 3 '^MISMATCH ' build/a1_recipe_bad/log; grep '^FAIL ' build/a1_recipe_bad/log; \
+	  echo "PASS the recipe check fails a wrong final AOI22"; \
+	fi
 
 # REVISION A1 ECO
 # Each level's A1 database from A0's routed one (scripts/eco_a1.sh), written
