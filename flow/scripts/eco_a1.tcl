@@ -123,9 +123,10 @@ switch $level {
     set reroute_pins {}
     # The route kept one cut short against the V1 blockages on this AO22
     # input, which takes u_ahb/_0846_ with its A0 via, from the fourth pass to
-    # the twenty-first, so the pin is left open.
+    # the twenty-first, so the pin is left open. It is named by its function,
+    # since the spare's name follows A0's build.
     set open_pins {
-      spare_8_ao22x1_5/B2
+      {status_bit4 2 B2}
     }
   }
   default {
@@ -995,7 +996,14 @@ foreach pin_name $reroute_pins {
   touch $net
   lappend rerouted $net
 }
-set open_iterms [lmap pin_name $open_pins { find_pin $pin_name }]
+set open_iterms {}
+foreach pin_name $open_pins {
+  if { [llength $pin_name] == 3 } {
+    lassign $pin_name function index pin
+    set pin_name "[[lindex [dict get $::a1_chosen $function] $index] getName]/$pin"
+  }
+  lappend open_iterms [find_pin $pin_name]
+}
 
 # A pin that moves to another net takes its A0 via along, so that the router
 # finds it there and the via stays where A0 has it.
