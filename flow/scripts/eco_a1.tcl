@@ -42,6 +42,7 @@ if { [llength $::failures] > 0 } {
 # net, so an AO22 with B1 and B2 left there is an AND of A1 and A2.
 switch $level {
   ire_slice {
+    set held_route 0
     # read_first = |bank_conflict & (window_columns < 2)
     # write_first[n] = bank_conflict[n] & (window_columns >= 2)
     # fill_wait (A1) = fill_wait (A0, the tile slot wait) | read_first
@@ -65,7 +66,11 @@ switch $level {
       {tap:bank_conflict[2] eco:write_first_2}
       {tap:bank_conflict[3] eco:write_first_3}
     }
-    set reroute_pins {}
+    # A fresh router session finds no access point on this scan enable pin
+    # while its net keeps its A0 wires (DRT-1231), so the net is routed again.
+    set reroute_pins {
+      {u_window/g_slot\[1\].g_row\[2\].word\[19\]$_DFF_P_/SE}
+    }
     # The router found no route onto these pins through their A0 vias (cut
     # shorts with the V1 blockages after sixteen passes), so they are left
     # open: the drivers of bank_conflict[2] and [3], whose A0 loads moved,
@@ -78,6 +83,7 @@ switch $level {
     }
   }
   ire_project {
+    set held_route 0
     # saturation = s4_valid & s4_tag[0] & (below_low | above_high) & (in_flight != 0)
     # flag <= (flag | saturation) & rst_n_q & !block_start_q, read on st_spare
     # The clamp condition settles last (above_high at 1,012.7 ps at SS), so
@@ -106,6 +112,7 @@ switch $level {
     }
   }
   ire_top {
+    set held_route 1
     # saturated_sync: st_spare through two flops on hclk
     # hrdata_q[4].D = D (A0) | (!read_blocked & status_select & saturated_sync & core_ready)
     # The scan flops have QN alone, so the first stage holds the flag inverted
@@ -1262,35 +1269,53 @@ foreach net [$block getNets] {
 }
 
 # DETAILED ROUTE
-# The router rips up and moves wires of regular nets that it was not asked
-# to route (A0's clock trunks at the top, vias on pins of the project's
-# array), whatever their wire type or dont_touch. So the route runs in a
-# session of its own (eco_route.py) in which every other net with a wire in
-# the window is special, with its shapes as special wires, and only the
-# wires of the nets routed again come back from it. One detailed route a
-# session, too: a detailed_route that stops (DRT-1231) leaves its markers in
-# the router, and the next one in the same session reports them again.
-set drt_log [file rootname $::env(ECO_REPORT)].drt.log
-set drc_report [file rootname $::env(ECO_REPORT)].drc.rpt
-set route_in [file rootname $::env(ECO_REPORT)].route_in.odb
-set route_out [file rootname $::env(ECO_REPORT)].route_out.odb
-set route_nets [file rootname $::env(ECO_REPORT)].route_nets.txt
-file delete -force $drc_report $drt_log $route_out
-write_db $route_in
-set handle [open $route_nets w]
-foreach net $touched {
-  puts $handle [$net getName]
-}
-close $handle
-set start [clock seconds]
-set openroad [expr { [info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad" }]
+# One detailed route a session. A detailed_route that stops (DRT-1231)
+# leaves its violation markers in the router, and the next one in the same
+# session reports them again unchanged, though the wires there are clean.
 # The access points that A0's route stored in the database serve again, in
 # place of five minutes of pin access.
-set failed [catch {
-  exec env ROUTE_IN=$route_in ROUTE_OUT=$route_out ROUTE_NETS=$route_nets ROUTE_THREADS=$::env(NUM_CORES) \
-    ROUTE_LOG=$drt_log ROUTE_DRC=$drc_report \
-    $openroad -python -no_init -exit [file join [file dirname [info script]] eco_route.py] >@ stdout 2>@ stderr
-} message]
+set drt_log [file rootname $::env(ECO_REPORT)].drt.log
+set drc_report [file rootname $::env(ECO_REPORT)].drc.rpt
+file delete -force $drc_report $drt_log
+set start [clock seconds]
+if { $held_route } {
+  # At the top the router also tore up and moved wires of nets that it was
+  # not asked to route (A0's clock trunks beside the st_spare route) and
+  # did not converge. There the route runs in a session of its own
+  # (eco_route.py) in which every other net with a wire in the window is
+  # special, with its shapes as special wires, and only the wires of the
+  # nets routed again come back from it. The router keeps no corner spacing
+  # to special wires (three Corner_Spacing faults on M2 and M3 of the slice
+  # in sign-off's rule check), so the partitions route in this session.
+  set route_in [file rootname $::env(ECO_REPORT)].route_in.odb
+  set route_out [file rootname $::env(ECO_REPORT)].route_out.odb
+  set route_nets [file rootname $::env(ECO_REPORT)].route_nets.txt
+  file delete -force $route_out
+  write_db $route_in
+  set handle [open $route_nets w]
+  foreach net $touched {
+    puts $handle [$net getName]
+  }
+  close $handle
+  set openroad [expr { [info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad" }]
+  set failed [catch {
+    exec env ROUTE_IN=$route_in ROUTE_OUT=$route_out ROUTE_NETS=$route_nets ROUTE_THREADS=$::env(NUM_CORES) \
+      ROUTE_LOG=$drt_log ROUTE_DRC=$drc_report \
+      $openroad -python -no_init -exit [file join [file dirname [info script]] eco_route.py] >@ stdout 2>@ stderr
+  } message]
+  if { !$failed && ![file exists $route_out] } {
+    set failed 1
+    set message "no $route_out"
+  }
+} else {
+  set_thread_count $::env(NUM_CORES)
+  utl::teeFileBegin $drt_log
+  set failed [catch {
+    detailed_route -no_pin_access -droute_end_iter 20 -or_seed 42 -verbose 1 -output_drc $drc_report \
+      -drc_report_iter_step 4
+  } message]
+  utl::teeFileEnd
+}
 set text ""
 if { [file exists $drt_log] } {
   set handle [open $drt_log r]
@@ -1298,7 +1323,7 @@ if { [file exists $drt_log] } {
   close $handle
 }
 set seconds [expr { [clock seconds] - $start }]
-if { $failed || ![file exists $route_out] } {
+if { $failed } {
   if { [regexp {DRT-1231\] Pin (\S+) does not have access point} $text - pin_name] } {
     note "ECO FAIL no access point on $pin_name: add the pin to the reroute_pins of $level"
   } else {
@@ -1307,25 +1332,26 @@ if { $failed || ![file exists $route_out] } {
   exit 1
 }
 
-# WIRES OF THE ROUTE
-set routed_db [odb::dbDatabase_create]
-odb::read_db $routed_db $route_out
-set routed_block [[$routed_db getChip] getBlock]
-foreach net $touched {
-  set other [$routed_block findNet [$net getName]]
-  set pieces {}
-  foreach piece [wire_pieces $other] {
-    set piece [local_piece $piece]
-    if { [lindex $piece 0] == "via" && [lindex $piece 7] == "NULL" } {
-      note "ECO FAIL the route of [plain [$net getName]] uses a via that A0's database does not hold"
-      exit 1
+if { $held_route } {
+  set routed_db [odb::dbDatabase_create]
+  odb::read_db $routed_db $route_out
+  set routed_block [[$routed_db getChip] getBlock]
+  foreach net $touched {
+    set other [$routed_block findNet [$net getName]]
+    set pieces {}
+    foreach piece [wire_pieces $other] {
+      set piece [local_piece $piece]
+      if { [lindex $piece 0] == "via" && [lindex $piece 7] == "NULL" } {
+        note "ECO FAIL the route of [plain [$net getName]] uses a via that A0's database does not hold"
+        exit 1
+      }
+      lappend pieces $piece
     }
-    lappend pieces $piece
+    wire_write $net $pieces
   }
-  wire_write $net $pieces
+  odb::dbDatabase_destroy $routed_db
+  file delete -force $route_in $route_out
 }
-odb::dbDatabase_destroy $routed_db
-file delete -force $route_in $route_out
 
 set counts {}
 foreach {- count} [regexp -all -inline {Number of violations = ([0-9]+)} $text] {
