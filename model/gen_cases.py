@@ -35,6 +35,8 @@ CASES = {
                      lo_p=-120, hi_p=110),
     'bad_shape': dict(seed=1108, cin=12, ce=32, width=8, height=8,
                       zp_in=3, zp_e=-5, zp_d=6, zp_out=-1),
+    'unit_scale': dict(seed=1109, cin=32, ce=32, width=8, height=8,
+                       zp_in=4, zp_e=-8, zp_d=3, zp_out=5),
 }
 
 
@@ -68,6 +70,23 @@ def fit_project(block, channels, span=FIT_SPAN):
         mult = max(min((span << shift) // peak, 0xFFFF), 1)
         block.Mp[o] = mult
         block.Sp[o] = shift
+    return block
+
+
+def unit_scale(block, seed):
+    # Every output channel passes its residual alone at Mp = 1, Sp = 0 and
+    # rm = 1, so v = x - zp_in + bp + zp_out. The other cases scale their
+    # accumulators by about 2^-20, where a low bias bit shows only by chance.
+    # Even channels take odd biases and odd channels even ones.
+    rng = np.random.default_rng(seed)
+    bias = rng.integers(-10, 11, block.cout)
+    bias[0::2] |= 1
+    bias[1::2] &= ~1
+    block.wp = np.zeros_like(block.wp)
+    block.rm = np.ones(block.cout, dtype=np.int64)
+    block.bp = bias
+    block.Mp = np.ones(block.cout, dtype=np.int64)
+    block.Sp = np.zeros(block.cout, dtype=np.int64)
     return block
 
 
@@ -129,8 +148,12 @@ def build_block(name):
     if name in A1_CASES:
         return a1_block(name)
     settings = dict(CASES[name])
-    return ire_model.random_block(settings.pop('seed'), settings.pop('cin'), settings.pop('ce'),
-                                  settings.pop('width'), settings.pop('height'), **settings)
+    seed = settings.pop('seed')
+    block = ire_model.random_block(seed, settings.pop('cin'), settings.pop('ce'),
+                                   settings.pop('width'), settings.pop('height'), **settings)
+    if name == 'unit_scale':
+        block = unit_scale(block, seed)
+    return block
 
 
 def hex_lines(values, digits):

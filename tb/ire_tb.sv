@@ -2194,8 +2194,9 @@ module ire_tb;
         Sequence::add_case("ce64");
         Sequence::add_case("c16_ce32");
         Sequence::add_case("c32_ce32");
+        Sequence::add_case("unit_scale");
         Sequence::startup();
-        for (int slot = 0; slot < 5; slot++) begin
+        for (int slot = 0; slot < 6; slot++) begin
           Sequence::run_block(slot);
         end
       end
