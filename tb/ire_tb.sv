@@ -13,6 +13,7 @@ module ire_tb;
   localparam int  MAX_BLOCKS     = 8;
   localparam int  WATCHDOG_CYCLES = 40000;
   localparam int  RUN_CYCLES_MAX = 600000;
+  localparam int  START_READY_EDGES = 13;
 
   localparam logic [11:0] ID_ADDR         = 12'h000;
   localparam logic [11:0] CTRL_ADDR       = 12'h004;
@@ -545,6 +546,7 @@ module ire_tb;
   logic        response_error [QUEUE_DEPTH];
   realtime     address_time [QUEUE_DEPTH];    // edge that took the address phase
   realtime     end_time [QUEUE_DEPTH];        // edge that ended the data phase
+  longint      end_cycle [QUEUE_DEPTH];       // clk edges before that edge
   int          request_count;
   int          request_done;
   int          last_request;
@@ -620,6 +622,7 @@ module ire_tb;
       ahb_transfers++;
       response_error[slot] = error;
       end_time[slot] = $realtime;
+      end_cycle[slot] = clk_cycle;
       if (engine_state != STATE_RAW && !request_any[slot] && error != request_error[slot]) begin
         fail({describe(slot), error ? " got ERROR, expected OKAY" : " got OKAY, expected ERROR"});
       end
@@ -968,6 +971,30 @@ module ire_tb;
                tile_count, expected_status, clk_cycle - start_cycle);
     endtask
 
+    // The START toggle reaches the core on the second clk edge after the
+    // data phase, the copy and the shape check take one edge each, and the
+    // seven settling cycles end with the block start on edge 11. in_ready
+    // opens two edges later. Counting from the hclk edge holds at any phase
+    // of the two clocks, because they never share an edge.
+    static task check_start_latency(input int slot, input int start_request);
+      longint edges;
+      if (!shape_valid(case_shape[slot])) begin
+        return;
+      end
+      do begin
+        @(posedge clk);
+        #0.05;
+        edges = clk_cycle - end_cycle[start_request % QUEUE_DEPTH];
+      end while (!in_ready && edges <= START_READY_EDGES);
+      if (!in_ready) begin
+        fail($sformatf("in_ready was still low on clk edge %0d after the START's data phase ended, expected it from edge %0d",
+                       edges, START_READY_EDGES));
+      end else if (edges != START_READY_EDGES) begin
+        fail($sformatf("in_ready first rose on clk edge %0d after the START's data phase ended, expected edge %0d",
+                       edges, START_READY_EDGES));
+      end
+    endtask
+
     static task run_block(input int slot);
       int start_request;
       program_config(slot);
@@ -975,6 +1002,7 @@ module ire_tb;
       start_block(slot);
       start_request = last_request;
       open_streams(slot, start_request);
+      check_start_latency(slot, start_request);
       check_started();
       finish_block(slot, 0.0, 0.0);
     endtask
