@@ -14,6 +14,7 @@ module ire_tb;
   localparam int  WATCHDOG_CYCLES = 40000;
   localparam int  RUN_CYCLES_MAX = 600000;
   localparam int  START_READY_EDGES = 13;
+  localparam int  WORKLOAD_CYCLES = 100350;
 
   localparam logic [11:0] ID_ADDR         = 12'h000;
   localparam logic [11:0] CTRL_ADDR       = 12'h004;
@@ -180,6 +181,8 @@ module ire_tb;
   int       results_compared;
   longint   clk_cycle;
   longint   tile_first_cycle [TILE_DEPTH];
+  longint   last_beat_cycle;     // clk edges before the last result beat taken
+  longint   block_cycles;        // START to the last result beat, of the last run_block
   realtime  tile_done_time [TILE_DEPTH];
   int       idle_cycles;
   logic     irq_low_check;
@@ -409,6 +412,7 @@ module ire_tb;
           end
           sink_index <= sink_index + 1;
           results_compared <= results_compared + 1;
+          last_beat_cycle <= clk_cycle;
         end
       end
     end
@@ -997,14 +1001,17 @@ module ire_tb;
 
     static task run_block(input int slot);
       int start_request;
+      longint start_cycle;
       program_config(slot);
       ahb_write(IRQ_ENABLE_ADDR, BLOCK_DONE);
       start_block(slot);
       start_request = last_request;
       open_streams(slot, start_request);
+      start_cycle = end_cycle[start_request % QUEUE_DEPTH];
       check_start_latency(slot, start_request);
       check_started();
       finish_block(slot, 0.0, 0.0);
+      block_cycles = last_beat_cycle - start_cycle;
     endtask
 
     // Jump the streams to another block after a core reset
@@ -1140,6 +1147,15 @@ module ire_tb;
       first_row = tile_first_cycle[case_out_offset[0] / 64 + case_width_tiles[0]];
       second_row = tile_first_cycle[case_out_offset[0] / 64 + 2 * case_width_tiles[0]];
       $display("FIGURE tile_cycles %0d", (second_row - first_row + width_tiles - 1) / width_tiles);
+
+      // The block's count is exact with both streams open. It moves with one
+      // cycle more or less at a depthwise row start, which neither the
+      // results nor the tile period show.
+      if (block_cycles != longint'(WORKLOAD_CYCLES)) begin
+        fail($sformatf("the workload block took %0d clk cycles from its START to its last result beat, expected %0d",
+                       block_cycles, WORKLOAD_CYCLES));
+      end
+      $display("ire_tb: %0d clk cycles from START to the last result beat", block_cycles);
     endtask
 
     // The source leaves gaps of 0 to 3 cycles after the beats in a fixed
@@ -2175,6 +2191,8 @@ module ire_tb;
     ready_before = 1'b0;
     results_compared = 0;
     clk_cycle = 0;
+    last_beat_cycle = 0;
+    block_cycles = 0;
     idle_cycles = 0;
     irq_low_check = 1'b0;
     reset_edges = 0;
