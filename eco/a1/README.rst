@@ -25,8 +25,8 @@ still rebuilds the A0 databases.
    * - ``tb.patch``
      - ``ire_tb``, ``ire_ahb_tb``, ``ire_project_tb``, ``ire_slice_tb``,
        ``project_vectors.py``
-     - the A0 checks of ``ID`` and ``STATUS`` bit 4 changed for A1, and the
-       A1 directed tests
+     - the A0 checks of ``ID``, ``STATUS`` bit 4 and the workload block's
+       cycle count changed for A1, and the A1 directed tests
    * - ``bench.patch``
      - ``design.json``
      - the A1 runs of the top-level testbench
