@@ -165,7 +165,10 @@ the project starts then. Counted from the start of depthwise::
 The workload run of the testbench feeds a 32-128-32 block with ``out_ready``
 held high and prints ``FIGURE tile_cycles N``, the cycles between the first
 result beats of two consecutive tile rows divided by the tiles in a row. It
-must not exceed 11,300.
+must not exceed 11,300. The run also fails unless the block takes exactly
+100,350 ``clk`` cycles from the START's data phase to its last result beat
+(100,364 in A1), because a cycle lost at each depthwise row start moves that
+count but neither the results nor the tile period.
 
 Expand lanes
 ~~~~~~~~~~~~
@@ -299,6 +302,11 @@ specification, section Resets. The structure behind it is as follows.
   shadow registers. Status levels return through two-flop synchronizers, the
   tile-done and block-done events return as toggles, and ``irq`` is
   registered on ``hclk``.
+* The copy is made on the third ``clk`` edge after the ``hclk`` edge that
+  ends the START's data phase, the shape check takes one more edge, and
+  seven settling cycles end with the block start on edge 11. ``in_ready``
+  first rises on edge 13. The two clocks never share an edge in simulation,
+  so the testbench checks that count for every block it starts.
 * Synchronizer flops carry no reset. An event toggle is cleared only while
   both domains are in reset, and a receiving edge flop in reset follows its
   synchronizer. A toggle cleared near the end of an overlap of the two
