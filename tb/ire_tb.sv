@@ -13,6 +13,8 @@ module ire_tb;
   localparam int  MAX_BLOCKS     = 8;
   localparam int  WATCHDOG_CYCLES = 40000;
   localparam int  RUN_CYCLES_MAX = 600000;
+  localparam int  START_READY_EDGES = 13;
+  localparam int  WORKLOAD_CYCLES = 100350;
 
   localparam logic [11:0] ID_ADDR         = 12'h000;
   localparam logic [11:0] CTRL_ADDR       = 12'h004;
@@ -179,6 +181,8 @@ module ire_tb;
   int       results_compared;
   longint   clk_cycle;
   longint   tile_first_cycle [TILE_DEPTH];
+  longint   last_beat_cycle;     // clk edges before the last result beat taken
+  longint   block_cycles;        // START to the last result beat, of the last run_block
   realtime  tile_done_time [TILE_DEPTH];
   int       idle_cycles;
   logic     irq_low_check;
@@ -408,6 +412,7 @@ module ire_tb;
           end
           sink_index <= sink_index + 1;
           results_compared <= results_compared + 1;
+          last_beat_cycle <= clk_cycle;
         end
       end
     end
@@ -545,6 +550,7 @@ module ire_tb;
   logic        response_error [QUEUE_DEPTH];
   realtime     address_time [QUEUE_DEPTH];    // edge that took the address phase
   realtime     end_time [QUEUE_DEPTH];        // edge that ended the data phase
+  longint      end_cycle [QUEUE_DEPTH];       // clk edges before that edge
   int          request_count;
   int          request_done;
   int          last_request;
@@ -620,6 +626,7 @@ module ire_tb;
       ahb_transfers++;
       response_error[slot] = error;
       end_time[slot] = $realtime;
+      end_cycle[slot] = clk_cycle;
       if (engine_state != STATE_RAW && !request_any[slot] && error != request_error[slot]) begin
         fail({describe(slot), error ? " got ERROR, expected OKAY" : " got OKAY, expected ERROR"});
       end
@@ -968,15 +975,43 @@ module ire_tb;
                tile_count, expected_status, clk_cycle - start_cycle);
     endtask
 
+    // The START toggle reaches the core on the second clk edge after the
+    // data phase, the copy and the shape check take one edge each, and the
+    // seven settling cycles end with the block start on edge 11. in_ready
+    // opens two edges later. Counting from the hclk edge holds at any phase
+    // of the two clocks, because they never share an edge.
+    static task check_start_latency(input int slot, input int start_request);
+      longint edges;
+      if (!shape_valid(case_shape[slot])) begin
+        return;
+      end
+      do begin
+        @(posedge clk);
+        #0.05;
+        edges = clk_cycle - end_cycle[start_request % QUEUE_DEPTH];
+      end while (!in_ready && edges <= START_READY_EDGES);
+      if (!in_ready) begin
+        fail($sformatf("in_ready was still low on clk edge %0d after the START's data phase ended, expected it from edge %0d",
+                       edges, START_READY_EDGES));
+      end else if (edges != START_READY_EDGES) begin
+        fail($sformatf("in_ready first rose on clk edge %0d after the START's data phase ended, expected edge %0d",
+                       edges, START_READY_EDGES));
+      end
+    endtask
+
     static task run_block(input int slot);
       int start_request;
+      longint start_cycle;
       program_config(slot);
       ahb_write(IRQ_ENABLE_ADDR, BLOCK_DONE);
       start_block(slot);
       start_request = last_request;
       open_streams(slot, start_request);
+      start_cycle = end_cycle[start_request % QUEUE_DEPTH];
+      check_start_latency(slot, start_request);
       check_started();
       finish_block(slot, 0.0, 0.0);
+      block_cycles = last_beat_cycle - start_cycle;
     endtask
 
     // Jump the streams to another block after a core reset
@@ -1112,6 +1147,15 @@ module ire_tb;
       first_row = tile_first_cycle[case_out_offset[0] / 64 + case_width_tiles[0]];
       second_row = tile_first_cycle[case_out_offset[0] / 64 + 2 * case_width_tiles[0]];
       $display("FIGURE tile_cycles %0d", (second_row - first_row + width_tiles - 1) / width_tiles);
+
+      // The block's count is exact with both streams open. It moves with one
+      // cycle more or less at a depthwise row start, which neither the
+      // results nor the tile period show.
+      if (block_cycles != longint'(WORKLOAD_CYCLES)) begin
+        fail($sformatf("the workload block took %0d clk cycles from its START to its last result beat, expected %0d",
+                       block_cycles, WORKLOAD_CYCLES));
+      end
+      $display("ire_tb: %0d clk cycles from START to the last result beat", block_cycles);
     endtask
 
     // The source leaves gaps of 0 to 3 cycles after the beats in a fixed
@@ -2147,6 +2191,8 @@ module ire_tb;
     ready_before = 1'b0;
     results_compared = 0;
     clk_cycle = 0;
+    last_beat_cycle = 0;
+    block_cycles = 0;
     idle_cycles = 0;
     irq_low_check = 1'b0;
     reset_edges = 0;
@@ -2194,8 +2240,9 @@ module ire_tb;
         Sequence::add_case("ce64");
         Sequence::add_case("c16_ce32");
         Sequence::add_case("c32_ce32");
+        Sequence::add_case("unit_scale");
         Sequence::startup();
-        for (int slot = 0; slot < 5; slot++) begin
+        for (int slot = 0; slot < 6; slot++) begin
           Sequence::run_block(slot);
         end
       end
