@@ -18,13 +18,13 @@ ire_project_a1,core_area_um2,29749.1
 ire_project_a1,die_area_um2,30544
 ire_project_a1,excepted_endpoints,0
 ire_project_a1,exceptions,2
-ire_project_a1,hold_slack_ns,0.002243
+ire_project_a1,hold_slack_ns,0.002244
 ire_project_a1,period_ns,0.8928
-ire_project_a1,power_mw,56.0145
-ire_project_a1,setup_slack_ns,-0.006137
+ire_project_a1,power_mw,56.0128
+ire_project_a1,setup_slack_ns,0.02722
 ire_project_a1,synth_cells,61580
 ire_project_a1,timed_endpoints,29142
-ire_project_a1,wire_length_um,329115
+ire_project_a1,wire_length_um,329136
 ire_slice,bench_tile_cycles,10005
 ire_slice,cell_area_um2,5950.74
 ire_slice,core_area_um2,19534.3
