@@ -4,7 +4,7 @@ PYTHON ?= python3
 
 .PHONY: test ci-check a1-designs model-test cases bench function xcheck xcheck-bad ci-flow early check-floorplan \
         check-floorplan-bad synth place abstracts trials pictures clean scan-check scan-demo scan-check-bad \
-        flat-timing targets targets-bad signoff
+        flat-timing flat-timing-a1 scan-check-a1 targets targets-bad signoff
 
 # CI ENTRY
 # The sign-off function checks and the synthesis of every level run side by
@@ -108,6 +108,14 @@ scan-check:
 	$(PYTHON) scripts/scan_check.py ire_top $(call final_netlist,ire_top) $(call final_netlist,ire_slice) \
 	  $(call final_netlist,ire_project)
 
+a1_netlist = build/flow/$(1)/results/asap7/$(1)/a1/6_final.v
+
+scan-check-a1:
+	$(PYTHON) scripts/scan_check.py ire_slice $(call a1_netlist,ire_slice)
+	$(PYTHON) scripts/scan_check.py ire_project $(call a1_netlist,ire_project)
+	$(PYTHON) scripts/scan_check.py ire_top $(call a1_netlist,ire_top) $(call a1_netlist,ire_slice) \
+	  $(call a1_netlist,ire_project)
+
 # A small stitched netlist with two levels, and copies of it with a cut
 # chain and a flop outside shift mode, which the check must fail.
 scan-demo:
@@ -122,6 +130,16 @@ flat-timing:
 	status=0; \
 	scripts/flat_timing.sh || status=1; \
 	scripts/flat_timing.sh --mode shift --out build/flat_timing_shift || status=1; \
+	exit $$status
+
+# Revision A1 of the whole engine, from the A1 sign-off runs, with the top's
+# A1 constraints on top of A0's.
+flat-timing-a1:
+	status=0; \
+	export FLAT_TOP_DIR=build/signoff/ire_top_a1 FLAT_SLICE_DIR=build/signoff/ire_slice_a1 \
+	  FLAT_PROJECT_DIR=build/signoff/ire_project_a1 FLAT_SDC="constraints/ire_top.sdc constraints/ire_top_a1.sdc"; \
+	scripts/flat_timing.sh --out build/flat_timing_a1 || status=1; \
+	scripts/flat_timing.sh --mode shift --out build/flat_timing_a1_shift || status=1; \
 	exit $$status
 
 targets:

@@ -26,7 +26,7 @@ done
 
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 export FLAT_LIB_DIR=$FLOW_HOME/platforms/asap7/lib/NLDM
-export FLAT_SDC=constraints/ire_top.sdc
+export FLAT_SDC=${FLAT_SDC:-constraints/ire_top.sdc}
 export SIGNOFF_MODE=$mode
 export FLAT_INSERTION_LIMIT_PS=${FLAT_INSERTION_LIMIT_PS:-600}
 export FLAT_SKEW_LIMIT_PS=${FLAT_SKEW_LIMIT_PS:-100}

@@ -128,9 +128,11 @@ if { [llength $failures] } {
 stage constraints
 suppress_msg 1010
 set ::clock_tree_built 1
-if { [catch { read_sdc $::env(FLAT_SDC) } message] } {
-  fail "read_sdc: $message"
-  verdict
+foreach sdc $::env(FLAT_SDC) {
+  if { [catch { read_sdc $sdc } message] } {
+    fail "read_sdc $sdc: $message"
+    verdict
+  }
 }
 set_propagated_clock [all_clocks]
 

@@ -104,6 +104,11 @@ top_a1() {
   ECO_THREADS=6 step eco_a1_ire_top scripts/eco_a1.sh ire_top || { not_run signoff_ire_top_a1; return 1; }
   await signoff_ire_slice_a1 signoff_ire_project_a1
   step signoff_ire_top_a1 level_signoff ire_top_a1 8
+  local code=0
+  for check in scan-check-a1 flat-timing-a1; do
+    step "$check" make --no-print-directory "$check" || code=1
+  done
+  return $code
 }
 status=0
 if await flow_ire_slice flow_ire_project; then
