@@ -14,7 +14,7 @@ Every figure of a routed layout below comes from the release build of
 project built at commit 05e9fe8 (the same databases as the layouts of
 commits 08dfcdb and 0ee47e5), and the top built at commit 823dea6 with its
 final stage at commit 5bbeb8a, on the partitions' routed views. Revision A1
-is the ECO of each level on those databases.
+is the ECO of each level on those databases, made at commit 5e7ee4e.
 
 Views
 -----
@@ -466,8 +466,10 @@ them. Software tells them apart by the ``ID`` register.
 Software that compares the whole ``ID`` word with 0x49524530 rejects A1,
 which the customer must agree to (Fatwood-IRE specification, section Points
 for the customer). A1 is simulated (``make bench-a1``) and built as an ECO
-at the slice and the project, but it is not signed off, and the top's ECO
-did not route in the release build (Release 1.0, the release note in doc/).
+at every level, but it is not signed off (Release 1.0, the release note in
+doc/). In particular the top's A1 database still reads 0x49524530 in
+``ID``, since its recipe lacks that edit, so software cannot yet tell the
+built A1 from A0.
 
 What is open
 ------------
@@ -484,7 +486,8 @@ and cause.
 * Skew 118.4 ps over all levels at SS against 100 ps.
 * The project's own tree, 327.8 ps against 280 ps.
 
-Revision A1 is not signed off: the slice misses setup by 264.1 ps through
-its A1 gates (an A0 provision miss), the project by 6.1 ps, both change M1
-(new V1 pads outside the cells' pins), and the top's ECO did not route. The
-A1 hand-off views do not exist.
+Revision A1 is not signed off. The slice misses setup by 264.1 ps through
+its A1 gates (an A0 provision miss), every level changes M1 (new VIA12s on
+the spares' pins), the three A1 flops stay outside the scan chains, and the
+top's A1 lacks the ``ID`` edit and holds its synchronizer's second stage
+inverted, so its gate simulations and equivalence fail. HANDOFF_A1_TEXT

@@ -9,14 +9,16 @@ sign-off verdict of each level and every item that stays open.
 
 Release 1.0 is not signed off. Every level of revision A0 gives
 ``SIGNOFF PASS`` in its own whole run and in ``signoff run --release``,
-but flat timing of the whole engine
-fails, so A0 is not signed off as a whole engine. Revision A1 fails its
-sign-off at the slice and the project, and the top's A1 ECO did not route,
-so the top has no A1. The release commit is the one that last changed this
-note. Every figure comes from the release build of 2026-12-22 (run record
-Release build of both revisions): the slice and the project built at
+but flat timing of the whole engine fails, so A0 is not signed off as a
+whole engine. Revision A1 is built at every level but signed off at none:
+the project is open on M1 alone, the slice also misses setup, and the top's
+A1 fails its function (no ``ID`` edit, and its synchronizer's second stage
+holds the flag inverted). The release commit is the one that last changed
+this note. The A0 figures come from the release build of 2026-12-22 (run
+record Release build of both revisions): the slice and the project built at
 commit 05e9fe8, the top built at commit 823dea6 with its final stage at
-commit 5bbeb8a, and the partitions' A1 ECOs made at commit 823dea6.
+commit 5bbeb8a. The A1 figures come from the A1 ECOs of commit 5e7ee4e on
+those databases (run record A1 route with held nets).
 
 Revisions
 ---------
@@ -72,26 +74,37 @@ ps against 280 ps (rows below). Hold passes flat: +7.3 ps at FF.
      - whole run
      - ``signoff run --release``
    * - ``ire_slice``
-     - SIGNOFF FAIL: ``frozen`` (``layer/M1``, 13 nets) and ``slack``
-       (setup -264.1 ps) open, ``record`` failed (no row yet); a run with
-       ``--record`` then wrote the row and gave SIGNOFF OPEN
-     - SIGNOFF FAIL on ``frozen``, ``slack`` and ``record`` (37.1 min, ``-j 2``)
+     - SIGNOFF OPEN, 28 checks pass: ``frozen`` (``layer/M1``, 13 nets) and
+       ``slack`` (setup -264.1 ps) open
+     - SIGNOFF FAIL on ``frozen`` and ``slack`` (37.7 min, ``-j 2``)
    * - ``ire_project``
-     - SIGNOFF FAIL: ``frozen`` (``layer/M1``, 35 nets) and ``slack``
-       (setup -6.1 ps) open, ``record`` failed (no row yet); a run with
-       ``--record`` then wrote the row and gave SIGNOFF OPEN
-     - SIGNOFF FAIL on ``frozen``, ``slack`` and ``record`` (49.1 min, ``-j 2``)
+     - SIGNOFF OPEN, 28 checks pass (setup +27.2 ps, hold +2.2 ps):
+       ``frozen`` (``layer/M1``, 35 nets) open; run with ``--record``
+     - SIGNOFF FAIL on ``frozen`` alone, 29 checks pass (51.6 min, ``-j 2``)
    * - ``ire_top``
-     - not built: the ECO's detailed route ended its 20 passes with 40
-       faults (spacing between VSS and A0's clock wires near the AHB block
-       and the centre), so the script wrote no database
-     - not run
+     - TOP_A1_WHOLE
+     - SIGNOFF FAIL, 21 checks pass (setup +15.1 ps, hold +8.0 ps), on
+       ``equiv``, ``rtl``, ``gatesim``, ``power``, ``ir``, ``routing``,
+       ``drc``, ``frozen``, ``levels`` and ``record`` (86.7 min, ``-j 4``)
 
-``make xor`` on the partitions' A0 and A1 GDS fails on M1 at both (slice 6
-polygons, 0.0012 um2; project 41 polygons, 0.0078 um2), where new V1 pads
-reach out of the cells' M1 pins; every layer below M1 is the same. The
-hand-off views of A0 (``make handoff REV=A0``) were written in 7.9 minutes (33 files, 918 MB, ``HANDOFF PASS``). The
-A1 set cannot be written without the top's A1.
+The top's A1 fails its function for two faults of its recipe, found by its
+first sign-off run. The recipe has no ``ID`` edit, so ``hrdata_q[0]``
+differs from the A1 RTL and every A1 gate simulation stops at the first
+``ID`` read (0x49524530 where 0x49524531 is expected), which also stops the
+workload that ``power`` and ``ir`` take their activity from. The
+synchronizer's second stage holds the flag inverted, so ``equiv`` finds no
+partner for it and leaves ``hrdata_q[4]`` unproved. Its route holds every
+other net as special wires, to which the router keeps no corner spacing,
+and one M3 corner-to-corner fault is left (rule M3.S.6 in ``drc``).
+
+``make xor`` fails on M1 at every level (slice 6 polygons, 0.0012 um2;
+project 41, 0.0079 um2; top 66, 0.0128 um2, of which 65 lie in the
+partitions), where new V1 pads reach out of the cells' M1 pins; every layer
+below M1 is the same. ``make scan-check-a1`` flushes every chain and fails
+only on the three A1 flops, which stay outside the chains, and ``make
+flat-timing-a1`` fails on the slice's A1 setup (-264.0 ps) and on A0's two
+clock rows. The hand-off views of A0 (``make handoff REV=A0``) were written
+in 7.9 minutes (33 files, 918 MB, ``HANDOFF PASS``). HANDOFF_A1_TEXT
 
 Pending rows
 ------------
@@ -102,19 +115,23 @@ Each row of ``signoff/pending`` at the release commit, with its reason:
 * ``flat:ire_top:skew/ss``: 118.4 ps against 100 ps over all levels at SS on the release build of 2026-12-22 (insertion 419.4 ps at u_slice3/u_bank3 to 537.8 ps at u_slice2/row_release; 90.6 ps at FF; slices' clock pins 279.9 to 288.4 ps after the top's clock port); before that 127.2 ps against 100 ps over all levels at SS (insertion 416.2 to 543.4 ps, the limit of 600 ps met; 97.7 ps at FF) on the top of commit 0acabc6 with the slice of 08dfcdb and the project of 0ee47e5; the slices set both ends, their memory clock pins (u_slice3/u_bank3 at 416.2 ps, early by design for hold) and their latest registers (u_slice0/row_release at 543.4 ps), so the slice's own spread (92.6 ps in its sign-off run) takes nearly the whole budget, and the slices' clock pins now arrive 276.7 to 293.9 ps after the top's clock port (280.8 to 286.5 ps on the top of 1ce36d9); it was 197.2 ps on the layouts of c406ab1, e2eb799 and 66a0322, 134.1 ps on the top of 747fa25 and 115.7 ps on 1ce36d9; shift mode gives the same figures
 * ``flat:ire_top:partition_insertion/ss``: 327.8 ps on the release build of 2026-12-22 (project of 05e9fe8, the same database as 0ee47e5); before that the project's own tree measures 327.7 ps from its clock pin at SS in flat timing (top of commit 0acabc6, project of 0ee47e5) against 280 ps: 164 ps from the south clock pin to the centre root of its register tree and a six-stage tree below it (runs/, closure third round); the slices now measure 249.3 to 249.5 ps and pass (287.8 to 294.4 ps on the layouts of c406ab1 and e2eb799); the attempts on the project's tree were gate copies at the leaves (commit 338de86, setup missed), the builder's own gate trees (376.5 ps) and the delay trim of commit 0ee47e5 (327.7 ps); not yet tried: a buffer at the clock pin and a shallower register tree
 * ``ire_slice_a1:slack:setup/func/SS``: -264.1 ps at SS on the slice's A1 ECO of commits 61492d6 and 823dea6 (release build) and -262.6 ps on 582568b, 252 endpoints, every one through eco_a1_fill_wait; an A0 provision miss: on A0's routed slice (08dfcdb) the fill wait must arrive by 555.4 ps and the four bank conflicts that A1 ORs into it arrive at 676 to 686 ps, so the A1 function misses by 130.3 ps even with gates of no delay and by 74.2 ps tapped at the read request (scripts/a1_cone.sh, runs/ A1 ECO timing); no metal-only mapping can meet it, and closing it needs A0's slice changed and built again
-* ``ire_slice_a1:frozen:layer/M1``: 13 nets with VIA12 changes against A0's final database on the slice's A1 ECO of commit 582568b and of 823dea6 (release build; make xor: 6 M1 polygons, 0.0012 um2, where new V1 pads reach out of the pins): 10 new vias on the spare outputs, which every connection to a spare's M1 pin needs and the check counts as M1 shapes, and vias that the router moved on nets it routed again; the attempts are recorded in runs/ (slice A1 against A0's base layers: V1 blockages at A0's vias, kept A0 wires, open pins); not yet tried: V1 and M2 stubs on every spare pin in A0
-* ``ire_project_a1:frozen:layer/M1``: 35 nets with VIA12 changes against A0's final database on the project's A1 ECO of commits 61492d6 and 823dea6 (release build; 45 new and 37 gone on 61492d6), 33 new and 32 gone on u_array nets where the router cleared supply-to-clock spacing faults near clknet_1_0_0_clk_regs, the rest on the ECO's own nets and spare pins; a trial with every pin of the route window blocked ended on 10 cut shorts (runs/ A1 ECO timing)
-* ``ire_project_a1:slack:setup/func/SS``: -6.1 ps at SS on the project's A1 ECO of commits 61492d6 and 823dea6 (release build), zp_out_q[0] QN to the sticky flag's spare flop spare_0_sdfhx1_32 D through the ECO's saturation and flag gates; not yet tried: the gates reordered (a recipe with that order and a 512-case equivalence check was written on a branch whose build folder and commits were lost with the machine, and was not run) so that the clamp condition enters two gates before the flop (about 90 ps by the cone's delays)
+* ``ire_slice_a1:frozen:layer/M1``: 13 nets with VIA12 changes against A0's final database on the slice's A1 ECO of commits 582568b, 823dea6 (release build) and 5e7ee4e (17 new and 7 gone; make xor: 6 M1 polygons, 0.0012 um2, where new V1 pads reach out of the pins): 10 new vias on the spare outputs, which every connection to a spare's M1 pin needs and the check counts as M1 shapes, and vias that the router moved on nets it routed again; the attempts are recorded in runs/ (slice A1 against A0's base layers: V1 blockages at A0's vias, kept A0 wires, open pins); not yet tried: V1 and M2 stubs on every spare pin in A0
+* ``ire_project_a1:frozen:layer/M1``: 35 nets with VIA12 changes against A0's final database on the project's A1 ECO of commit 5e7ee4e (45 new and 38 gone; make xor: 41 M1 polygons, 0.0079 um2), as on 61492d6 and 823dea6 (release build): most on u_array and clock leaf nets (clknet_leaf_72_clk_regs, clknet_leaf_80_clk_regs) where the router cleared supply-to-clock spacing faults, the rest on the ECO's own nets and spare pins; a trial with every pin of the route window blocked ended on 10 cut shorts (runs/ A1 ECO timing); the route with every other net held as special wires (runs/ A1 route with held nets) gave 11 new and 5 gone with the old recipe, but the router keeps no corner spacing to special wires, and with the new recipe it ended on 23 cut shorts against the V1 blockages after 20 passes
+* ``ire_top_a1:frozen:layer/M1``: 7 nets with VIA12 changes against A0's final database on the top's A1 ECO of commit 5e7ee4e (6 VIA12 new and 1 gone; make xor at the top: 66 M1 polygons, 0.0128 um2, of which 65 lie in the partitions' A1 and one is the pad of the synchronizer's first flop QN): new vias on the five spare outputs, which every connection to a spare's M1 pin needs and the check counts as M1 shapes, and the A0 via of the AO22 input that takes u_ahb/_0846_, moved by 36 nm; the route holds every other net (runs/ A1 route with held nets); not yet tried: V1 and M2 stubs on every spare pin in A0
+* ``scan-check-a1``: 3 scan flops in no chain on the A1 databases of commit 5e7ee4e (make scan-check-a1): the project's sticky flag flop (spare_0_sdfhx1_8) and the top's two synchronizer flops (spare_66_sdfhx1_0 and _1), spare scan flops that the A1 ECO wires with SE and SI left on their group's tie-low net; every chain of every level traces and shifts as in A0 (top 42 chains, 24,315 flops, longest 671); stitching a spare into a chain changes that chain's order and length in metal, which the A1 recipes do not do
+* ``flat-timing-a1``: setup -264.0 ps at SS in func (the slice's A1 fill wait, as ire_slice_a1:slack:setup/func/SS), skew 118.4 ps against 100 ps and the project's own tree 327.8 ps against 280 ps in func and shift, hold +7.6 ps at FF, on the A1 sign-off runs of the A1 ECOs of commit 5e7ee4e (make flat-timing-a1); the clock rows are A0's (flat:ire_top:skew/ss, flat:ire_top:partition_insertion/ss), since A1 changes no clock tree
 
 Other open items
 ----------------
 
-* The top's A1 ECO does not route (above); it has no pending row, since no
-  A1 sign-off run of the top exists.
+* The top's A1 ``ID`` edit and the inverter between its synchronizer's
+  stages are not made (above); both need a tap or spares that the A1 spare
+  map does not give yet.
 * No single ``make signoff`` built this release from start to end: the
   top's detailed route was stopped by the kernel's OOM killer while two of
   our release runs ran beside it, and the top's remaining steps were run by
   hand with the script's commands (run record Release build of both
-  revisions).
+  revisions). The A1 ECOs of commit 5e7ee4e were also run by hand with
+  ``scripts/eco_a1.sh``.
 * The A1 ``ID`` value needs the customer's agreement (Fatwood-IRE
   specification, section Points for the customer).

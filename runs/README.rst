@@ -769,7 +769,39 @@ the clock tree or routing. Pictures are in ``runs/pictures``, made by
      - 3,505
      - 81.4%
      - ECO FAIL, no database
-
+   * - 2026-12-22 A1 route with held nets, commit 5e7ee4e
+     - ``ire_slice``
+     - A1 ECO, routed in the ECO's session
+     - -264.1
+     - -45,760
+     - +7.3 (sign-off, FF)
+     - not run
+     - 2 supply-to-clock faults on A0 wires
+     - 5,898
+     - 51.1%
+     - SIGNOFF OPEN, 28 checks pass: frozen (M1), setup
+   * - 2026-12-22 A1 route with held nets, commit 5e7ee4e
+     - ``ire_project``
+     - A1 ECO, reordered flag recipe, routed in the ECO's session
+     - +27.2
+     - 0
+     - +2.2 (sign-off, FF)
+     - not run
+     - 1 supply-to-clock fault on A0 wires
+     - 10,025
+     - 52.9%
+     - SIGNOFF OPEN, 28 checks pass: frozen (M1)
+   * - 2026-12-22 A1 route with held nets, commit 5e7ee4e
+     - ``ire_top``
+     - A1 ECO, routed with every other net held
+     - +15.1
+     - 0
+     - +8.0 (sign-off, FF)
+     - not run
+     - 0 in the router, 1 M3 corner-to-corner in sign-off
+     - 3,505
+     - 81.4%
+     - SIGNOFF FAIL: equiv, rtl, gatesim (no ``ID`` edit, second stage inverted), routing, drc, frozen
 Records
 -------
 
@@ -792,3 +824,5 @@ Records
 * `2026-12-22, top A1 ECO <2026-12-22-a1-top.rst>`_
 * `2026-12-22, make signoff from a clean checkout <2026-12-22-make-signoff.rst>`_
 * `2026-12-22, release build of both revisions <2026-12-22-release-build.rst>`_
+* `2026-12-22, mutant survivors <2026-12-22-mutant-survivors.rst>`_
+* `2026-12-22, A1 route with held nets <2026-12-22-a1-held-route.rst>`_
