@@ -490,4 +490,6 @@ Revision A1 is not signed off. The slice misses setup by 264.1 ps through
 its A1 gates (an A0 provision miss), every level changes M1 (new VIA12s on
 the spares' pins), the three A1 flops stay outside the scan chains, and the
 top's A1 lacks the ``ID`` edit and holds its synchronizer's second stage
-inverted, so its gate simulations and equivalence fail. HANDOFF_A1_TEXT
+inverted, so its gate simulations and equivalence fail. ``make handoff REV=A1``
+writes its views (33 files, 918 MB, from the A1 ECOs of commit 5e7ee4e), but
+they are not for integration until A1 is signed off.

@@ -82,7 +82,10 @@ ps against 280 ps (rows below). Hold passes flat: +7.3 ps at FF.
        ``frozen`` (``layer/M1``, 35 nets) open; run with ``--record``
      - SIGNOFF FAIL on ``frozen`` alone, 29 checks pass (51.6 min, ``-j 2``)
    * - ``ire_top``
-     - TOP_A1_WHOLE
+     - SIGNOFF FAIL, 21 checks pass (setup +15.1 ps, hold +8.0 ps):
+       ``equiv``, ``rtl``, ``gatesim``, ``power``, ``ir``, ``routing`` and
+       ``drc`` failed, ``frozen`` (7 nets) and ``levels`` open; run with
+       ``--record`` at commit 49afdd8
      - SIGNOFF FAIL, 21 checks pass (setup +15.1 ps, hold +8.0 ps), on
        ``equiv``, ``rtl``, ``gatesim``, ``power``, ``ir``, ``routing``,
        ``drc``, ``frozen``, ``levels`` and ``record`` (86.7 min, ``-j 4``)
@@ -104,7 +107,10 @@ below M1 is the same. ``make scan-check-a1`` flushes every chain and fails
 only on the three A1 flops, which stay outside the chains, and ``make
 flat-timing-a1`` fails on the slice's A1 setup (-264.0 ps) and on A0's two
 clock rows. The hand-off views of A0 (``make handoff REV=A0``) were written
-in 7.9 minutes (33 files, 918 MB, ``HANDOFF PASS``). HANDOFF_A1_TEXT
+in 7.9 minutes (33 files, 918 MB, ``HANDOFF PASS``). The hand-off views of A1 (``make handoff
+REV=A1``) were written in 7.6 minutes (33 files, 918 MB, ``HANDOFF PASS``),
+from databases that are not signed off, and the top's among them still reads
+A0's ``ID``.
 
 Pending rows
 ------------

@@ -1,5 +1,5 @@
 A1 route with held nets, 2026-12-22
-==================================
+===================================
 
 The top's A1 ECO did not route in the release build. Its detailed route
 ended 20 passes with 40 faults (154 after the first pass, 13 after the
@@ -145,7 +145,9 @@ A1 databases of commit 5e7ee4e. The partitions' runs are whole runs at
      - +27.2 ps / +2.2 ps
      - ``frozen`` (35 nets)
    * - ``ire_top_a1``
-     - SIGNOFF FAIL, 21 passed (``--release``)
+     - SIGNOFF FAIL, 21 passed (``--release``; also in a whole run with
+       ``--record`` at commit 49afdd8, where ``frozen`` and ``levels`` are
+       open)
      - +15.1 ps / +8.0 ps
      - ``equiv``, ``rtl``, ``gatesim``, ``power``, ``ir``, ``routing``,
        ``drc``, ``frozen``, ``levels``, ``record``

@@ -802,6 +802,7 @@ the clock tree or routing. Pictures are in ``runs/pictures``, made by
      - 3,505
      - 81.4%
      - SIGNOFF FAIL: equiv, rtl, gatesim (no ``ID`` edit, second stage inverted), routing, drc, frozen
+
 Records
 -------
 
