@@ -359,6 +359,79 @@ proc read_blocked { } {
   return [list [list $blocked] ""]
 }
 
+# The NAND2 of the STATUS select and the core ready term, which A0 has for
+# the busy and pending bits: STATUS is read and the core is out of reset.
+proc status_ready_n { } {
+  lassign [status_select] select reason
+  if { $select == {} } {
+    return [list {} $reason]
+  }
+  lassign [core_ready] ready reason
+  if { $ready == {} } {
+    return [list {} $reason]
+  }
+  set wanted [lsort [list [lindex $select 0] [lindex $ready 0]]]
+  set found {}
+  foreach iterm [signal_iterms [lindex $select 0]] {
+    set gate [$iterm getInst]
+    if { [$iterm isInputSignal] && [string match NAND2* [[$gate getMaster] getName]]
+         && [lsort [input_nets $gate]] == $wanted && [output_net $gate] != "NULL" } {
+      lappend found [output_net $gate]
+    }
+  }
+  if { [llength $found] != 1 } {
+    return [list {} "[llength $found] NAND2 gates of the STATUS select and the core ready term"]
+  }
+  return [list $found ""]
+}
+
+# The ID register's select, low-active: the nets that are 1 for every
+# index of haddr[5:2] but 0 (REG_ID). They are found by their function,
+# which scripts/a1_select.py evaluates with the cells' Liberty functions on
+# the netlist of the database as read here.
+set ::map_root [file dirname [file dirname [file dirname [file normalize [info script]]]]]
+proc id_select_n { } {
+  set dir [file join $::map_root build a1_map]
+  file mkdir $dir
+  set netlist [file join $dir "[[ord::get_db_block] getName].select.v"]
+  write_verilog $netlist
+  set command [list python3 [file join $::map_root scripts a1_select.py] --netlist $netlist \
+    --inputs {haddr[2] haddr[3] haddr[4] haddr[5]} --ones 0]
+  if { [catch { exec {*}$command 2>@1 } output] } {
+    return [list {} "scripts/a1_select.py found no ID select: [lindex [split $output \n] end]"]
+  }
+  set found {}
+  foreach line [split $output "\n"] {
+    if { [regexp {^COMPLEMENT (\S+)$} $line - name] } {
+      set net [kept_net $name]
+      if { $net == {} } {
+        return [list {} "scripts/a1_select.py names net $name, which the database lacks"]
+      }
+      lappend found {*}$net
+    }
+  }
+  if { $found == {} } {
+    return [list {} "no low-active ID select in haddr\[5:2\], only: [join [split $output \n] {; }]"]
+  }
+  # Buffered copies of another match are reached through its buffer tree.
+  set roots {}
+  foreach net $found {
+    set copy 0
+    foreach other $found {
+      if { $other != $net && $net in [buffer_tree $other] } {
+        set copy 1
+      }
+    }
+    if { !$copy } {
+      lappend roots $net
+    }
+  }
+  if { [llength $roots] != 1 } {
+    return [list {} "[llength $roots] separate low-active ID selects: [lmap net $roots { plain [$net getName] }]"]
+  }
+  return [list $roots ""]
+}
+
 # The complement of the core reset level, as A0 reads it into the busy and
 # pending bits: the NOR2 of both core_reset_level nets, or the inverter of
 # the one.
@@ -545,12 +618,17 @@ switch $level {
       hrdata_d4 {flop_pin_net {^u_ahb/hrdata_q\[4\]} D}
       read_blocked {read_blocked}
       core_ready {core_ready}
+      status_ready_n {status_ready_n}
+      id_select_n {id_select_n}
+      hrdata_d0 {flop_pin_net {^u_ahb/hrdata_q\[0\]} D}
     }
     set functions {
-      {st_spare_sync "two-flop synchronizer of st_spare on hclk, placed at the AHB read mux"
-        {SDFH SDFH} {{st_spare 0} {hrdata_d4 1}} {} hclk}
-      {status_bit4 "STATUS bit 4 read-mux term: NAND2 of the STATUS select and the synchronized flag, NOR2 of that with the read's blocking term, and an AO22 that ORs the result, masked by the core reset, into the bit 4 path ahead of hrdata_q[4]"
-        {NAND2 NOR2 AO22} {{status_select 1} {read_blocked 1} {core_ready 1} {hrdata_d4 1}} {st_spare_sync} ""}
+      {st_spare_sync "two-flop synchronizer of st_spare on hclk, placed at the AHB read mux: the scan flops have QN alone, so an inverter between the stages lets the second stage hold the flag true, as the first does, and its QN gives the flag low-active"
+        {SDFH SDFH INV} {{st_spare 0} {hrdata_d4 1}} {} hclk}
+      {status_bit4 "STATUS bit 4 read-mux term: NAND2 with both inputs on A0's NAND2 of the STATUS select and the core ready term (STATUS read out of reset), NOR2 of the low-active flag and the read's blocking term, and an AO22 that ORs the AND of both into the bit 4 path ahead of hrdata_q[4]"
+        {NAND2 NOR2 AO22} {{status_ready_n 1} {read_blocked 1} {hrdata_d4 1}} {st_spare_sync} ""}
+      {id_bit0 "ID bit 0, the revision: NOR2 of the low-active ID select and the read's blocking term, and an AO22 that ORs it into the bit 0 path ahead of hrdata_q[0]"
+        {NOR2 AO22} {{id_select_n 1} {read_blocked 1} {hrdata_d0 1}} {} ""}
     }
   }
   default {

@@ -113,19 +113,28 @@ switch $level {
   }
   ire_top {
     set held_route 1
-    # saturated_sync: st_spare through two flops on hclk
-    # hrdata_q[4].D = D (A0) | (!read_blocked & status_select & saturated_sync & core_ready)
-    # The scan flops have QN alone, so the first stage holds the flag inverted
-    # and the second gives it true.
+    # saturated_sync: st_spare through two flops on hclk, each holding the
+    # flag true as the RTL's u_saturated_sync does. The scan flops have QN
+    # alone, so an inverter sits between the stages and the second stage's QN
+    # gives the flag low-active.
+    # hrdata_q[4].D = D (A0) | (status_select & core_ready) & !(saturated_sync_n | read_blocked)
+    # hrdata_q[0].D = D (A0) | !(id_select_n | read_blocked), ID bit 0 of A1
+    # A0's NAND2 of the STATUS select and the core ready term is inverted by
+    # a NAND2 with both inputs on it, so that every gate of bit 4 but the
+    # second stage's inverter comes from the spare group at the read mux.
     set gates {
       {st_spare_sync 0 {D tap:st_spare} eco:saturated_meta_n}
-      {st_spare_sync 1 {D eco:saturated_meta_n} eco:saturated_sync}
-      {status_bit4 0 {A tap:status_select B eco:saturated_sync} eco:status_flag_n}
-      {status_bit4 1 {A eco:status_flag_n B tap:read_blocked} eco:status_flag_read}
-      {status_bit4 2 {A1 tap:hrdata_d4 A2 tap:hrdata_d4 B1 eco:status_flag_read B2 tap:core_ready} eco:hrdata_d4}
+      {st_spare_sync 2 {A eco:saturated_meta_n} eco:saturated_meta}
+      {st_spare_sync 1 {D eco:saturated_meta} eco:saturated_sync_n}
+      {status_bit4 0 {A tap:status_ready_n B tap:status_ready_n} eco:status_ready}
+      {status_bit4 1 {A eco:saturated_sync_n B tap:read_blocked} eco:status_flag_read}
+      {status_bit4 2 {A1 tap:hrdata_d4 A2 tap:hrdata_d4 B1 eco:status_flag_read B2 eco:status_ready} eco:hrdata_d4}
+      {id_bit0 0 {A tap:id_select_n B tap:read_blocked} eco:id_read}
+      {id_bit0 1 {A1 tap:hrdata_d0 A2 tap:hrdata_d0 B1 eco:id_read B2 eco:id_read} eco:hrdata_d0}
     }
     set moves {
       {tap:hrdata_d4 eco:hrdata_d4}
+      {tap:hrdata_d0 eco:hrdata_d0}
     }
     set reroute_pins {}
     # The route kept one cut short against the V1 blockages on this AO22
