@@ -74,7 +74,8 @@ ire_top_a1,exceptions,12
 ire_top_a1,hold_slack_ns,0.007985
 ire_top_a1,max_delays_ns,17.7784
 ire_top_a1,period_ns,0.8928
+ire_top_a1,power_mw,312.477
 ire_top_a1,setup_slack_ns,0.015096
 ire_top_a1,synth_cells,14302
 ire_top_a1,timed_endpoints,19008
-ire_top_a1,wire_length_um,373949
+ire_top_a1,wire_length_um,373973
