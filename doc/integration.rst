@@ -467,9 +467,8 @@ Software that compares the whole ``ID`` word with 0x49524530 rejects A1,
 which the customer must agree to (Fatwood-IRE specification, section Points
 for the customer). A1 is simulated (``make bench-a1``) and built as an ECO
 at every level, but it is not signed off (Release 1.0, the release note in
-doc/). In particular the top's A1 database still reads 0x49524530 in
-``ID``, since its recipe lacks that edit, so software cannot yet tell the
-built A1 from A0.
+doc/). The top's A1 of commit 30404e3 reads 0x49524531 in ``ID`` and passes
+every gate simulation of both revisions' tests.
 
 What is open
 ------------
@@ -488,8 +487,8 @@ and cause.
 
 Revision A1 is not signed off. The slice misses setup by 264.1 ps through
 its A1 gates (an A0 provision miss), every level changes M1 (new VIA12s on
-the spares' pins), the three A1 flops stay outside the scan chains, and the
-top's A1 lacks the ``ID`` edit and holds its synchronizer's second stage
-inverted, so its gate simulations and equivalence fail. ``make handoff REV=A1``
-writes its views (33 files, 918 MB, from the A1 ECOs of commit 5e7ee4e), but
+the spares' pins), and the three A1 flops stay outside the scan chains, so
+A1's chains are those of A0 and the flag and its synchronizer are not
+scan-tested. ``make handoff REV=A1`` writes its views (from the
+partitions' A1 ECOs of commit 5e7ee4e and the top's of commit 30404e3), but
 they are not for integration until A1 is signed off.

@@ -802,6 +802,39 @@ the clock tree or routing. Pictures are in ``runs/pictures``, made by
      - 3,505
      - 81.4%
      - SIGNOFF FAIL: equiv, rtl, gatesim (no ``ID`` edit, second stage inverted), routing, drc, frozen
+   * - 2026-12-23 top A1 recipe, commit 30404e3
+     - ``ire_top``
+     - A1 ECO with the ``ID`` edit and the synchronizer inverter, routed with every other net held
+     - +15.1
+     - 0
+     - +8.0 (sign-off, FF)
+     - not run
+     - 0 in the router, 0 in sign-off
+     - 3,505
+     - 81.4%
+     - SIGNOFF OPEN, 28 checks pass: frozen (10 VIA12s), levels
+   * - 2026-12-23 top A1 recipe, scan links (branch trial, not merged)
+     - ``ire_top``
+     - A1 ECO with both synchronizer flops in the ``hclk`` chain, routed with every other net held
+     - passed (sign-off ``slack``)
+     - 0
+     - +8.0 (sign-off, FF); +16.0 on the new links in shift
+     - not run
+     - 0 in the router, 2 M3 corner-to-corner in sign-off
+     - 3,505
+     - 81.4%
+     - run stopped after ``routing`` failed; ``scan-check`` of the top passed chain 41 at 302 flops
+   * - 2026-12-23 top A1 recipe, scan links (branch trial, not merged)
+     - ``ire_project``
+     - A1 ECO with the flag flop in a ``clk`` chain, routed in the ECO's session
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - 60 after 18 passes (V1 against the blockages)
+     - 10,025
+     - 52.9%
+     - ECO FAIL, not routed
 
 Records
 -------
@@ -827,3 +860,4 @@ Records
 * `2026-12-22, release build of both revisions <2026-12-22-release-build.rst>`_
 * `2026-12-22, mutant survivors <2026-12-22-mutant-survivors.rst>`_
 * `2026-12-22, A1 route with held nets <2026-12-22-a1-held-route.rst>`_
+* `2026-12-23, top A1 recipe <2026-12-23-a1-top-recipe.rst>`_
