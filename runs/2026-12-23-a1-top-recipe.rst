@@ -100,6 +100,15 @@ reasons below.
 
       fail rules/Corner_Spacing/M3: 2 ...: clknet_leaf_9_hclk and net4747 at 23.967 155.453 um, eco_a1_saturated_sync_n and u_ahb/_0413_ at 21.807 157.483 um
 
+* Held nets near the new pins. To let the router see those corners, we
+  left the A0 nets near the rewired cells regular in the held route, so
+  that it could keep its spacing to them and move them if it had to. With
+  every net within 1 um of the cells of the routed nets (723 nets) the
+  route stalled at 74 faults, and within 0.5 um of the spares and moved
+  loads alone (120 nets) at 42. Nearly all were ``Lef58EolKeepOut`` on M3,
+  M4 and M6 between A0 nets, which A0's sign-off ``routing`` and ``drc``
+  pass, so the router cannot clear them, and both runs were stopped.
+
 * Project. The flag flop went between
   ``u_output/u_requant/s2_high_high[22]`` and ``zp_in_q[1]``, 1.7 um
   away. The ECO's route did not converge: 217, 83, 70, 56, 43, 43, 38, 36,
