@@ -10,15 +10,15 @@ sign-off verdict of each level and every item that stays open.
 Release 1.0 is not signed off. Every level of revision A0 gives
 ``SIGNOFF PASS`` in its own whole run and in ``signoff run --release``,
 but flat timing of the whole engine fails, so A0 is not signed off as a
-whole engine. Revision A1 is built at every level but signed off at none:
-the project is open on M1 alone, the slice also misses setup, and the top's
-A1 fails its function (no ``ID`` edit, and its synchronizer's second stage
-holds the flag inverted). The release commit is the one that last changed
-this note. The A0 figures come from the release build of 2026-12-22 (run
-record Release build of both revisions): the slice and the project built at
-commit 05e9fe8, the top built at commit 823dea6 with its final stage at
-commit 5bbeb8a. The A1 figures come from the A1 ECOs of commit 5e7ee4e on
-those databases (run record A1 route with held nets).
+whole engine. Revision A1 is built at every level and open at every
+level: the project and the top on M1 (and the top on the partitions'
+verdicts), the slice also on its setup miss. The release commit is the one
+that last changed this note. The A0 figures come from the release build of
+2026-12-22 (run record Release build of both revisions): the slice and the
+project built at commit 05e9fe8, the top built at commit 823dea6 with its
+final stage at commit 5bbeb8a. The A1 figures come from the partitions' A1
+ECOs of commit 5e7ee4e (run record A1 route with held nets) and the top's
+A1 ECO of commit 30404e3 (run record Top A1 recipe) on those databases.
 
 Revisions
 ---------
@@ -82,35 +82,26 @@ ps against 280 ps (rows below). Hold passes flat: +7.3 ps at FF.
        ``frozen`` (``layer/M1``, 35 nets) open; run with ``--record``
      - SIGNOFF FAIL on ``frozen`` alone, 29 checks pass (51.6 min, ``-j 2``)
    * - ``ire_top``
-     - SIGNOFF FAIL, 21 checks pass (setup +15.1 ps, hold +8.0 ps):
-       ``equiv``, ``rtl``, ``gatesim``, ``power``, ``ir``, ``routing`` and
-       ``drc`` failed, ``frozen`` (7 nets) and ``levels`` open; run with
-       ``--record`` at commit 49afdd8
-     - SIGNOFF FAIL, 21 checks pass (setup +15.1 ps, hold +8.0 ps), on
-       ``equiv``, ``rtl``, ``gatesim``, ``power``, ``ir``, ``routing``,
-       ``drc``, ``frozen``, ``levels`` and ``record`` (86.7 min, ``-j 4``)
+     - SIGNOFF OPEN, 28 checks pass (setup +15.1 ps, hold +8.0 ps):
+       ``frozen`` (10 VIA12s) and ``levels`` open; run with ``--record``
+     - SIGNOFF FAIL on ``frozen`` and ``levels``, 29 checks pass (81.3 min,
+       ``-j 4``)
 
-The top's A1 fails its function for two faults of its recipe, found by its
-first sign-off run. The recipe has no ``ID`` edit, so ``hrdata_q[0]``
-differs from the A1 RTL and every A1 gate simulation stops at the first
-``ID`` read (0x49524530 where 0x49524531 is expected), which also stops the
-workload that ``power`` and ``ir`` take their activity from. The
-synchronizer's second stage holds the flag inverted, so ``equiv`` finds no
-partner for it and leaves ``hrdata_q[4]`` unproved. Its route holds every
-other net as special wires, to which the router keeps no corner spacing,
-and one M3 corner-to-corner fault is left (rule M3.S.6 in ``drc``).
+The top's A1 of commit 30404e3 carries the ``ID`` edit and holds both
+synchronizer stages true, so ``equiv``, ``rtl``, all 24 gate simulations,
+``power`` and ``ir`` pass, and its route has no corner-to-corner fault. The
+top's A1 of commit 5e7ee4e, which lacked both, failed those checks.
 
 ``make xor`` fails on M1 at every level (slice 6 polygons, 0.0012 um2;
-project 41, 0.0079 um2; top 66, 0.0128 um2, of which 65 lie in the
+project 41, 0.0079 um2; top 68, 0.0132 um2, of which 65 lie in the
 partitions), where new V1 pads reach out of the cells' M1 pins; every layer
 below M1 is the same. ``make scan-check-a1`` flushes every chain and fails
 only on the three A1 flops, which stay outside the chains, and ``make
 flat-timing-a1`` fails on the slice's A1 setup (-264.0 ps) and on A0's two
 clock rows. The hand-off views of A0 (``make handoff REV=A0``) were written
 in 7.9 minutes (33 files, 918 MB, ``HANDOFF PASS``). The hand-off views of A1 (``make handoff
-REV=A1``) were written in 7.6 minutes (33 files, 918 MB, ``HANDOFF PASS``),
-from databases that are not signed off, and the top's among them still reads
-A0's ``ID``.
+REV=A1``) were written in 8.7 minutes (33 files, 918 MB, ``HANDOFF PASS``)
+from the A1 databases above, which are not signed off.
 
 Pending rows
 ------------
@@ -123,21 +114,21 @@ Each row of ``signoff/pending`` at the release commit, with its reason:
 * ``ire_slice_a1:slack:setup/func/SS``: -264.1 ps at SS on the slice's A1 ECO of commits 61492d6 and 823dea6 (release build) and -262.6 ps on 582568b, 252 endpoints, every one through eco_a1_fill_wait; an A0 provision miss: on A0's routed slice (08dfcdb) the fill wait must arrive by 555.4 ps and the four bank conflicts that A1 ORs into it arrive at 676 to 686 ps, so the A1 function misses by 130.3 ps even with gates of no delay and by 74.2 ps tapped at the read request (scripts/a1_cone.sh, runs/ A1 ECO timing); no metal-only mapping can meet it, and closing it needs A0's slice changed and built again
 * ``ire_slice_a1:frozen:layer/M1``: 13 nets with VIA12 changes against A0's final database on the slice's A1 ECO of commits 582568b, 823dea6 (release build) and 5e7ee4e (17 new and 7 gone; make xor: 6 M1 polygons, 0.0012 um2, where new V1 pads reach out of the pins): 10 new vias on the spare outputs, which every connection to a spare's M1 pin needs and the check counts as M1 shapes, and vias that the router moved on nets it routed again; the attempts are recorded in runs/ (slice A1 against A0's base layers: V1 blockages at A0's vias, kept A0 wires, open pins); not yet tried: V1 and M2 stubs on every spare pin in A0
 * ``ire_project_a1:frozen:layer/M1``: 35 nets with VIA12 changes against A0's final database on the project's A1 ECO of commit 5e7ee4e (45 new and 38 gone; make xor: 41 M1 polygons, 0.0079 um2), as on 61492d6 and 823dea6 (release build): most on u_array and clock leaf nets (clknet_leaf_72_clk_regs, clknet_leaf_80_clk_regs) where the router cleared supply-to-clock spacing faults, the rest on the ECO's own nets and spare pins; a trial with every pin of the route window blocked ended on 10 cut shorts (runs/ A1 ECO timing); the route with every other net held as special wires (runs/ A1 route with held nets) gave 11 new and 5 gone with the old recipe, but the router keeps no corner spacing to special wires, and with the new recipe it ended on 23 cut shorts against the V1 blockages after 20 passes
-* ``ire_top_a1:frozen:layer/M1``: 7 nets with VIA12 changes against A0's final database on the top's A1 ECO of commit 5e7ee4e (6 VIA12 new and 1 gone; make xor at the top: 66 M1 polygons, 0.0128 um2, of which 65 lie in the partitions' A1 and one is the pad of the synchronizer's first flop QN): new vias on the five spare outputs, which every connection to a spare's M1 pin needs and the check counts as M1 shapes, and the A0 via of the AO22 input that takes u_ahb/_0846_, moved by 36 nm; the route holds every other net (runs/ A1 route with held nets); not yet tried: V1 and M2 stubs on every spare pin in A0
-* ``scan-check-a1``: 3 scan flops in no chain on the A1 databases of commit 5e7ee4e (make scan-check-a1): the project's sticky flag flop (spare_0_sdfhx1_8) and the top's two synchronizer flops (spare_66_sdfhx1_0 and _1), spare scan flops that the A1 ECO wires with SE and SI left on their group's tie-low net; every chain of every level traces and shifts as in A0 (top 42 chains, 24,315 flops, longest 671); stitching a spare into a chain changes that chain's order and length in metal, which the A1 recipes do not do
-* ``flat-timing-a1``: setup -264.0 ps at SS in func (the slice's A1 fill wait, as ire_slice_a1:slack:setup/func/SS), skew 118.4 ps against 100 ps and the project's own tree 327.8 ps against 280 ps in func and shift, hold +7.6 ps at FF, on the A1 sign-off runs of the A1 ECOs of commit 5e7ee4e (make flat-timing-a1); the clock rows are A0's (flat:ire_top:skew/ss, flat:ire_top:partition_insertion/ss), since A1 changes no clock tree
+* ``ire_top_a1:frozen:layer/M1``: 10 VIA12 changes against A0's final database on the top's A1 ECO of commit 30404e3 (8 new on the spare pins of the synchronizer, STATUS bit 4 and ID bit 0, whose pads reach out of the pin at 3 of them, and the tie net of spare group 19, which moved from one XOR2 input to the other), as 7 nets on commit 5e7ee4e: every connection to a spare's M1 pin needs a new VIA12, which the check counts as an M1 shape; the route holds every other net (runs/ A1 route with held nets, Top A1 recipe); a blockage trial that kept new pads inside the pins did not take effect (runs/ Top A1 recipe); not yet tried: V1 and M2 stubs on every spare pin in A0
+* ``scan-check-a1``: 3 scan flops in no chain on the A1 databases of commits 5e7ee4e (slice and project) and 30404e3 (top) (make scan-check-a1): the project's sticky flag flop (spare_0_sdfhx1_8) and the top's two synchronizer flops (spare_66_sdfhx1_0 and _1), spare scan flops that the A1 ECO wires with SE and SI left on their group's tie-low net; every chain of every level traces and shifts as in A0 (top 42 chains, 24,315 flops, longest 671); a trial that stitched them into the nearest chain link of their clock shifted the top's hclk chain at 302 flops with shift hold +16.0 ps at FF, but left two M3 corner-to-corner faults at the top, and the project's route did not converge (60 V1 faults against the blockages at its spare group's tie net) (runs/ Top A1 recipe)
+* ``flat-timing-a1``: setup -264.0 ps at SS in func (the slice's A1 fill wait, as ire_slice_a1:slack:setup/func/SS), skew 118.4 ps against 100 ps and the project's own tree 327.8 ps against 280 ps in func and shift, hold +7.6 ps at FF, on the A1 sign-off runs of the partitions' A1 ECOs of commit 5e7ee4e and the top's of commit 30404e3 (make flat-timing-a1; the same figures as with the top of 5e7ee4e); the clock rows are A0's (flat:ire_top:skew/ss, flat:ire_top:partition_insertion/ss), since A1 changes no clock tree
 
 Other open items
 ----------------
 
-* The top's A1 ``ID`` edit and the inverter between its synchronizer's
-  stages are not made (above); both need a tap or spares that the A1 spare
-  map does not give yet.
+* The three A1 flops stay outside the scan chains. A trial that stitched
+  them into the nearest chain link left two M3 corner-to-corner faults at
+  the top and did not route at the project (run record Top A1 recipe).
 * No single ``make signoff`` built this release from start to end: the
   top's detailed route was stopped by the kernel's OOM killer while two of
   our release runs ran beside it, and the top's remaining steps were run by
   hand with the script's commands (run record Release build of both
-  revisions). The A1 ECOs of commit 5e7ee4e were also run by hand with
-  ``scripts/eco_a1.sh``.
+  revisions). The A1 ECOs of commits 5e7ee4e and 30404e3 were also run by
+  hand with ``scripts/eco_a1.sh``.
 * The A1 ``ID`` value needs the customer's agreement (Fatwood-IRE
   specification, section Points for the customer).
