@@ -701,6 +701,40 @@ unnamed, so A0 holds them as follows.
   and the synchronizer's D pin read 725 ps of slew at SS against 320 ps
   (top A1 ECO trial of commit 1731c54).
 
+On the routed A0 databases of the release build, ``make a1-map`` maps the
+A1 functions to these spares, all within 25 um of the nets they tap. The
+ECO of each level wires the same cells.
+
+.. list-table:: A1 spares on the routed A0 databases
+   :header-rows: 1
+
+   * - level
+     - A1 function
+     - spares
+     - tapped nets
+   * - ``ire_slice``
+     - read priority, any conflict, the wait term and four grant masks
+     - group 6: three NOR2, a NAND2, an inverter and five AO22
+     - ``window_columns[2:1]``, ``bank_conflict[3:0]``, ``fill_wait``
+   * - ``ire_project``
+     - saturation, its enable, the flag hold, the flag flop and the
+       ``st_spare`` driver
+     - group 0: the scan flop, two NOR2, two NAND2, two AO22, two AOI22 and
+       an inverter
+     - ``below_low``, ``above_high``, ``s4_valid``, ``s4_tag[0]``, both
+       ``in_flight`` QN pins, ``block_start_q``, ``rst_n_q``, ``st_spare``
+   * - ``ire_top``
+     - the synchronizer and ``STATUS`` bit 4
+     - group 66 at the read mux: both scan flops, the inverter, the NAND2,
+       the NOR2 and the AO22
+     - ``st_spare``, A0's NAND2 of the STATUS select and the core ready
+       term, the read's blocking term, the D of ``hrdata_q[4]``
+   * - ``ire_top``
+     - ``ID`` bit 0
+     - group 19, 6 um from the taps: a NOR2 and an AO22
+     - the low-active ``ID`` select (found by its function of
+       ``haddr[5:2]``), the read's blocking term, the D of ``hrdata_q[0]``
+
 Revision A1
 -----------
 
