@@ -110,11 +110,14 @@ scan-check:
 
 a1_netlist = build/flow/$(1)/results/asap7/$(1)/a1/6_final.v
 
+# Every level runs, whichever fails first.
 scan-check-a1:
-	$(PYTHON) scripts/scan_check.py ire_slice $(call a1_netlist,ire_slice)
-	$(PYTHON) scripts/scan_check.py ire_project $(call a1_netlist,ire_project)
+	status=0; \
+	$(PYTHON) scripts/scan_check.py ire_slice $(call a1_netlist,ire_slice) || status=1; \
+	$(PYTHON) scripts/scan_check.py ire_project $(call a1_netlist,ire_project) || status=1; \
 	$(PYTHON) scripts/scan_check.py ire_top $(call a1_netlist,ire_top) $(call a1_netlist,ire_slice) \
-	  $(call a1_netlist,ire_project)
+	  $(call a1_netlist,ire_project) || status=1; \
+	exit $$status
 
 # A small stitched netlist with two levels, and copies of it with a cut
 # chain and a flop outside shift mode, which the check must fail.

@@ -59,6 +59,11 @@ Sign-off verdicts
        partitions' routed views
      - SIGNOFF PASS, 29 checks (82.4 min, ``-j 4``)
 
+``make signoff`` at commit 64a99df, on these databases with every A0 stage
+up to date, gave the same verdicts and slack figures at every level of both
+revisions in one run of 2 h 17 min (run record Make signoff on the release
+databases).
+
 The whole engine is also judged by the project's own checks, on the same
 layouts. ``make scan-check`` (42 chains, 24,315 flops, longest 671),
 ``make targets`` (18 targets), ``make ir-spread`` (1.68% VDD, 1.51% VSS
@@ -124,7 +129,7 @@ Other open items
 * The three A1 flops stay outside the scan chains. A trial that stitched
   them into the nearest chain link left two M3 corner-to-corner faults at
   the top and did not route at the project (run record Top A1 recipe).
-* No single ``make signoff`` built this release from start to end: the
+* No single ``make signoff`` from an empty folder built this release: the
   top's detailed route was stopped by the kernel's OOM killer while two of
   our release runs ran beside it, and the top's remaining steps were run by
   hand with the script's commands (run record Release build of both

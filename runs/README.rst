@@ -861,3 +861,4 @@ Records
 * `2026-12-22, mutant survivors <2026-12-22-mutant-survivors.rst>`_
 * `2026-12-22, A1 route with held nets <2026-12-22-a1-held-route.rst>`_
 * `2026-12-23, top A1 recipe <2026-12-23-a1-top-recipe.rst>`_
+* `2026-12-23, make signoff on the release databases <2026-12-23-make-signoff.rst>`_
