@@ -14,17 +14,19 @@ create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# The implementation flow leaves the scan enable free, so that hold repair
-# also covers the shift paths.
-if {$mode eq "shift"} {
-  # Shift mode holds the scan enable high.
-  set_case_analysis 1 [get_ports scan_en]
-} elseif {[info exists ::env(SIGNOFF_MODE)]} {
-  # Functional sign-off holds the scan enable low.
+# The implementation flow and sign-off's shift mode leave the scan enable
+# free, so that its tree to the SE pin of every scan flop and clock gate is
+# timed for hold in the flow, and for setup and hold in shift at 10 ns.
+if {$mode eq "func" && [info exists ::env(SIGNOFF_MODE)]} {
+  # Functional sign-off holds the scan enable low, the value it has in
+  # functional operation.
   set_case_analysis 0 [get_ports scan_en]
 }
 
-if {![info exists ::env(SIGNOFF_MODE)]} {
+# A timing view (flow/scripts/abstract.tcl sets ABSTRACT_CORNER) keeps the
+# setup check of the scan enable, so that the top's shift mode times its
+# path to this partition's pin.
+if {![info exists ::env(SIGNOFF_MODE)] && ![info exists ::env(ABSTRACT_CORNER)]} {
   # Setup from the scan enable is left to sign-off's shift mode, the only
   # mode in which it switches, at 10 ns; func holds it low. Timed at
   # 892.8 ps with the func share of the period outside, its tree to

@@ -17,13 +17,13 @@ create_clock -name hclk -period $hclk_period [get_ports hclk]
 set_clock_uncertainty -setup 25 [get_clocks {clk hclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
 
-# The implementation flow leaves the scan enable free, so that hold repair
-# also covers the shift paths.
-if {$mode eq "shift"} {
-  # Shift mode holds the scan enable high.
-  set_case_analysis 1 [get_ports scan_en]
-} elseif {[info exists ::env(SIGNOFF_MODE)]} {
-  # Functional sign-off holds the scan enable low.
+# The implementation flow and sign-off's shift mode leave the scan enable
+# free, so that its tree to the SE pin of every scan flop and clock gate and
+# to the partitions' pins is timed for hold in the flow, and for setup and
+# hold in shift at 10 ns.
+if {$mode eq "func" && [info exists ::env(SIGNOFF_MODE)]} {
+  # Functional sign-off holds the scan enable low, the value it has in
+  # functional operation.
   set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -98,13 +98,16 @@ set_input_delay {*}$core_outside -min 0 $scan_enable
 set_input_delay {*}$bus_outside -max [expr {0.4 * $hclk_period}] -add_delay $scan_enable
 set_input_delay {*}$bus_outside -min 0 -add_delay $scan_enable
 
-if {![info exists ::env(SIGNOFF_MODE)]} {
-  # The implementation flow leaves the scan enable free. Its clk edge is not
-  # timed to hclk registers, because the clocks are asynchronous in func and
-  # sign-off holds the enable constant in both modes.
+if {$mode eq "shift" || ![info exists ::env(SIGNOFF_MODE)]} {
+  # Where the scan enable is free, each of its two budgets counts for the
+  # registers of its own clock (Chip integration, Port budgets: chains 0 to
+  # 40 on clk, chain 41 on hclk), so its clk budget is not timed to hclk
+  # registers. The clocks are asynchronous in func.
   set_false_path -from [get_clocks clk] -through $scan_enable -to [get_clocks hclk]
-  # Likewise its hclk edge is not timed to clk registers.
+  # Likewise its hclk budget is not timed to clk registers.
   set_false_path -from [get_clocks hclk] -through $scan_enable -to [get_clocks clk]
+}
+if {![info exists ::env(SIGNOFF_MODE)]} {
   # Setup from the scan enable is left to sign-off's shift mode, the only
   # mode in which it switches, at 10 ns. Timed at 892.8 ps, its tree to some
   # 3,400 flops and the five partitions missed by 93 ps after placement.

@@ -137,23 +137,8 @@ foreach sdc $::env(FLAT_SDC) {
 set_propagated_clock [all_clocks]
 
 # SHIFT MODE
-# OpenSTA passes no clock edge through a clock gate whose SE is held at 1,
-# which left 10,328 gated registers with no clock arrival. Shift mode holds
-# the scan enable at the scan flops' own SE pins instead, and the gates'
-# SE pins stay free, so that the clock passes every gate as it does when
-# the enable is high. Spare flops keep their SE tied low.
-if { $::env(SIGNOFF_MODE) eq "shift" } {
-  unset_case_analysis [get_ports scan_en]
-  set held 0
-  foreach pin [get_pins -hierarchical */SE] {
-    set cell [get_cells -of_objects $pin]
-    if { ![string match ICG* [get_property $cell ref_name]] && ![string match *spare_* [get_full_name $cell]] } {
-      set_case_analysis 1 $pin
-      incr held
-    }
-  }
-  puts "FLAT shift scan_en held at $held SE pins, clock gates left free"
-}
+# The top's SDC leaves the scan enable free in shift, so that its path to
+# every SE pin of the engine is timed at the shift period; func holds it low.
 
 # ANNOTATION
 # A driver with no load has nothing to annotate, so the unannotated drivers

@@ -72,26 +72,11 @@ sta::set_path_divider $divider
 read_spef $spef
 sta::set_path_divider /
 
-# OpenSTA passes no clock edge through a clock gate whose SE is held at 1,
-# so in shift the gated registers would drop out of the mean clock arrival
-# that the port delays count from. Case analysis is applied once the SDC
-# has been read, and the budgets are measured on the whole tree as in func.
+# The SDC is read as the sign-off run reads it, with the clock tree built.
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
-set deferred {}
-set case_analysis [namespace origin ::set_case_analysis]
-rename ::set_case_analysis ::handoff_case_analysis
-proc ::set_case_analysis { args } {
-  lappend ::deferred $args
-}
-set status [catch { read_sdc $::env(SDC_FILE) } message]
-rename ::set_case_analysis {}
-rename ::handoff_case_analysis ::set_case_analysis
-if { $status } {
+if { [catch { read_sdc $::env(SDC_FILE) } message] } {
   error "read_sdc $::env(SDC_FILE): $message"
-}
-foreach call $deferred {
-  $case_analysis {*}$call
 }
 
 # write_sdc writes the session's units, the kit's ps and fF, without saying
