@@ -71,13 +71,11 @@ The SDC of each mode is written by the timer after the level's SDC is read
 with ``SIGNOFF_MODE`` set, on the final netlist with the sign-off run's SS
 parasitics. The port delays are given against the clock pin of the register
 nearest the mean clock arrival (``-reference_pin``), as in the sign-off run,
-and clocks are propagated. In ``shift`` the case analysis on ``scan_en`` is
-applied after the SDC has been read, because OpenSTA passes no clock edge
-through a clock gate whose SE is held at 1 and would leave the gated
-registers out of the mean. The reference pins then agree with the sign-off
-run's in both modes. The timer writes without a unit, so the first line of
-each file is ``set_units -time ps -capacitance fF -resistance kOhm``. A
-reader whose first library is in ns must honour that line.
+and clocks are propagated. ``LEVEL_func.sdc`` holds ``scan_en`` at 0 by
+case analysis, and ``LEVEL_shift.sdc`` leaves it free, so that its path
+to every SE pin is timed at 10 ns. The timer writes without a unit, so the
+first line of each file is ``set_units -time ps -capacitance fF -resistance
+kOhm``. A reader whose first library is in ns must honour that line.
 
 The sign-off runs extract one RC corner, so the three SPEF files of a level
 hold the same parasitics. The corners differ only in the cell libraries.
@@ -207,6 +205,10 @@ The chip sees the engine's clock pins as sinks with the insertion below.
 The figures come from ``make flat-timing`` of the release build, which
 timed the whole engine flat on the sign-off runs' netlists and parasitics
 of the three layouts named above, and from the top's own sign-off run.
+Every slack figure in this note is an estimate: the memories have
+typical-only views at every level, and the top's own sign-off also times
+the partitions by their timing views (abstracts), while flat timing reads
+their netlists and parasitics.
 
 .. list-table:: Insertion from the clock pin
    :header-rows: 1
@@ -299,7 +301,10 @@ Port budgets
 The engine is timed with the budgets below outside its pins. Each counts
 from the mean clock arrival at the port registers of its clock, and every
 stream and AHB port is registered next to its pin, so the chip has the rest
-of the period. Inputs are driven by ``BUFx2_ASAP7_75t_R`` and every output
+of the period. Two paths to the AHB outputs go through logic, and both are
+timed within these budgets: ``hreadyout`` and ``hresp`` follow
+``hwdata[0]`` in the data phase of a ``CTRL`` write, and all four AHB
+outputs follow the ``hresetn`` level. Inputs are driven by ``BUFx2_ASAP7_75t_R`` and every output
 drives 5 fF. The limits are locked in the top's sign-off limits, and the
 top's SDC sets them.
 

@@ -161,7 +161,7 @@ Ports
      - out
      - 1
      - ``hclk``
-     - interrupt, active-high level, registered
+     - interrupt, active-high level, registered on ``hclk``, and low while ``hresetn`` is low
    * - ``scan_en``
      - in
      - 1
@@ -177,7 +177,9 @@ The stream ports follow the usual valid/ready rules. A source never makes
 ``in_valid`` wait for ``in_ready``, and holds ``in_data`` while ``in_valid``
 is high and the beat has not been taken. The block holds ``out_data`` in the
 same way, and never withdraws ``out_valid`` while its beat is pending, except
-at a core reset.
+at a core reset. After a core reset the source drops the rest of the
+abandoned block's stream and may withdraw ``in_valid``; the next block's
+stream starts after its START.
 
 Registers
 ---------
@@ -255,6 +257,13 @@ Unlisted bits read 0 and are ignored on writes. ``SHAPE`` gives ``Cin``,
 ``SHAPE`` is not a valid shape, so a block started with reset configuration
 is rejected.
 
+A read returns the register as it is after the edge that ends its address
+phase, so it includes a write whose data phase ends on that edge and an
+event that ``IRQ_STATUS`` or ``TILE_COUNT`` registers on it. The ``STATUS``
+fields that come from the core are as they stood in the address phase, and
+``PENDING`` counts a START accepted on that edge, so a START or a
+configuration write right behind an accepted START gets ERROR.
+
 Responses
 ~~~~~~~~~
 
@@ -293,7 +302,7 @@ Status
    * - ``CORE_RESET``
      - the core is in reset; 1 from the second or third ``hclk`` edge after ``rst_n`` falls until the sixth or seventh ``hclk`` edge after ``rst_n`` rises (two or three synchronizer edges and four settling cycles)
    * - ``SHAPE_ERROR``
-     - the last START was rejected because its shape is not supported; cleared when a later START is copied
+     - the last START was rejected because its shape is not supported; cleared when a later START is copied; kept over a reset of either domain alone, and cleared when both are in reset together
    * - bit 4
      - reserved, reads 0
 
@@ -307,9 +316,15 @@ Interrupt
 ``BLOCK_DONE`` is set when a block finishes: its last result beat has been
 taken at ``out_data``, or its shape was rejected. ``TILE_DONE`` is set when
 the last result beat of a tile has been taken. Both reach ``IRQ_STATUS``
-through a clock-domain crossing, a few ``hclk`` cycles after the event.
-``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``, registered on ``hclk``,
-so it follows a change of either register one cycle later.
+through a clock-domain crossing. Counted in ``hclk`` edges from the ``clk``
+edge that takes the beat, ``IRQ_STATUS`` and ``TILE_COUNT`` are set by the
+fourth edge, or the fifth when a synchronizer resolves late, and ``irq``
+rises one edge later. After the last result beat of a block, ``BUSY`` reads
+0 from the sixth ``hclk`` edge, or the seventh. After the edge that ends the
+START's data phase, ``PENDING`` turns into ``BUSY`` by the fourth ``hclk``
+edge, or the fifth. ``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``,
+registered on ``hclk``, so it follows a change of either register one cycle
+later.
 ``TILE_COUNT`` counts ``TILE_DONE`` events and is cleared by an accepted
 START and by the AHB reset.
 
@@ -328,7 +343,9 @@ A block runs as follows.
 3. The core takes the parameter sections and then the tile windows from
    ``in_data``, and sends one result beat per output pixel on ``out_data``.
 4. After the last result beat is taken, ``BUSY`` falls and ``BLOCK_DONE`` is
-   set.
+   set. ``BLOCK_DONE`` and the last ``TILE_COUNT`` step show in any read
+   made after the first ``STATUS`` read that returns ``BUSY`` = 0 after the
+   block.
 
 ``in_ready`` is low outside steps 3 and 4. The input of the next block is
 never taken before that block's START. Beats offered beyond the count that
@@ -544,13 +561,13 @@ least two ``hclk`` cycles.
    * - event
      - effect
    * - ``rst_n`` low (core reset)
-     - ``in_ready`` and ``out_valid`` fall on the second or third ``clk`` edge after ``rst_n`` falls, from a flop; the core logic enters reset one ``clk`` edge later, so no port is open while the logic behind it is in reset. Beats taken before the ports close belong to the block that the reset abandons. ``CORE_RESET`` reads 1 from the second or third ``hclk`` edge, and from then a START gets ERROR. The registers, ``IRQ_STATUS`` and ``irq`` keep their values, and no ``BLOCK_DONE`` or ``TILE_DONE`` event is made
+     - ``in_ready`` and ``out_valid`` fall on the second or third ``clk`` edge after ``rst_n`` falls, from a flop; the core logic enters reset one ``clk`` edge later, so no port is open while the logic behind it is in reset. Beats taken before the ports close belong to the block that the reset abandons. ``CORE_RESET`` reads 1 from the second or third ``hclk`` edge, and from then a START gets ERROR. The registers, ``IRQ_STATUS`` and ``irq`` keep their values, and no ``BLOCK_DONE`` or ``TILE_DONE`` event is made. The ``TILE_DONE`` and ``BLOCK_DONE`` of a beat taken less than three ``hclk`` cycles before ``rst_n`` falls, or later, may be lost
    * - START near a core reset
-     - the order is free: a START whose data phase ends before the AHB block sees the core reset is accepted (OKAY, ``PENDING`` rises) and then dropped or abandoned by the core reset (``PENDING`` or ``BUSY`` falls, no ``BLOCK_DONE``); one that ends after it gets ERROR and leaves ``START`` as it was. A START never toggles with an ERROR response, and an ERROR is always two cycles, the first with ``hreadyout`` low
+     - START = 1 gets ERROR when ``STATUS``, as it stands in the START's address phase, shows ``CORE_RESET``, ``PENDING`` or ``BUSY``. A START whose address phase ends before the AHB block sees the core reset is accepted (OKAY, ``PENDING`` rises) and then dropped or abandoned by the core reset (``PENDING`` or ``BUSY`` falls, no ``BLOCK_DONE``); one whose address phase ends after it gets ERROR and leaves ``START`` as it was. A START never toggles with an ERROR response, and an ERROR is always two cycles, the first with ``hreadyout`` low
    * - ``rst_n`` released
      - the core leaves reset four ``clk`` edges after ``rst_n`` rises, idle; a START pending at the reset is dropped (``PENDING`` falls) and must be written again. ``CORE_RESET`` falls four ``hclk`` cycles after the AHB block sees the release; a START before then gets ERROR
    * - ``hresetn`` low (AHB reset)
-     - transfers are not taken (``hreadyout`` high, ``hresp`` OKAY, ``hrdata`` 0); every register returns to its reset value and ``irq`` falls; the transfer registers keep what the last START wrote, so a block whose START is pending or running uses the configuration it was started with; the core carries on with its block and its stream traffic
+     - transfers are not taken (``hreadyout`` high, ``hresp`` OKAY, ``hrdata`` 0); every register returns to its reset value and ``irq`` falls, except that ``PENDING`` and ``BUSY`` keep showing a START that is pending or running, so a START after the release gets ERROR until that block ends; the transfer registers keep what the last START wrote, so a block whose START is pending or running uses the configuration it was started with; the core carries on with its block and its stream traffic. A transfer whose data phase ends on an edge at which ``hresetn`` is low has no effect and gets OKAY with ``hrdata`` 0
    * - ``hresetn`` released
      - a transfer in the first cycle after release is taken normally; a block that finishes after the release sets ``BLOCK_DONE``; events that fall inside the reset or in the four ``hclk`` cycles after its release are lost; ``BUSY`` shows a block that is still running
    * - both resets overlapping

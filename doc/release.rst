@@ -64,6 +64,11 @@ up to date, gave the same verdicts and slack figures at every level of both
 revisions in one run of 2 h 17 min (run record Make signoff on the release
 databases).
 
+The setup and hold figures of every level and of flat timing are
+estimates, because the memories have typical-only views at every level,
+and the top's own figures also rest on the partitions' timing views
+(abstracts).
+
 The whole engine is also judged by the project's own checks, on the same
 layouts. ``make scan-check`` (42 chains, 24,315 flops, longest 671),
 ``make targets`` (18 targets), ``make ir-spread`` (1.68% VDD, 1.51% VSS

@@ -162,10 +162,11 @@ the project starts then. Counted from the start of depthwise::
 * The project has the least slack of the three stages. We budget its stalls
   on ``out_ready`` and on the residual at about 440 cycles a tile.
 
-The workload run of the testbench feeds a 32-128-32 block with ``out_ready``
-held high and prints ``FIGURE tile_cycles N``, the cycles between the first
-result beats of two consecutive tile rows divided by the tiles in a row. It
-must not exceed 11,300. The run also fails unless the block takes exactly
+The workload run of the testbench feeds a 32-128-32 block on a 24 x 24 image
+(3 x 3 tiles) with ``out_ready`` held high and prints ``FIGURE tile_cycles
+N``, the cycles between the first result beats of two consecutive tile rows
+divided by the tiles in a row, rounded up to a whole cycle. It must not
+exceed 11,300. The run also fails unless the block takes exactly
 100,350 ``clk`` cycles from the START's data phase to its last result beat
 (100,364 in A1), because a cycle lost at each depthwise row start moves that
 count but neither the results nor the tile period.
@@ -278,18 +279,33 @@ Clocks, resets and crossings
 
    * - clock
      - period in ``func``
+     - supported in ``func``
      - period in ``shift``
      - domain
    * - ``clk``
      - 892.8 ps
+     - 1.12 GHz
      - 10 ns
      - core, the three levels
    * - ``hclk``
      - 2.5 ns, asynchronous to ``clk``
+     - 280 to 400 MHz
      - 10 ns
      - AHB-Lite registers in the top
 
-In ``shift`` mode ``scan_en`` is 1 by case analysis, and in ``func`` it is 0.
+The lower bound on ``hclk`` comes from the reset windows (see Margins of the
+settling windows below). The AHB block clears the START toggle up to three
+``hclk`` edges after ``rst_n`` rises, and the change must reach the core
+within three more ``clk`` edges, inside the core's window that ends about
+15 ``clk`` cycles after the rise. That needs 3 Thclk + 3 Tclk <= 15 Tclk, so
+Thclk <= 4 Tclk = 3.57 ns (280 MHz). The block-done toggle must also lead
+the finish toggle by more than one ``hclk`` period, 5 Tclk = 4.46 ns
+> Thclk, which holds over the whole range. The upper bound is the rated
+2.5 ns, at which the AHB ports are timed.
+
+In ``func`` mode ``scan_en`` is held at 0 by case analysis. In ``shift``
+mode it is left free, so its path to the SE pin of every scan flop and clock
+gate is timed for setup and hold at 10 ns.
 The exact port behaviour at a reset is given in the Fatwood-IRE interface
 specification, section Resets. The structure behind it is as follows.
 
@@ -590,7 +606,11 @@ Timing
      - south
 
 The budgets count from the mean clock arrival at the port registers, and every
-stream and AHB port is registered next to its pin. Ports are driven by
+stream and AHB port is registered next to its pin. Two paths to the AHB
+outputs go through logic, and both are timed within these budgets:
+``hreadyout`` and ``hresp`` follow ``hwdata[0]`` in the data phase of a
+``CTRL`` write, and all four AHB outputs follow the ``hresetn`` level.
+Ports are driven by
 ``BUFx2_ASAP7_75t_R`` and load 5 fF, so RVT must stay among the flow's Vt
 flavours.
 
@@ -919,8 +939,8 @@ configuration of the top lists the new synchronizer under its crossings.
   level holds for more than 20 ns, so the synchronizer misses no change.
 * The last saturation of a block sets the flag at least five ``clk`` edges
   before the core toggles block done. While that is at least one ``hclk``
-  period (4.46 ns against 2.5 ns at the nominal clocks, and true for
-  ``hclk`` down to 224 MHz), the synchronizer output of the flag changes no
+  period (4.46 ns against 2.5 ns at the nominal clocks, and true over the
+  supported range of ``hclk``, 280 to 400 MHz), the synchronizer output of the flag changes no
   later than that of block done. A ``STATUS`` read made after
   ``BLOCK_DONE`` has been read as 1, or one that returns ``BUSY`` = 0 after
   the block, then returns the block's final flag.
