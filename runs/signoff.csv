@@ -4,13 +4,13 @@ ire_project,cell_area_um2,10024.6
 ire_project,core_area_um2,29749.1
 ire_project,die_area_um2,30544
 ire_project,excepted_endpoints,0
-ire_project,exceptions,2
+ire_project,exceptions,1
 ire_project,hold_slack_ns,0.002234
 ire_project,period_ns,0.8928
 ire_project,power_mw,56.0145
 ire_project,setup_slack_ns,0.033439
 ire_project,synth_cells,61344
-ire_project,timed_endpoints,29138
+ire_project,timed_endpoints,36024
 ire_project,wire_length_um,329034
 ire_project_a1,bench_tile_cycles,10009
 ire_project_a1,cell_area_um2,10024.6
@@ -30,26 +30,26 @@ ire_slice,cell_area_um2,5950.74
 ire_slice,core_area_um2,19534.3
 ire_slice,die_area_um2,20160
 ire_slice,excepted_endpoints,0
-ire_slice,exceptions,2
-ire_slice,hold_slack_ns,0.011983
+ire_slice,exceptions,1
+ire_slice,hold_slack_ns,0.007395
 ire_slice,period_ns,0.8928
 ire_slice,power_mw,56.4587
-ire_slice,setup_slack_ns,0.026261
+ire_slice,setup_slack_ns,0.01591
 ire_slice,synth_cells,41898
-ire_slice,timed_endpoints,15174
+ire_slice,timed_endpoints,18839
 ire_slice,wire_length_um,201178
 ire_slice_a1,bench_tile_cycles,10009
 ire_slice_a1,cell_area_um2,5898.27
 ire_slice_a1,core_area_um2,19534.3
 ire_slice_a1,die_area_um2,20160
 ire_slice_a1,excepted_endpoints,0
-ire_slice_a1,exceptions,2
+ire_slice_a1,exceptions,1
 ire_slice_a1,hold_slack_ns,0.007328
 ire_slice_a1,period_ns,0.8928
 ire_slice_a1,power_mw,56.7425
 ire_slice_a1,setup_slack_ns,-0.264101
 ire_slice_a1,synth_cells,42030
-ire_slice_a1,timed_endpoints,15308
+ire_slice_a1,timed_endpoints,18839
 ire_slice_a1,wire_length_um,204090
 ire_top,bench_tile_cycles,10005
 ire_top,cell_area_um2,3502.29
