@@ -98,20 +98,29 @@ set_input_delay {*}$core_outside -min 0 $scan_enable
 set_input_delay {*}$bus_outside -max [expr {0.4 * $hclk_period}] -add_delay $scan_enable
 set_input_delay {*}$bus_outside -min 0 -add_delay $scan_enable
 
-if {$mode eq "shift" || ![info exists ::env(SIGNOFF_MODE)]} {
-  # Where the scan enable is free, each of its two budgets counts for the
-  # registers of its own clock (Chip integration, Port budgets: chains 0 to
-  # 40 on clk, chain 41 on hclk), so its clk budget is not timed to hclk
-  # registers. The clocks are asynchronous in func.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  # The implementation flow times each budget of the free scan enable only
+  # to the registers of its own clock (Chip integration, Port budgets:
+  # chains 0 to 40 on clk, chain 41 on hclk), because the clocks are
+  # asynchronous in func.
   set_false_path -from [get_clocks clk] -through $scan_enable -to [get_clocks hclk]
   # Likewise its hclk budget is not timed to clk registers.
   set_false_path -from [get_clocks hclk] -through $scan_enable -to [get_clocks clk]
-}
-if {![info exists ::env(SIGNOFF_MODE)]} {
   # Setup from the scan enable is left to sign-off's shift mode, the only
   # mode in which it switches, at 10 ns. Timed at 892.8 ps, its tree to some
   # 3,400 flops and the five partitions missed by 93 ps after placement.
   set_false_path -setup -from $scan_enable
+} elseif {$mode eq "shift"} {
+  # In shift the clk budget of the scan enable also reaches the hclk
+  # registers of chain 41, and its hclk budget the clk registers. The clocks
+  # stay asynchronous, so each such path is a crossing, bounded by one shift
+  # period of the receiving clock.
+  set_max_delay -ignore_clock_latency $hclk_period -from [get_clocks clk] -through $scan_enable -to [get_clocks hclk]
+  set_max_delay -ignore_clock_latency $clk_period -from [get_clocks hclk] -through $scan_enable -to [get_clocks clk]
+  # Hold across the asynchronous clocks has no meaning here. Each register
+  # keeps the hold check against its own clock's budget.
+  set_false_path -hold -from [get_clocks clk] -through $scan_enable -to [get_clocks hclk]
+  set_false_path -hold -from [get_clocks hclk] -through $scan_enable -to [get_clocks clk]
 }
 
 # RESET
