@@ -136,13 +136,21 @@ switch $level {
       {tap:hrdata_d4 eco:hrdata_d4}
       {tap:hrdata_d0 eco:hrdata_d0}
     }
-    set reroute_pins {}
-    # The route kept one cut short against the V1 blockages on this AO22
-    # input, which takes u_ahb/_0846_ with its A0 via, from the fourth pass to
-    # the twenty-first, so the pin is left open. It is named by its function,
-    # since the spare's name follows A0's build.
+    # An A0 wire of u_ahb/_0971_ crosses the bit 4 AO22, and the route kept
+    # an M2 short between it and the AO22's B2 input for fourteen passes on
+    # the top built at commit 96425c1, so that net is routed again.
+    set reroute_pins {
+      u_ahb/_2140_/Y
+    }
+    # The route kept cut shorts against the V1 blockages on AO22 inputs that
+    # take an A0 net with its A0 via: B2 of bit 4 (u_ahb/_0846_ on the
+    # release build) and A1 and A2 of ID bit 0 (u_ahb/_0440_ on the top of
+    # 96425c1), so those pins are left open. They are named by function,
+    # since the spares' names follow A0's build.
     set open_pins {
       {status_bit4 2 B2}
+      {id_bit0 1 A1}
+      {id_bit0 1 A2}
     }
   }
   default {
