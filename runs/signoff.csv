@@ -17,13 +17,13 @@ ire_project_a1,cell_area_um2,10024.6
 ire_project_a1,core_area_um2,29749.1
 ire_project_a1,die_area_um2,30544
 ire_project_a1,excepted_endpoints,0
-ire_project_a1,exceptions,2
+ire_project_a1,exceptions,1
 ire_project_a1,hold_slack_ns,0.002244
 ire_project_a1,period_ns,0.8928
 ire_project_a1,power_mw,56.0128
 ire_project_a1,setup_slack_ns,0.02722
 ire_project_a1,synth_cells,61580
-ire_project_a1,timed_endpoints,29142
+ire_project_a1,timed_endpoints,36028
 ire_project_a1,wire_length_um,329136
 ire_slice,bench_tile_cycles,10005
 ire_slice,cell_area_um2,5950.74
@@ -55,15 +55,15 @@ ire_top,bench_tile_cycles,10005
 ire_top,cell_area_um2,3502.29
 ire_top,core_area_um2,146320
 ire_top,die_area_um2,159310
-ire_top,excepted_endpoints,476
-ire_top,exceptions,10
-ire_top,hold_slack_ns,0.010113
+ire_top,excepted_endpoints,7792
+ire_top,exceptions,13
+ire_top,hold_slack_ns,0.009543
 ire_top,max_delays_ns,17.7784
 ire_top,period_ns,0.8928
 ire_top,power_mw,312.416
-ire_top,setup_slack_ns,0.008582
+ire_top,setup_slack_ns,0.011534
 ire_top,synth_cells,14225
-ire_top,timed_endpoints,19004
+ire_top,timed_endpoints,22662
 ire_top,wire_length_um,374259
 ire_top_a1,bench_tile_cycles,10009
 ire_top_a1,cell_area_um2,3505.08

@@ -136,9 +136,9 @@ switch $level {
       {tap:hrdata_d4 eco:hrdata_d4}
       {tap:hrdata_d0 eco:hrdata_d0}
     }
-    # An A0 wire of u_ahb/_0971_ crosses the bit 4 AO22, and the route kept
-    # an M2 short between it and the AO22's B2 input for fourteen passes on
-    # the top built at commit 96425c1, so that net is routed again.
+    # An A0 wire of u_ahb/_0971_ crosses the bit 4 AO22, and on the top built
+    # at commit 96425c1 the route kept an M2 short between it and the AO22's
+    # B2 input to the last of eighteen passes, so that net is routed again.
     set reroute_pins {
       u_ahb/_2140_/Y
     }
