@@ -16,6 +16,19 @@ commits 08dfcdb and 0ee47e5), and the top built at commit 823dea6 with its
 final stage at commit 5bbeb8a, on the partitions' routed views. Revision A1
 is the ECO of each level on those databases, made at commit 5e7ee4e.
 
+Since commit 96425c1 the ``shift`` mode times ``scan_en`` to every SE pin.
+``make signoff`` at that commit built every level again (run record Scan
+enable timed in shift). The slice and the project came out with the same
+figures as the release build. The top came out as a new layout, because
+the partitions' timing views now carry the enable's setup check, with
+setup +11.5 ps and hold +9.5 ps and one slew miss (``st_spare``, below).
+The hand-off views were not written from that build, so the views and the
+figures of this note are the release build's unless a figure names commit
+96425c1. In ``shift``, flat timing of that build meets setup by +445.2 ps
+at SS, on a path from ``scan_en`` into ``u_slice0``, and hold by +7.3 ps at
+FF. The top's ``scan_en`` tree reaches the slices' pins at about 7.6 ns of
+the 10 ns shift period.
+
 Views
 -----
 
@@ -481,7 +494,10 @@ What is open
 The A0 layouts above give ``SIGNOFF PASS`` at every level in their own
 runs, but the engine is not signed off as a whole: flat timing misses the
 plan on three rows, each in the sign-off's pending list with its figure
-and cause.
+and cause. On the top built at commit 96425c1 the kept net ``st_spare``
+reaches ``st_spare_load/A`` with a slew of 507.3 ps at SS against 320 ps,
+so that top gives ``SIGNOFF OPEN``, and flat timing reads setup -35.9 ps,
+skew 114.1 ps and the project's tree 327.6 ps on that build.
 
 * Setup -24.2 ps at SS on the scan-in paths into ``u_slice0`` and
   ``u_slice1`` (the slice's hold buffers behind its scan inputs). The chip

@@ -7,18 +7,27 @@ four ``ire_slice`` partitions and one ``ire_project`` partition inside it.
 This note gives the state of its two revisions at the release commit, the
 sign-off verdict of each level and every item that stays open.
 
-Release 1.0 is not signed off. Every level of revision A0 gives
-``SIGNOFF PASS`` in its own whole run and in ``signoff run --release``,
-but flat timing of the whole engine fails, so A0 is not signed off as a
-whole engine. Revision A1 is built at every level and open at every
-level: the project and the top on M1 (and the top on the partitions'
-verdicts), the slice also on its setup miss. The release commit is the one
-that last changed this note. The A0 figures come from the release build of
-2026-12-22 (run record Release build of both revisions): the slice and the
-project built at commit 05e9fe8, the top built at commit 823dea6 with its
-final stage at commit 5bbeb8a. The A1 figures come from the partitions' A1
-ECOs of commit 5e7ee4e (run record A1 route with held nets) and the top's
-A1 ECO of commit 30404e3 (run record Top A1 recipe) on those databases.
+Release 1.0 is not signed off. Since commit 96425c1 sign-off's ``shift``
+mode times ``scan_en`` to every SE pin at every level, and ``make signoff``
+at that commit built every level from an empty folder (run record Scan
+enable timed in shift). On that build the slice and the project give
+``SIGNOFF PASS`` with the release build's figures. The top came out as a
+new layout, because the partitions' timing views now carry the enable's
+setup check, and gives ``SIGNOFF OPEN`` on one slew miss (``st_spare``,
+507.3 ps against 320 ps). Flat timing of the whole engine fails on three
+rows. Revision A1 is open at every level: the project and the top on M1,
+the slice also on its setup miss, and the top fails on spacing faults of
+its held route (listed) and is open on the partitions' verdicts.
+``signoff run --release`` and ``make handoff`` were not run on that build.
+
+The release commit is the one that last changed this note. The tables
+below keep the release build of 2026-12-22 (run record Release build of
+both revisions), from which the hand-off views were written: the slice and
+the project built at commit 05e9fe8, the top built at commit 823dea6 with
+its final stage at commit 5bbeb8a, and the A1 ECOs of commit 5e7ee4e (run
+record A1 route with held nets) and 30404e3 (run record Top A1 recipe) on
+those databases. Its sign-off runs held ``scan_en`` constant in ``shift``,
+so they did not time the enable.
 
 Revisions
 ---------
@@ -113,20 +122,60 @@ in 7.9 minutes (33 files, 918 MB, ``HANDOFF PASS``). The hand-off views of A1 (`
 REV=A1``) were written in 8.7 minutes (33 files, 918 MB, ``HANDOFF PASS``)
 from the A1 databases above, which are not signed off.
 
+Build of commit 96425c1
+-----------------------
+
+``make signoff`` at commit 96425c1, from an empty folder, with ``scan_en``
+free in ``shift`` (run record Scan enable timed in shift). The top was
+signed off at commit f39c8bf, whose flow constraints are those of 96425c1,
+and its A1 was made at commit 97ca9c9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - A0
+     - A1
+   * - ``ire_slice``
+     - SIGNOFF PASS, 29 checks (setup +15.9 ps, hold +7.4 ps; ``scan_en``
+       in shift +2.775 ns and +53.9 ps)
+     - SIGNOFF OPEN, 28 pass: ``frozen`` (13 nets), ``slack`` (-264.1 ps)
+   * - ``ire_project``
+     - SIGNOFF PASS, 29 checks (setup +33.4 ps, hold +2.2 ps; ``scan_en``
+       in shift +2.873 ns and +48.1 ps)
+     - SIGNOFF OPEN, 29 pass: ``frozen`` (35 nets)
+   * - ``ire_top``
+     - SIGNOFF OPEN, 29 pass: ``electrical`` (slew 507.3 ps at
+       ``st_spare_load/A``); setup +11.5 ps, hold +9.5 ps; ``scan_en`` in
+       shift +0.726 ns and +33.7 ps
+     - SIGNOFF FAIL, 27 pass: ``routing`` (five corner-spacing and five
+       M4 spacing faults of the held route) and ``drc``; open on
+       ``frozen`` (11 VIA12s) and ``levels``; setup +8.5 ps, hold +11.2 ps
+
+Flat timing of that build fails on the same three rows: setup -35.9 ps at
+SS in func on the scan-in paths into two slices, skew 114.1 ps and the
+project's tree 327.6 ps. In shift it meets setup by +445.2 ps, on a path
+from ``scan_en``, and hold by +7.3 ps. ``make scan-check`` and ``make
+a1-map`` pass.
+
 Pending rows
 ------------
 
 Each row of ``signoff/pending`` at the release commit, with its reason:
 
-* ``flat:ire_top:setup/ss``: -24.2 ps (TNS -50.1 ps) in flat timing of the whole engine at SS in func (scripts/flat_timing.sh) on the release build of 2026-12-22 (top of commit 5bbeb8a, slice and project of 05e9fe8, the same databases as 08dfcdb and 0ee47e5), at the scan-in paths into u_slice0 (-24.2 ps) and u_slice1 (-18.9 ps); before that -22.1 ps (TNS -55.1 ps) at 6 endpoints in flat timing of the whole engine at SS in func (scripts/flat_timing.sh) on the top of commit 0acabc6 with the slice of 08dfcdb and the project of 0ee47e5, all from scan_in ports to the SI pins of the slices' scan flops (scan_in[3] to u_slice0/cin[0]: -22.1 ps; shift mode passes these paths at its own period); each path holds hold buffers inside the slice (two HB4, hold19913 and hold18339, 217 ps at SS on scan_in[3]) that the slice's hold repair put on its scan input, because the slice budgets its scan inputs at -min 0 against its mean clock arrival while the flops behind them clock later (scan_in[0] in the slice's own run at FF: reference 121.5 ps, capturing flop 159.2 ps), and the flat run references the top's input delays to the mean over every register of the engine rather than the top's own; it was -61.0 ps on the layouts of c406ab1, e2eb799 and 66a0322, -39.8 ps on the top of 747fa25, -44.2 ps on 1ce36d9 and -34.4 ps on d99481c (the top's setup ECO put SLVT buffers on the scan_in routes); not yet tried: a hold budget at the slice's scan inputs that the top's route to them meets, which needs the slice's clock tree and route again
-* ``flat:ire_top:skew/ss``: 118.4 ps against 100 ps over all levels at SS on the release build of 2026-12-22 (insertion 419.4 ps at u_slice3/u_bank3 to 537.8 ps at u_slice2/row_release; 90.6 ps at FF; slices' clock pins 279.9 to 288.4 ps after the top's clock port); before that 127.2 ps against 100 ps over all levels at SS (insertion 416.2 to 543.4 ps, the limit of 600 ps met; 97.7 ps at FF) on the top of commit 0acabc6 with the slice of 08dfcdb and the project of 0ee47e5; the slices set both ends, their memory clock pins (u_slice3/u_bank3 at 416.2 ps, early by design for hold) and their latest registers (u_slice0/row_release at 543.4 ps), so the slice's own spread (92.6 ps in its sign-off run) takes nearly the whole budget, and the slices' clock pins now arrive 276.7 to 293.9 ps after the top's clock port (280.8 to 286.5 ps on the top of 1ce36d9); it was 197.2 ps on the layouts of c406ab1, e2eb799 and 66a0322, 134.1 ps on the top of 747fa25 and 115.7 ps on 1ce36d9; shift mode gives the same figures
-* ``flat:ire_top:partition_insertion/ss``: 327.8 ps on the release build of 2026-12-22 (project of 05e9fe8, the same database as 0ee47e5); before that the project's own tree measures 327.7 ps from its clock pin at SS in flat timing (top of commit 0acabc6, project of 0ee47e5) against 280 ps: 164 ps from the south clock pin to the centre root of its register tree and a six-stage tree below it (runs/, closure third round); the slices now measure 249.3 to 249.5 ps and pass (287.8 to 294.4 ps on the layouts of c406ab1 and e2eb799); the attempts on the project's tree were gate copies at the leaves (commit 338de86, setup missed), the builder's own gate trees (376.5 ps) and the delay trim of commit 0ee47e5 (327.7 ps); not yet tried: a buffer at the clock pin and a shallower register tree
+* ``flat:ire_top:setup/ss``: -35.9 ps (TNS -97.7 ps) in flat timing of the whole engine at SS in func (make flat-timing) on the layouts built by make signoff at commit 96425c1 (top re-timed at f39c8bf), at the scan-in paths into u_slice0 (-35.9 ps) and u_slice1 (-31.4 ps); -24.2 ps on the release build of 2026-12-22, whose top was built on partition views without the scan_en setup check; shift passes these paths at its own period (+445.2 ps at SS, from scan_en); each path holds hold buffers inside the slice that the slice's hold repair put on its scan input, because the slice budgets its scan inputs at -min 0 against its mean clock arrival while the flops behind them clock later, and the flat run references the top's input delays to the mean over every register of the engine rather than the top's own; earlier layouts read -61.0 to -22.1 ps (runs/ closure rounds); not yet tried: a hold budget at the slice's scan inputs that the top's route to them meets, which needs the slice's clock tree and route again
+* ``flat:ire_top:skew/ss``: 114.1 ps against 100 ps over all levels at SS on the layouts built by make signoff at commit 96425c1 (insertion 425.7 ps at u_slice3/u_bank3 to 539.9 ps at u_slice1/row_release; the limit of 600 ps met), in func and shift; 118.4 ps on the release build of 2026-12-22; the slices set both ends, their memory clock pins (early by design for hold) and their latest registers, so the slice's own spread (92.6 ps in its sign-off run) takes nearly the whole budget
+* ``flat:ire_top:partition_insertion/ss``: 327.6 ps on the layouts built by make signoff at commit 96425c1 (the project's own tree from its clock pin at SS, against 280 ps; 327.8 ps on the release build): 164 ps from the south clock pin to the centre root of its register tree and a six-stage tree below it (runs/, closure third round); the slices measure about 249.5 ps and pass; the attempts on the project's tree were gate copies at the leaves (commit 338de86, setup missed), the builder's own gate trees (376.5 ps) and the delay trim of commit 0ee47e5 (327.7 ps); not yet tried: a buffer at the clock pin and a shallower register tree
 * ``ire_slice_a1:slack:setup/func/SS``: -264.1 ps at SS on the slice's A1 ECO of commits 61492d6 and 823dea6 (release build) and -262.6 ps on 582568b, 252 endpoints, every one through eco_a1_fill_wait; an A0 provision miss: on A0's routed slice (08dfcdb) the fill wait must arrive by 555.4 ps and the four bank conflicts that A1 ORs into it arrive at 676 to 686 ps, so the A1 function misses by 130.3 ps even with gates of no delay and by 74.2 ps tapped at the read request (scripts/a1_cone.sh, runs/ A1 ECO timing); no metal-only mapping can meet it, and closing it needs A0's slice changed and built again
 * ``ire_slice_a1:frozen:layer/M1``: 13 nets with VIA12 changes against A0's final database on the slice's A1 ECO of commits 582568b, 823dea6 (release build) and 5e7ee4e (17 new and 7 gone; make xor: 6 M1 polygons, 0.0012 um2, where new V1 pads reach out of the pins): 10 new vias on the spare outputs, which every connection to a spare's M1 pin needs and the check counts as M1 shapes, and vias that the router moved on nets it routed again; the attempts are recorded in runs/ (slice A1 against A0's base layers: V1 blockages at A0's vias, kept A0 wires, open pins); not yet tried: V1 and M2 stubs on every spare pin in A0
 * ``ire_project_a1:frozen:layer/M1``: 35 nets with VIA12 changes against A0's final database on the project's A1 ECO of commit 5e7ee4e (45 new and 38 gone; make xor: 41 M1 polygons, 0.0079 um2), as on 61492d6 and 823dea6 (release build): most on u_array and clock leaf nets (clknet_leaf_72_clk_regs, clknet_leaf_80_clk_regs) where the router cleared supply-to-clock spacing faults, the rest on the ECO's own nets and spare pins; a trial with every pin of the route window blocked ended on 10 cut shorts (runs/ A1 ECO timing); the route with every other net held as special wires (runs/ A1 route with held nets) gave 11 new and 5 gone with the old recipe, but the router keeps no corner spacing to special wires, and with the new recipe it ended on 23 cut shorts against the V1 blockages after 20 passes
-* ``ire_top_a1:frozen:layer/M1``: 10 VIA12 changes against A0's final database on the top's A1 ECO of commit 30404e3 (8 new on the spare pins of the synchronizer, STATUS bit 4 and ID bit 0, whose pads reach out of the pin at 3 of them, and the tie net of spare group 19, which moved from one XOR2 input to the other), as 7 nets on commit 5e7ee4e: every connection to a spare's M1 pin needs a new VIA12, which the check counts as an M1 shape; the route holds every other net (runs/ A1 route with held nets, Top A1 recipe); a blockage trial that kept new pads inside the pins did not take effect (runs/ Top A1 recipe); not yet tried: V1 and M2 stubs on every spare pin in A0
-* ``scan-check-a1``: 3 scan flops in no chain on the A1 databases of commits 5e7ee4e (slice and project) and 30404e3 (top) (make scan-check-a1): the project's sticky flag flop (spare_0_sdfhx1_8) and the top's two synchronizer flops (spare_66_sdfhx1_0 and _1), spare scan flops that the A1 ECO wires with SE and SI left on their group's tie-low net; every chain of every level traces and shifts as in A0 (top 42 chains, 24,315 flops, longest 671); a trial that stitched them into the nearest chain link of their clock shifted the top's hclk chain at 302 flops with shift hold +16.0 ps at FF, but left two M3 corner-to-corner faults at the top, and the project's route did not converge (60 V1 faults against the blockages at its spare group's tie net) (runs/ Top A1 recipe)
-* ``flat-timing-a1``: setup -264.0 ps at SS in func (the slice's A1 fill wait, as ire_slice_a1:slack:setup/func/SS), skew 118.4 ps against 100 ps and the project's own tree 327.8 ps against 280 ps in func and shift, hold +7.6 ps at FF, on the A1 sign-off runs of the partitions' A1 ECOs of commit 5e7ee4e and the top's of commit 30404e3 (make flat-timing-a1; the same figures as with the top of 5e7ee4e); the clock rows are A0's (flat:ire_top:skew/ss, flat:ire_top:partition_insertion/ss), since A1 changes no clock tree
+* ``ire_top_a1:frozen:layer/M1``: 11 VIA12 changes against A0's final database on the top's A1 ECO of commit 97ca9c9 on the top built at 96425c1 (new VIA12s on the spare pins of the synchronizer, STATUS bit 4 and ID bit 0, and the vias of u_ahb/_0971_, which that recipe routes again), 10 on the release build's top with the recipe of 30404e3: every connection to a spare's M1 pin needs a new VIA12, which the check counts as an M1 shape; the route holds every other net (runs/ A1 route with held nets, Top A1 recipe); a blockage trial that kept new pads inside the pins did not take effect (runs/ Top A1 recipe); not yet tried: V1 and M2 stubs on every spare pin in A0
+* ``scan-check-a1``: 3 scan flops in no chain on the A1 databases of the build of commit 96425c1 (partitions' A1 of 96425c1, the top's of 97ca9c9) (make scan-check-a1), as on the release build: the project's sticky flag flop (spare_0_sdfhx1_8) and the top's two synchronizer flops (spare_66_sdfhx1_0 and _1), spare scan flops that the A1 ECO wires with SE and SI left on their group's tie-low net; every chain of every level traces and shifts as in A0 (top 42 chains, 24,315 flops, longest 671); a trial that stitched them into the nearest chain link of their clock shifted the top's hclk chain at 302 flops with shift hold +16.0 ps at FF, but left two M3 corner-to-corner faults at the top, and the project's route did not converge (60 V1 faults against the blockages at its spare group's tie net) (runs/ Top A1 recipe)
+* ``flat-timing-a1``: setup -264.0 ps at SS in func (the slice's A1 fill wait, as ire_slice_a1:slack:setup/func/SS), skew 114.1 ps against 100 ps and the project's own tree 327.6 ps against 280 ps, hold +7.6 ps at FF, on the A1 sign-off runs of the build of commit 96425c1 (partitions' A1 of 96425c1, the top's of 97ca9c9) (make flat-timing-a1; -264.0 ps, 118.4 ps and 327.8 ps on the release build); the clock rows are A0's (flat:ire_top:skew/ss, flat:ire_top:partition_insertion/ss), since A1 changes no clock tree
+* ``ire_top:electrical:slew/*``: 507.3 ps at st_spare_load/A against 320 ps at SS in func and shift (486.0 ps at TT, 474.4 ps at FF) on the top built by make signoff at commit 96425c1 and signed off at f39c8bf: the kept net st_spare runs from st_spare_receiver (BUFx4, already swapped to SLVT by the final ECO) by the project's pin to st_spare_load in the STATUS read group, about 250 um with 6.65 kOhm of wire and 47.2 fF in the SS extraction; the release build's route of the same net read 356.8 ps before that swap and passed after it; the A1 ECO, which routes st_spare again, passes slew on the same layout; not yet tried: a repeater or a route on the upper layers for st_spare in the top's final ECO, which holds only footprint swaps today (runs/ Scan enable timed in shift)
+* ``ire_top_a1:routing:rules/Corner_Spacing/*``: 5 corner-spacing faults in the top's A1 of commit 97ca9c9 on the top built at 96425c1 (M2: u_ahb/_1088_ and u_ahb/_1118_; M3: u_ahb/_1088_ and u_ahb/_1095_, u_ahb/_1186_ and u_ahb/_1345_; M5: st_spare beside _0092_ and _0106_), each between a net the ECO routes again and an A0 wire that the held route keeps as a special wire, where the router keeps no corner spacing (runs/ A1 route with held nets, Top A1 recipe); the release build's top routed with none; not yet tried: the corner keep-outs of the held wires as blockages in the held route
+* ``ire_top_a1:drc:rule/M*.S.6``: 2 corner-to-corner faults in the deck (M2.S.6 at 20.69, 158.05 um and M3.S.6 at 18.85, 157.85 um) in the top's A1 of commit 97ca9c9 on the top built at 96425c1, two of the five that the routing check lists under ire_top_a1:routing:rules/Corner_Spacing/* (the held route keeps no corner spacing to the held A0 wires); the deck ran on 327 of the die's 1632 windows, so the other three may lie outside them
+* ``ire_top_a1:routing:rules/*/M4``: 5 M4 faults (Lef58EolKeepOut 3, Lef58SpacingEndOfLine 1, Metal_Spacing 1) between the rerouted st_spare and the A0 net net5144 at (230.911, 136.860) um in the top's A1 of commit 97ca9c9 on the top built at 96425c1: the held route keeps no end-of-line or corner spacing to A0 wires held as special wires (runs/ Scan enable timed in shift, Top A1 recipe); the release build's top routed with none; not yet tried: the held wires' keep-outs as blockages in the held route
 
 Other open items
 ----------------
@@ -134,7 +183,11 @@ Other open items
 * The three A1 flops stay outside the scan chains. A trial that stitched
   them into the nearest chain link left two M3 corner-to-corner faults at
   the top and did not route at the project (run record Top A1 recipe).
-* No single ``make signoff`` from an empty folder built this release: the
+* ``make signoff`` at commit 96425c1 built every level from an empty
+  folder, but the top's and the top A1's sign-off steps were stopped or
+  failed and were run again by hand (run record Scan enable timed in
+  shift).
+* No single ``make signoff`` from an empty folder built the release build: the
   top's detailed route was stopped by the kernel's OOM killer while two of
   our release runs ran beside it, and the top's remaining steps were run by
   hand with the script's commands (run record Release build of both

@@ -835,6 +835,50 @@ the clock tree or routing. Pictures are in ``runs/pictures``, made by
      - 10,025
      - 52.9%
      - ECO FAIL, not routed
+   * - 2026-12-23 make signoff from an empty folder, commit 96425c1
+     - ``ire_slice``
+     - routed, final ECO
+     - +15.9
+     - 0
+     - +7.4 (sign-off, FF)
+     - not read
+     - 0
+     - 5,898
+     - 51.1%
+     - SIGNOFF PASS, 29 checks (after the record was renewed)
+   * - 2026-12-23 make signoff from an empty folder, commit 96425c1
+     - ``ire_project``
+     - routed, final ECO
+     - +33.4
+     - 0
+     - +2.2 (sign-off, FF)
+     - not read
+     - 0
+     - 10,025
+     - 52.9%
+     - SIGNOFF PASS, 29 checks (after the record was renewed)
+   * - 2026-12-23 make signoff from an empty folder, commit 96425c1
+     - ``ire_top``
+     - routed, final ECO, on partition views with the ``scan_en`` setup check
+     - +11.5
+     - 0
+     - +9.5 (sign-off, FF)
+     - not read
+     - 0
+     - 3,503
+     - 81.4%
+     - SIGNOFF OPEN, 29 checks pass: electrical (slew at ``st_spare_load/A``)
+   * - 2026-12-23 top A1 ECO of commit 97ca9c9 on the top of 96425c1
+     - ``ire_top``
+     - A1 ECO, ``u_ahb/_0971_`` routed again, routed with every other net held
+     - +8.5
+     - 0
+     - +11.2 (sign-off, FF)
+     - not run
+     - 0 in the router, 10 in sign-off (5 corner, 5 M4 spacing)
+     - 3,503
+     - 81.4%
+     - SIGNOFF FAIL, 27 checks pass: routing, drc; open on frozen, levels
 
 Records
 -------
@@ -862,3 +906,4 @@ Records
 * `2026-12-22, A1 route with held nets <2026-12-22-a1-held-route.rst>`_
 * `2026-12-23, top A1 recipe <2026-12-23-a1-top-recipe.rst>`_
 * `2026-12-23, make signoff on the release databases <2026-12-23-make-signoff.rst>`_
+* `2026-12-23, scan enable timed in shift <2026-12-23-scan-enable-shift.rst>`_

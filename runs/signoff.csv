@@ -69,13 +69,13 @@ ire_top_a1,bench_tile_cycles,10009
 ire_top_a1,cell_area_um2,3505.08
 ire_top_a1,core_area_um2,146320
 ire_top_a1,die_area_um2,159310
-ire_top_a1,excepted_endpoints,480
-ire_top_a1,exceptions,12
-ire_top_a1,hold_slack_ns,0.007985
+ire_top_a1,excepted_endpoints,7796
+ire_top_a1,exceptions,15
+ire_top_a1,hold_slack_ns,0.011168
 ire_top_a1,max_delays_ns,17.7784
 ire_top_a1,period_ns,0.8928
 ire_top_a1,power_mw,312.477
-ire_top_a1,setup_slack_ns,0.015096
+ire_top_a1,setup_slack_ns,0.008547
 ire_top_a1,synth_cells,14302
-ire_top_a1,timed_endpoints,19008
+ire_top_a1,timed_endpoints,22666
 ire_top_a1,wire_length_um,373973
