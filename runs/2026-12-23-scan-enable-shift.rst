@@ -32,7 +32,7 @@ What the runs found
   again.
 * The top failed ``constrained`` in ``shift`` (``crossings/shift``: no
   bound on the paths to 300 hclk SE pins from the enable's clk budget and
-  to 3,356 clk SE pins from its hclk budget). The false paths that kept each
+  to 3,358 clk SE pins from its hclk budget). The false paths that kept each
   budget to its own clock's registers removed the bound that sign-off wants
   on a crossing. Commit f39c8bf bounds each such path by one shift period
   of the receiving clock (``set_max_delay -ignore_clock_latency`` with hold
@@ -85,11 +85,12 @@ time of 1.87 ns::
    -1.8707    8.3528   library setup time
               0.7259   slack (MET)
 
-Every path meets, but the top uses 76% of the shift period before the
-partitions' pins, where the partitions' own SDC assumes 50% (their scan
-share in ``shift``). The top's run times the whole path through the views,
-so the miss of that split is not a timing miss, but the budgets of the
-levels do not agree.
+Every path meets, but the enable reaches the slices' pins at 7.6 ns of the
+10 ns shift period, where the partitions' own SDC assumes it by half the
+period after their mean clock arrival (their scan share in ``shift``). The
+top's run times the whole path through the views, and flat timing of the
+same build meets its worst ``scan_en`` path by +445.2 ps, so the split is
+no timing miss, but the budgets of the levels do not agree.
 
 Sign-off verdicts
 -----------------
