@@ -141,8 +141,9 @@ Sign-off verdicts
        setup +8.5 ps, hold +11.2 ps
    * - ``ire_top_a1``
      - again, with the pending rows of the corner-spacing faults
-     - still running at this record's commit; ``routing`` failed again on
-       the M4 faults, which had no row then
+     - SIGNOFF FAIL, 27 passed: ``routing`` on the five M4 faults, which
+       had no pending row when it started; ``drc``, ``frozen`` and
+       ``levels`` open
 
 The top's slew miss is new with this layout. ``st_spare`` runs about
 250 um from ``st_spare_receiver`` (a ``BUFx4`` by the project's pin,

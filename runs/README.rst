@@ -878,7 +878,7 @@ the clock tree or routing. Pictures are in ``runs/pictures``, made by
      - 0 in the router, 10 in sign-off (5 corner, 5 M4 spacing)
      - 3,503
      - 81.4%
-     - SIGNOFF FAIL, 27 checks pass: routing, drc; open on frozen, levels
+     - SIGNOFF FAIL, 27 checks pass: routing (M4 spacing, listed since); drc, frozen, levels open
 
 Records
 -------
