@@ -150,7 +150,9 @@ and its A1 was made at commit 97ca9c9.
        shift +0.726 ns and +33.7 ps
      - SIGNOFF FAIL, 27 pass: ``routing`` (five corner-spacing and five
        M4 spacing faults of the held route) and ``drc``; open on
-       ``frozen`` (11 VIA12s) and ``levels``; setup +8.5 ps, hold +11.2 ps
+       ``frozen`` (11 VIA12s) and ``levels``; setup +8.5 ps, hold +11.2 ps;
+       a second run with the corner faults listed failed on the M4 faults
+       alone, which are listed since
 
 Flat timing of that build fails on the same three rows: setup -35.9 ps at
 SS in func on the scan-in paths into two slices, skew 114.1 ps and the
