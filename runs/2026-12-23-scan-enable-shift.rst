@@ -70,7 +70,10 @@ The enable's paths in shift
      - +0.726 ns (at ``u_slice0/scan_en``)
      - +33.7 ps
 
-The spare flops have SE tied low and are not on the enable. The slice's
+The A1 runs time the same pins (the A1 flops are spares with SE tied
+low): setup at SS slice +2.775 ns, project +2.872 ns, top +0.723 ns, and
+hold at FF +53.8 ps, +48.0 ps and +34.3 ps. The spare flops have SE tied
+low and are not on the enable. The slice's
 worst path (``runs/excerpts/shift-scan-en-ire_slice-96425c1.txt``) runs
 through a chain of 15 placement buffers, 2.1 ns at SS. The top's worst
 (``runs/excerpts/shift-scan-en-ire_top-f39c8bf.txt``) reaches
