@@ -320,11 +320,11 @@ through a clock-domain crossing. Counted in ``hclk`` edges from the ``clk``
 edge that takes the beat, ``IRQ_STATUS`` and ``TILE_COUNT`` are set by the
 fourth edge, or the fifth when a synchronizer resolves late, and ``irq``
 rises one edge later. After the last result beat of a block, ``BUSY`` reads
-0 from the sixth ``hclk`` edge, or the seventh. After the edge that ends the
-START's data phase, ``PENDING`` turns into ``BUSY`` by the fourth ``hclk``
-edge, or the fifth. ``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``,
-registered on ``hclk``, so it follows a change of either register one cycle
-later.
+0 by the fifth ``hclk`` edge, or the sixth when a synchronizer resolves late.
+After the edge that ends the START's data phase, ``PENDING`` turns into
+``BUSY`` by the fourth ``hclk`` edge, or the fifth. ``irq`` is the OR of
+``IRQ_STATUS & IRQ_ENABLE``, registered on ``hclk``, so it follows a change
+of either register one cycle later.
 ``TILE_COUNT`` counts ``TILE_DONE`` events and is cleared by an accepted
 START and by the AHB reset.
 

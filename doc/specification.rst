@@ -357,12 +357,13 @@ specification, section Resets. The structure behind it is as follows.
   ERROR response is decided from the core reset level on ``hclk`` and the
   three settling cycles after it.
 * Margins of the settling windows. The core enters reset one ``clk`` edge
-  after its ports close and leaves it three or four ``clk`` edges (at most
-  3.6 ns) after ``rst_n`` rises. The ``hclk`` side sees the core reset end
+  after its ports close and leaves it on the fourth ``clk`` edge after
+  ``rst_n`` rises, or on the fifth when the first synchronizer flop resolves
+  late (at most 4.5 ns). The ``hclk`` side sees the core reset end
   two or three ``hclk`` edges after ``rst_n`` rises, at least 2.5 ns later,
   and its window runs 10 ns more, so it ends at least 12.5 ns after the
   rise. A toggle cleared in the last core reset cycle reaches the ``hclk``
-  edge flop within three ``hclk`` edges, by 11.1 ns. The AHB block clears
+  edge flop within three ``hclk`` edges, by 12.0 ns. The AHB block clears
   the START toggle only while it sees the core in reset, at most three
   ``hclk`` edges (7.5 ns) after ``rst_n`` rises, so the change reaches the
   core by 10.2 ns, within its window of twelve ``clk`` cycles (10.7 ns),
