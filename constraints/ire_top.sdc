@@ -110,6 +110,14 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
   # mode in which it switches, at 10 ns. Timed at 892.8 ps, its tree to some
   # 3,400 flops and the five partitions missed by 93 ps after placement.
   set_false_path -setup -from $scan_enable
+  # The flow gives the clk scan inputs 50 ps less than their budget. The
+  # partitions' timing views read the setup of a slice's scan input 25.5 ps
+  # earlier than flat timing of the same layouts, and flat timing counts the
+  # budget from the mean clock arrival over every level's registers, 20 ps
+  # later than over the top's alone: scan_in[3] into u_slice0 met setup by
+  # 11.5 ps at SS in the top's sign-off and missed by 35.9 ps in flat timing
+  # (top built by make signoff at commit 96425c1).
+  set_input_delay {*}$core_outside -max [expr {0.4 * $clk_period + 50}] $core_scan_inputs
 } elseif {$mode eq "shift"} {
   # In shift the clk budget of the scan enable also reaches the hclk
   # registers of chain 41, and its hclk budget the clk registers. The clocks

@@ -70,7 +70,7 @@ orfs() {
 
 # STAGE HASH
 digest=$(cat "$a0/6_final.odb" "${partition_files[@]}" eco/a1/*.patch scripts/eco_apply.sh scripts/eco_a1.sh \
-  flow/scripts/eco_a1.tcl flow/scripts/eco_route.py flow/scripts/a1_map.tcl "$config" flow/common.mk \
+  flow/scripts/eco_a1.tcl flow/scripts/eco_route.py flow/scripts/eco_held_check.tcl flow/scripts/a1_map.tcl "$config" flow/common.mk \
   $( [ $level = ire_top ] && echo constraints/ire_top_a1.sdc flow/ire_top/abstract.mk flow/scripts/abstract.tcl \
        flow/scripts/eco_a1_top_final.tcl flow/scripts/top_layer_rc.tcl flow/scripts/final_pre.tcl ) \
   | sha256sum | cut -d' ' -f1)

@@ -25,6 +25,7 @@ set level [$block getName]
 set ::env(A1_MAP_SOURCED) 1
 set ::env(A1_MAP_ODB) $::env(ECO_ODB)
 set ::env(A1_MAP_REPORT) [file rootname $::env(ECO_REPORT)].map.txt
+set ::eco_scripts [file dirname [info script]]
 source [file join [file dirname [info script]] a1_map.tcl]
 if { [llength $::failures] > 0 } {
   note "ECO FAIL the A1 spare map of $level has [llength $::failures] problems, see $::env(A1_MAP_REPORT)"
@@ -1285,6 +1286,85 @@ foreach net [$block getNets] {
   }
 }
 
+# HELD ROUTE
+# The wires of the nets routed again in a held route's database replace
+# theirs in this one.
+proc held_splice { routed touched } {
+  set routed_db [odb::dbDatabase_create]
+  odb::read_db $routed_db $routed
+  set routed_block [[$routed_db getChip] getBlock]
+  foreach net $touched {
+    set other [$routed_block findNet [$net getName]]
+    set pieces {}
+    foreach piece [wire_pieces $other] {
+      set piece [local_piece $piece]
+      if { [lindex $piece 0] == "via" && [lindex $piece 7] == "NULL" } {
+        note "ECO FAIL the route of [plain [$net getName]] uses a via that A0's database does not hold"
+        exit 1
+      }
+      lappend pieces $piece
+    }
+    wire_write $net $pieces
+  }
+  odb::dbDatabase_destroy $routed_db
+}
+
+# The router's checker on this database, in which the held nets are regular,
+# inside the window: the faults with a net routed again among two or more
+# sources, each as {type layer x1 y1 x2 y2 sources} in microns. A fault of
+# one source alone is left out, since the bare checker also marks the edges
+# of its tiles (sign-off's routing check leaves those out too); on A0's top
+# of commit 96425c1 every marker of the window was of one source or between
+# two A0 nets.
+proc held_faults { stem window touched_names } {
+  set check_db $stem.check.odb
+  set check_report $stem.check.rpt
+  file delete -force $check_report
+  write_db $check_db
+  set openroad [expr { [info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad" }]
+  if { [catch {
+    exec env CHECK_DB=$check_db CHECK_BOX=$window CHECK_REPORT=$check_report CHECK_THREADS=$::env(NUM_CORES) \
+      $openroad -no_init -no_splash -exit [file join $::eco_scripts eco_held_check.tcl] \
+      > $stem.check.log 2>@1
+  } message] } {
+    note "ECO FAIL the held route's rule check stopped: $message; see $stem.check.log"
+    exit 1
+  }
+  file delete -force $check_db
+  set handle [open $stem.check.log r]
+  set log [read $handle]
+  close $handle
+  if { ![string match "*HELD CHECK: done*" $log] } {
+    note "ECO FAIL the held route's rule check did not finish; see $stem.check.log"
+    exit 1
+  }
+  set handle [open $check_report r]
+  set text [read $handle]
+  close $handle
+  set markers [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text]
+  if { [llength $markers] / 8 != [regexp -all {violation type:} $text] } {
+    note "ECO FAIL $check_report holds markers that are not understood"
+    exit 1
+  }
+  set faults {}
+  foreach {- type sources x1 y1 x2 y2 layer} $markers {
+    set names [lmap name [regexp -all -inline {net:\S+} $sources] { string range $name 4 end }]
+    if { [llength [regexp -all -inline {\S+:} $sources]] < 2 } {
+      continue
+    }
+    set ours 0
+    foreach name $names {
+      if { $name in $touched_names } {
+        set ours 1
+      }
+    }
+    if { $ours } {
+      lappend faults [list [string map {" " _} $type] $layer $x1 $y1 $x2 $y2 $sources]
+    }
+  }
+  return $faults
+}
+
 # DETAILED ROUTE
 # One detailed route a session. A detailed_route that stops (DRT-1231)
 # leaves its violation markers in the router, and the next one in the same
@@ -1301,13 +1381,21 @@ if { $held_route } {
   # did not converge. There the route runs in a session of its own
   # (eco_route.py) in which every other net with a wire in the window is
   # special, with its shapes as special wires, and only the wires of the
-  # nets routed again come back from it. The router keeps no corner spacing
-  # to special wires (three Corner_Spacing faults on M2 and M3 of the slice
-  # in sign-off's rule check), so the partitions route in this session.
+  # nets routed again come back from it. The router keeps no corner or
+  # end-of-line spacing to special wires (three Corner_Spacing faults on M2
+  # and M3 of the slice in sign-off's rule check), so the partitions route in
+  # this session. At the top, after each route the router's checker runs on
+  # the result with the held nets regular again (eco_held_check.tcl), and
+  # each fault between a net routed again and another net becomes an
+  # obstruction on its layer, grown by the layer's minimum spacing, for the
+  # next route: five corner-spacing and five M4 faults of this kind stood in
+  # sign-off's rule check of the top's A1 on the top built at commit
+  # 96425c1. A route that is not clean with its keep-outs leaves the round
+  # before it standing, and the keep-outs near its markers are dropped for
+  # good.
   set route_in [file rootname $::env(ECO_REPORT)].route_in.odb
-  set route_out [file rootname $::env(ECO_REPORT)].route_out.odb
   set route_nets [file rootname $::env(ECO_REPORT)].route_nets.txt
-  file delete -force $route_out
+  set keepout_file [file rootname $::env(ECO_REPORT)].keepouts.txt
   write_db $route_in
   set handle [open $route_nets w]
   foreach net $touched {
@@ -1315,14 +1403,128 @@ if { $held_route } {
   }
   close $handle
   set openroad [expr { [info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad" }]
-  set failed [catch {
-    exec env ROUTE_IN=$route_in ROUTE_OUT=$route_out ROUTE_NETS=$route_nets ROUTE_THREADS=$::env(NUM_CORES) \
-      ROUTE_LOG=$drt_log ROUTE_DRC=$drc_report \
-      $openroad -python -no_init -exit [file join [file dirname [info script]] eco_route.py] >@ stdout 2>@ stderr
-  } message]
-  if { !$failed && ![file exists $route_out] } {
-    set failed 1
-    set message "no $route_out"
+  set touched_names [lmap net $touched { $net getName }]
+  set keepouts {}
+  set barred {}
+  set chosen 0
+  set rounds 4
+  for { set round 1 } { $round <= $rounds } { incr round } {
+    set stem [file rootname $::env(ECO_REPORT)].round$round
+    file delete -force $stem.route_out.odb $stem.drt.log $stem.drc.rpt
+    set handle [open $keepout_file w]
+    foreach keepout $keepouts {
+      puts $handle $keepout
+    }
+    close $handle
+    set failed [catch {
+      exec env ROUTE_IN=$route_in ROUTE_OUT=$stem.route_out.odb ROUTE_NETS=$route_nets \
+        ROUTE_THREADS=$::env(NUM_CORES) ROUTE_LOG=$stem.drt.log ROUTE_DRC=$stem.drc.rpt \
+        ROUTE_KEEPOUTS=$keepout_file \
+        $openroad -python -no_init -exit [file join [file dirname [info script]] eco_route.py] >@ stdout 2>@ stderr
+    } message]
+    if { !$failed && ![file exists $stem.route_out.odb] } {
+      set failed 1
+      set message "no $stem.route_out.odb"
+    }
+    set round_counts {}
+    if { [file exists $stem.drt.log] } {
+      set handle [open $stem.drt.log r]
+      foreach {- count} [regexp -all -inline {Number of violations = ([0-9]+)} [read $handle]] {
+        lappend round_counts $count
+      }
+      close $handle
+    }
+    if { $round > 1 && ($failed || [lindex $round_counts end] != 0) } {
+      # The wires of the round before stay spliced in, as they are. A
+      # keep-out within 1 um of one of this route's markers left the router
+      # no clean way, so it is dropped for the next round.
+      set failed_why [expr { $failed ? $message : "router violations [lindex $round_counts end]" }]
+      set failed 0
+      set markers {}
+      if { [file exists $stem.drc.rpt] } {
+        set handle [open $stem.drc.rpt r]
+        set markers [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [read $handle]]
+        close $handle
+      }
+      set reach [$block getDbUnitsPerMicron]
+      set dropped {}
+      foreach keepout $keepouts {
+        lassign $keepout - kx1 ky1 kx2 ky2
+        foreach {- mx1 my1 mx2 my2} $markers {
+          set gap_x [expr { max(0, max(round($mx1 * $reach) - $kx2, $kx1 - round($mx2 * $reach))) }]
+          set gap_y [expr { max(0, max(round($my1 * $reach) - $ky2, $ky1 - round($my2 * $reach))) }]
+          if { $gap_x <= $reach && $gap_y <= $reach } {
+            lappend dropped $keepout
+            break
+          }
+        }
+      }
+      note [format "HELD ROUTE: round %d with %d keep-outs is not clean (%s); %d keep-outs lie within 1 um of its markers" \
+        $round [llength $keepouts] $failed_why [llength $dropped]]
+      foreach keepout $dropped {
+        note "  dropped: $keepout"
+      }
+      if { $dropped == {} || $round == $rounds } {
+        note "HELD ROUTE: round $chosen stands"
+        break
+      }
+      set kept_keepouts {}
+      foreach keepout $keepouts {
+        if { $keepout ni $dropped } {
+          lappend kept_keepouts $keepout
+        }
+      }
+      set keepouts $kept_keepouts
+      lappend barred {*}$dropped
+      continue
+    }
+    set chosen $round
+    if { $failed } {
+      break
+    }
+    held_splice $stem.route_out.odb $touched
+    if { [lindex $round_counts end] != 0 } {
+      break
+    }
+    set faults [held_faults $stem $window $touched_names]
+    note "HELD ROUTE: round $round with [llength $keepouts] keep-outs, [llength $faults] faults between the nets routed again and other nets"
+    foreach fault $faults {
+      note "  [join $fault { }]"
+    }
+    if { $faults == {} || $round == $rounds } {
+      break
+    }
+    set keepouts_before $keepouts
+    foreach fault $faults {
+      lassign $fault type layer_name x1 y1 x2 y2
+      set layer [[ord::get_db_tech] findLayer $layer_name]
+      set grow [expr { $layer == "NULL" ? 0 : [$layer getSpacing] }]
+      if { $grow <= 0 } {
+        set grow [expr { int(0.02 * [$block getDbUnitsPerMicron]) }]
+      }
+      set dbu [$block getDbUnitsPerMicron]
+      set keepout [format "%s %d %d %d %d" $layer_name \
+        [expr { round($x1 * $dbu) - $grow }] [expr { round($y1 * $dbu) - $grow }] \
+        [expr { round($x2 * $dbu) + $grow }] [expr { round($y2 * $dbu) + $grow }]]
+      if { $keepout ni $barred } {
+        lappend keepouts $keepout
+      }
+    }
+    set keepouts [lsort -unique $keepouts]
+    if { $keepouts eq $keepouts_before } {
+      note "HELD ROUTE: no new keep-out for these faults, round $chosen stands"
+      break
+    }
+  }
+  set stem [file rootname $::env(ECO_REPORT)].round$chosen
+  foreach {from to} [list $stem.drt.log $drt_log $stem.drc.rpt $drc_report] {
+    if { [file exists $from] } {
+      file copy -force $from $to
+    }
+  }
+  file delete -force $route_in
+  for { set each 1 } { $each <= $rounds } { incr each } {
+    file delete -force [file rootname $::env(ECO_REPORT)].round$each.route_out.odb
   }
 } else {
   set_thread_count $::env(NUM_CORES)
@@ -1347,27 +1549,6 @@ if { $failed } {
     note "ECO FAIL detailed routing stopped: $message"
   }
   exit 1
-}
-
-if { $held_route } {
-  set routed_db [odb::dbDatabase_create]
-  odb::read_db $routed_db $route_out
-  set routed_block [[$routed_db getChip] getBlock]
-  foreach net $touched {
-    set other [$routed_block findNet [$net getName]]
-    set pieces {}
-    foreach piece [wire_pieces $other] {
-      set piece [local_piece $piece]
-      if { [lindex $piece 0] == "via" && [lindex $piece 7] == "NULL" } {
-        note "ECO FAIL the route of [plain [$net getName]] uses a via that A0's database does not hold"
-        exit 1
-      }
-      lappend pieces $piece
-    }
-    wire_write $net $pieces
-  }
-  odb::dbDatabase_destroy $routed_db
-  file delete -force $route_in $route_out
 }
 
 set counts {}

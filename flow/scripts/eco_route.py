@@ -55,6 +55,30 @@ for net in block.getNets():
     held += 1
     boxes += len(shapes)
 print(f"HELD: {held} nets with {boxes} shapes in the window made special, {len(routed)} nets to route")
+
+# KEEP-OUTS
+# The router keeps no corner or end-of-line spacing to special wires, so a
+# fault that the main session's check finds between a net routed here and a
+# held wire comes back as an obstruction on its layer for the next route.
+# Each line of ROUTE_KEEPOUTS: layer x1 y1 x2 y2, in database units.
+keepouts = 0
+if os.environ.get("ROUTE_KEEPOUTS"):
+    tech_db = block.getDataBase().getTech()
+    with open(os.environ["ROUTE_KEEPOUTS"]) as handle:
+        for line in handle:
+            fields = line.split()
+            if not fields:
+                continue
+            if len(fields) != 5:
+                print(f"ROUTE FAIL keep-out line not understood: {line.rstrip()}")
+                sys.exit(1)
+            layer = tech_db.findLayer(fields[0])
+            if layer is None:
+                print(f"ROUTE FAIL keep-out on layer {fields[0]}, which the technology lacks")
+                sys.exit(1)
+            odb.dbObstruction_create(block, layer, *(int(value) for value in fields[1:]))
+            keepouts += 1
+print(f"KEEP-OUTS: {keepouts} obstructions from the faults of earlier rounds")
 sys.stdout.flush()
 
 # DETAILED ROUTE

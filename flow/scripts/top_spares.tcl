@@ -192,9 +192,10 @@ set status_unit {SDFHx1 SDFHx1 NAND2x1 NOR2x1 INVx1 AO22x1}
 set spare_area [expr { $spare_area + [spare_group $group $status_x $status_y $status_unit 1 $hclk] }]
 
 # The project's st_spare has no load in A0's netlist. A dont_touch buffer
-# at the project's pin becomes its load, and it drives the net st_spare to a
-# second dont_touch buffer in the group, so that A0 routes the net from the
-# project's pin to the read mux, where A1 connects the synchronizer to it.
+# at the project's pin becomes its load, and through a dont_touch repeater
+# it drives the net st_spare to a second dont_touch buffer in the group, so
+# that A0 routes the net from the project's pin to the read mux, where A1
+# connects the synchronizer to it.
 # In A1 the project drives st_spare_pin from a spare inverter; with the
 # receiver in the group, that inverter drove the whole 230 um route and the
 # synchronizer's D pin read 725 ps of slew at SS against 320 (top A1 ECO
@@ -228,7 +229,8 @@ lassign [lindex [lsort -integer -index 0 $edges] 0] - receiver_x receiver_y
 
 # The net is dont_touch from synthesis on, which also refuses a new pin, so
 # it is released for the edits: the project's side is renamed st_spare_pin
-# and st_spare becomes the receiver's output.
+# and the receiver drives st_spare_relay to the repeater, whose output is
+# st_spare.
 $st_spare setDoNotTouch 0
 $st_spare rename st_spare_pin
 set receiver [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] st_spare_receiver]
@@ -238,16 +240,57 @@ $receiver setLocation $receiver_x $receiver_y
 $receiver setPlacementStatus PLACED
 lappend ::spare_held $receiver
 
+# A dont_touch repeater halfway splits the route in two. Driven by the
+# receiver alone, the net read 507.3 ps of slew at st_spare_load/A against
+# 320 ps at SS, with about 250 um, 6.65 kOhm and 47.2 fF of wire (top built
+# by make signoff at commit 96425c1). The repeater stands at the midpoint of
+# the receiver and the load, moved out of any partition or memory with its
+# halo to the nearest edge of that box, so that it lies in a channel.
+set repeater_x [expr { ($receiver_x + $status_x) / 2 }]
+set repeater_y [expr { ($receiver_y + $status_y) / 2 }]
+for { set pass 0 } { $pass < 4 } { incr pass } {
+  set moved 0
+  foreach box $macros {
+    lassign $box x0 y0 x1 y1
+    if { $repeater_x > $x0 && $repeater_x < $x1 && $repeater_y > $y0 && $repeater_y < $y1 } {
+      set ways [list \
+        [list [expr { $repeater_x - $x0 }] [expr { $x0 - $gap }] $repeater_y] \
+        [list [expr { $x1 - $repeater_x }] [expr { $x1 + $gap }] $repeater_y] \
+        [list [expr { $repeater_y - $y0 }] $repeater_x [expr { $y0 - $gap }]] \
+        [list [expr { $y1 - $repeater_y }] $repeater_x [expr { $y1 + $gap }]]]
+      lassign [lindex [lsort -real -index 0 $ways] 0] - repeater_x repeater_y
+      set moved 1
+    }
+  }
+  if { !$moved } {
+    break
+  }
+}
+if { $moved } {
+  utl::error FLW 937 "no place outside the partitions and memories for the st_spare repeater"
+}
+set repeater_x [expr { int($repeater_x) }]
+set repeater_y [expr { int($repeater_y) }]
+set near [odb::dbNet_create $block st_spare_relay]
+set repeater [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] st_spare_repeater]
+[$receiver findITerm Y] connect $near
+[$repeater findITerm A] connect $near
+$near setDoNotTouch 1
+$repeater setLocation $repeater_x $repeater_y
+$repeater setPlacementStatus PLACED
+lappend ::spare_held $repeater
+
 set relay [odb::dbNet_create $block st_spare]
 set load [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] st_spare_load]
-[$receiver findITerm Y] connect $relay
+[$repeater findITerm Y] connect $relay
 [$load findITerm A] connect $relay
 $relay setDoNotTouch 1
 $load setLocation $status_x $status_y
 $load setPlacementStatus PLACED
 lappend ::spare_held $load
-puts [format "Spares: st_spare receiver at (%.2f, %.2f) by the project's pin, its load in the STATUS read group" \
-  [expr { $receiver_x / double($dbu) }] [expr { $receiver_y / double($dbu) }]]
+puts [format "Spares: st_spare receiver at (%.2f, %.2f) by the project's pin, repeater at (%.2f, %.2f), its load in the STATUS read group" \
+  [expr { $receiver_x / double($dbu) }] [expr { $receiver_y / double($dbu) }] \
+  [expr { $repeater_x / double($dbu) }] [expr { $repeater_y / double($dbu) }]]
 
 foreach inst [$block getInsts] {
   if { [string match spare_${group}_* [$inst getName]] || $inst == $load } {
