@@ -52,30 +52,30 @@ ire_slice_a1,synth_cells,42030
 ire_slice_a1,timed_endpoints,18839
 ire_slice_a1,wire_length_um,204090
 ire_top,bench_tile_cycles,10005
-ire_top,cell_area_um2,3502.29
+ire_top,cell_area_um2,3506.9
 ire_top,core_area_um2,146320
 ire_top,die_area_um2,159310
 ire_top,excepted_endpoints,7792
 ire_top,exceptions,13
-ire_top,hold_slack_ns,0.009543
+ire_top,hold_slack_ns,0.008225
 ire_top,max_delays_ns,17.7784
 ire_top,period_ns,0.8928
-ire_top,power_mw,312.416
-ire_top,setup_slack_ns,0.011534
+ire_top,power_mw,312.455
+ire_top,setup_slack_ns,0.014971
 ire_top,synth_cells,14225
 ire_top,timed_endpoints,22662
-ire_top,wire_length_um,374259
+ire_top,wire_length_um,376125
 ire_top_a1,bench_tile_cycles,10009
-ire_top_a1,cell_area_um2,3505.08
+ire_top_a1,cell_area_um2,3506.9
 ire_top_a1,core_area_um2,146320
 ire_top_a1,die_area_um2,159310
 ire_top_a1,excepted_endpoints,7796
 ire_top_a1,exceptions,15
-ire_top_a1,hold_slack_ns,0.011168
+ire_top_a1,hold_slack_ns,0.008225
 ire_top_a1,max_delays_ns,17.7784
 ire_top_a1,period_ns,0.8928
-ire_top_a1,power_mw,312.477
-ire_top_a1,setup_slack_ns,0.008547
+ire_top_a1,power_mw,29.4422
+ire_top_a1,setup_slack_ns,0.01497
 ire_top_a1,synth_cells,14302
 ire_top_a1,timed_endpoints,22666
-ire_top_a1,wire_length_um,373973
+ire_top_a1,wire_length_um,376191
