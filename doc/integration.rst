@@ -9,25 +9,12 @@ subordinate port, an interrupt, 42 scan chains and the supply on M9. This
 note gives what the chip team needs to place, connect, supply, time and
 test it, and names the run that each figure comes from.
 
-Every figure of a routed layout below comes from the release build of
-2026-12-22 (run record Release build of both revisions): the slice and the
-project built at commit 05e9fe8 (the same databases as the layouts of
-commits 08dfcdb and 0ee47e5), and the top built at commit 823dea6 with its
-final stage at commit 5bbeb8a, on the partitions' routed views. Revision A1
-is the ECO of each level on those databases, made at commit 5e7ee4e.
-
-Since commit 96425c1 the ``shift`` mode times ``scan_en`` to every SE pin.
-``make signoff`` at that commit built every level again (run record Scan
-enable timed in shift). The slice and the project came out with the same
-figures as the release build. The top came out as a new layout, because
-the partitions' timing views now carry the enable's setup check, with
-setup +11.5 ps and hold +9.5 ps and one slew miss (``st_spare``, below).
-The hand-off views were not written from that build, so the views and the
-figures of this note are the release build's unless a figure names commit
-96425c1. In ``shift``, flat timing of that build meets setup by +445.2 ps
-at SS, on a path from ``scan_en`` into ``u_slice0``, and hold by +7.3 ps at
-FF. The top's ``scan_en`` tree reaches the slices' pins at about 7.6 ns of
-the 10 ns shift period.
+Every figure of a routed layout below comes from the build of commit
+e92c114 (run record Top laid out again at commit e92c114). The slice and
+the project are the databases that ``make signoff`` built at commit
+96425c1, and every stage hash of both matched at e92c114. The top was laid
+out at commit e92c114 on the partitions' routed views. Revision A1 is the
+ECO of each level on those databases, made at commit e92c114.
 
 Views
 -----
@@ -43,9 +30,11 @@ differs from the netlist of the database, when a line of the parasitics
 names nothing in the design, or when a session fails. ``make handoff-bad``
 shows it stopping on a sign-off run without its TT parasitics.
 
-The A0 set of the release build was written from the clean clone of commit
-e53bbfe: 33 files, 918 MB, in 7.9 minutes (``HANDOFF PASS``), from the
-databases and the sign-off runs that the release note names.
+``make handoff REV=A0`` wrote the A0 set of the build of commit e92c114 at
+that commit, from the databases and sign-off runs named above, in
+10.6 minutes. It holds 33 files (917 MB) and gave ``HANDOFF PASS`` (log
+``build/signoff/handoff_A0.log``). ``make handoff REV=A1`` wrote the A1
+set of the same build in 10.3 minutes (33 files, 917 MB, ``HANDOFF PASS``).
 
 .. list-table:: Views of each level
    :header-rows: 1
@@ -134,7 +123,7 @@ must not exceed.
      - 503.874 x 316.170
      - 159,309.8
      - 159,310
-     - the top's sign-off run, layout of commit 5bbeb8a
+     - the top's sign-off run
 
 The engine's LEF is a ``CLASS BLOCK`` macro of that size. It blocks M1 to
 M9 from the lower left corner to (495.828, 308.093), because the top routes
@@ -152,7 +141,9 @@ chains on the side of the die that the slice is on. AHB-Lite, ``hclk``,
 ``hresetn`` and ``irq`` leave on the west edge at the channel between the
 west slices. Pins on the south edge are on M5 and those on the west edge on
 M4. Positions are measured from the lower left corner of the outline on the
-top's routed database of commit 5bbeb8a, by ``flow/scripts/pin_summary.tcl``.
+top's routed database of the build of commit e92c114
+(``build/flow/ire_top/results/asap7/ire_top/base/6_final.odb``), by
+``flow/scripts/pin_summary.tcl``.
 
 .. list-table:: Pins of ``ire_top``
    :header-rows: 1
@@ -215,13 +206,13 @@ reaches only the AHB block and its synchronizers. The two clocks are
 asynchronous. In ``shift`` both run at 10 ns.
 
 The chip sees the engine's clock pins as sinks with the insertion below.
-The figures come from ``make flat-timing`` of the release build, which
-timed the whole engine flat on the sign-off runs' netlists and parasitics
-of the three layouts named above, and from the top's own sign-off run.
-Every slack figure in this note is an estimate: the memories have
-typical-only views at every level, and the top's own sign-off also times
-the partitions by their timing views (abstracts), while flat timing reads
-their netlists and parasitics.
+The figures come from ``make flat-timing`` of the build of commit e92c114,
+which timed the whole engine flat on the sign-off runs' netlists and
+parasitics of the three layouts named above, and from the top's own
+sign-off run. Every slack figure in this note is an estimate: the memories
+have typical-only views at every level, and the top's own sign-off also
+times the partitions by their timing views (abstracts), while flat timing
+reads their netlists and parasitics.
 
 .. list-table:: Insertion from the clock pin
    :header-rows: 1
@@ -233,41 +224,39 @@ their netlists and parasitics.
      - from
    * - ``clk``
      - every flop and memory clock pin of every level, 24,840 sinks
-     - 419.4 to 537.8 ps, skew 118.4 ps
-     - 256.1 to 346.7 ps, skew 90.6 ps
+     - 414.5 to 541.0 ps, skew 126.5 ps
+     - 254.0 to 349.1 ps, skew 95.1 ps
      - flat timing
    * - ``clk``
      - each partition's clock pin, from the top's clock port
-     - slices 279.9 to 288.4 ps, project 177.7 ps
-     - slices 170.4 to 185.1 ps, project 112.0 ps
+     - slices 275.2 to 291.4 ps, project 177.8 ps
+     - slices 168.3 to 187.4 ps, project 111.7 ps
      - flat timing
    * - ``clk``
      - inside each partition, from its clock pin to its latest sink
-     - slices 249.3 to 249.6 ps, project 327.8 ps
-     - slices 161.6 to 161.8 ps, project 206.7 ps
+     - slices 249.3 to 249.5 ps, project 327.6 ps
+     - slices 161.6 to 161.7 ps, project 206.6 ps
      - flat timing
    * - ``clk``
      - the top's own registers, mean
-     - 435.1 ps
-     - 263.2 ps
+     - 434.7 ps
+     - 262.4 ps
      - top sign-off run
    * - ``hclk``
      - 308 flops of the AHB block, its synchronizers and spares
-     - 153.0 to 169.1 ps, skew 16.1 ps
-     - 81.5 to 93.2 ps, skew 11.6 ps
+     - 152.5 to 170.4 ps, skew 17.9 ps
+     - 82.4 to 94.7 ps, skew 12.3 ps
      - flat timing
 
-The skew over all levels (118.4 ps at SS) and the project's own tree
-(327.8 ps) miss the plan's 100 ps and 280 ps (rows of the sign-off's pending
+The skew over all levels (126.5 ps at SS) and the project's own tree
+(327.6 ps) miss the plan's 100 ps and 280 ps (rows of the sign-off's pending
 list). The chip's tree must be balanced against the flat figures above, not
-against the engine's own timing model: on the views of the layout of commit
-66a0322 that model's ``clk`` arcs read 301.4 ps for the minimum and 129.8 ps
-for the maximum at SS, the maximum below the minimum, and its ``hclk`` arcs
-fell short of the flat figures. Those arcs were not read again on this
-build's views, and why the maximum fell below the minimum is not traced.
-The models are written with a 15 ps transition at each clock pin, while the
-engine's SDC drives every input, the clocks included, from a
-``BUFx2_ASAP7_75t_R``.
+against the engine's own timing model. In ``ire_top_SS.lib`` of this build
+the ``clk`` arcs read 240.0 ps for the minimum and 259.3 ps for the maximum
+(rising edge), and the ``hclk`` arcs 96.4 ps and 118.0 ps, all well short
+of the flat figures. Why they fall short is not traced. The models are
+written with a 15 ps transition at each clock pin, while the engine's SDC
+drives every input, the clocks included, from a ``BUFx2_ASAP7_75t_R``.
 
 Supply
 ------
@@ -282,14 +271,14 @@ drop). Below M9 the top has M8 straps every 12.5 um, M7 every 5.4 um and
 M6 every 2.7 um for each net. The partitions' supply pins are their M5
 straps, which the top's grid reaches from M6.
 
-.. list-table:: Supply current and static drop, release build
+.. list-table:: Supply current and static drop, build of commit e92c114
    :header-rows: 1
 
    * - figure
      - value
      - from
    * - engine power at TT, workload activity
-     - 312.5 mW, of which 301.4 mW in the partitions and memories
+     - 312.5 mW, of which 301.5 mW in the partitions and memories
      - top sign-off run
    * - current per rail at 0.7 V
      - 446 mA, 23 mA per VDD strap on average
@@ -377,8 +366,8 @@ shifted with ``scan_en`` at 1 and its own clock at 10 ns. Every stage is an
 inverting stages returns the bits inverted. The flops of the reset
 synchronizers are not scan flops, and the spare flops are on no chain.
 
-.. list-table:: Scan chains, ``make scan-check`` of the release build on
-   the routed netlists of the three layouts
+.. list-table:: Scan chains, ``make scan-check`` of the build of commit
+   e92c114 on the routed netlists of the three layouts
    :header-rows: 1
 
    * - chains
@@ -424,6 +413,13 @@ synchronizers are not scan flops, and the spare flops are on no chain.
 
 That is 24,315 flops, the longest chain 671 flops against the limit of 700.
 The shift simulation flushed every chain with no mismatch in that run.
+
+In ``shift``, ``scan_en`` is timed to every SE pin at 10 ns. The top's
+sign-off run meets setup on it by +0.698 ns at SS (at ``u_slice0``) and
+hold by +33.5 ps at FF over 3,658 SE pins. Flat timing in ``shift`` meets
+setup by +413.5 ps at SS, on a path from ``scan_en`` into ``u_slice0``
+whose pin the top's ``scan_en`` tree reaches at about 7.4 ns of the period,
+the 4 ns input budget included.
 
 Resets
 ------
@@ -485,31 +481,31 @@ Software that compares the whole ``ID`` word with 0x49524530 rejects A1,
 which the customer must agree to (Fatwood-IRE specification, section Points
 for the customer). A1 is simulated (``make bench-a1``) and built as an ECO
 at every level, but it is not signed off (Release 1.0, the release note in
-doc/). The top's A1 of commit 30404e3 reads 0x49524531 in ``ID`` and passes
-every gate simulation of both revisions' tests.
+doc/). The top's A1 of this build reads 0x49524531 in ``ID`` and passes the
+24 gate simulations of its sign-off run (the top's twelve tests, built with
+the A1 checks, on the synthesized and the final netlist).
 
 What is open
 ------------
 
 The A0 layouts above give ``SIGNOFF PASS`` at every level in their own
-runs, but the engine is not signed off as a whole: flat timing misses the
+runs, but the engine is not signed off as a whole. Flat timing misses the
 plan on three rows, each in the sign-off's pending list with its figure
-and cause. On the top built at commit 96425c1 the kept net ``st_spare``
-reaches ``st_spare_load/A`` with a slew of 507.3 ps at SS against 320 ps,
-so that top gives ``SIGNOFF OPEN``, and flat timing reads setup -35.9 ps,
-skew 114.1 ps and the project's tree 327.6 ps on that build.
+and cause.
 
-* Setup -24.2 ps at SS on the scan-in paths into ``u_slice0`` and
-  ``u_slice1`` (the slice's hold buffers behind its scan inputs). The chip
-  sees this only as a shorter budget on those scan inputs in ``func``,
-  where scan is not used; ``shift`` passes.
-* Skew 118.4 ps over all levels at SS against 100 ps.
-* The project's own tree, 327.8 ps against 280 ps.
+* Setup -24.5 ps at SS (TNS -47.3 ps) on the scan-in paths into
+  ``u_slice1`` (-24.5 ps) and ``u_slice0`` (-22.8 ps), where two hold
+  buffers that the slice's repair put behind each scan input take about
+  217 ps. The chip sees this only as a shorter budget on those scan inputs
+  in ``func``, where scan is not used, and ``shift`` passes them.
+* Skew 126.5 ps over all levels at SS against 100 ps.
+* The project's own tree, 327.6 ps against 280 ps.
 
 Revision A1 is not signed off. The slice misses setup by 264.1 ps through
-its A1 gates (an A0 provision miss), every level changes M1 (new VIA12s on
-the spares' pins), and the three A1 flops stay outside the scan chains, so
-A1's chains are those of A0 and the flag and its synchronizer are not
-scan-tested. ``make handoff REV=A1`` writes its views (from the
-partitions' A1 ECOs of commit 5e7ee4e and the top's of commit 30404e3), but
-they are not for integration until A1 is signed off.
+its A1 gates (an A0 provision miss). Every level changes M1 with new VIA12s,
+which ``frozen`` counts (13 changes at the slice, 35 at the project and 11
+at the top). The top's A1 route has no routing or DRC fault. The three A1
+flops stay outside the scan chains, so A1's chains are those of A0 and the
+flag and its synchronizer are not scan-tested. The A1 hand-off views are
+written from this build, and they are not for integration until A1 is
+signed off.

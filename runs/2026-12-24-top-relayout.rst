@@ -78,6 +78,34 @@ Runs
        ``a1-map``
      - 03:54 to 04:20
      - flat timing fails (below); the others pass
+   * - ``signoff run`` of ``ire_slice_a1`` and ``ire_project_a1``, ``-j 2
+       --record``, again on the new GDS writes
+     - 04:09 to 05:09
+     - SIGNOFF OPEN at both, with the figures of the build of 96425c1
+   * - ``signoff run signoff/ire_top_a1.toml -j 6 --record``, again
+     - 04:37 to 05:50
+     - SIGNOFF FAIL, 26 checks pass: ``power``, ``ir`` and ``levels``
+       found no report of the slice's A1 run, which was being rewritten
+       when they ran; open on ``frozen``
+   * - ``signoff run signoff/ire_top_a1.toml --only power,ir,levels -j 4``
+     - 05:50 to 05:57
+     - ``power`` (312.4 mW) and ``ir`` (1.77%) pass, ``levels`` OPEN on
+       the partitions' OPEN verdicts
+   * - ``scripts/release_runs.sh`` (``-j 2`` partitions, ``-j 4`` tops)
+     - 03:29 to 05:50
+     - A0 slice and project PASS; every A1 level FAIL (the top's A1 also on
+       ``power``, ``ir``, ``levels`` and ``record``, for the same cause as
+       above); the A0 top's run was stopped by the kernel's OOM killer
+       after 20 minutes (exit 137), while three top-level runs, the hand-off
+       and the XOR ran together
+   * - ``signoff run signoff/ire_top.toml --release -j 8``, again
+     - from 05:38
+     - not finished at this commit
+   * - ``make handoff REV=A0`` and ``REV=A1``, ``make xor``
+     - 04:22 to 06:01
+     - A0: 33 files, 917 MB, ``HANDOFF PASS``; A1: 33 files, 917 MB, ``HANDOFF PASS``; XOR fails
+       on M1 at every level (slice 6 polygons, project 41, top 71), every
+       layer below M1 matches
 
 Results
 -------

@@ -879,6 +879,28 @@ the clock tree or routing. Pictures are in ``runs/pictures``, made by
      - 3,503
      - 81.4%
      - SIGNOFF FAIL, 27 checks pass: routing (M4 spacing, listed since); drc, frozen, levels open
+   * - 2026-12-24 top laid out again, commit e92c114
+     - ``ire_top``
+     - routed, final ECO, ``st_spare`` repeater and 50 ps flow margin on the clk scan inputs
+     - +15.0
+     - 0
+     - +8.2 (sign-off, FF)
+     - not read
+     - 0
+     - 3,507
+     - 81.4%
+     - SIGNOFF PASS, 29 checks; flat setup -24.5 ps
+   * - 2026-12-24 top A1 ECO on the top of e92c114
+     - ``ire_top``
+     - A1 ECO, held route checked by the router's checker
+     - +15.0
+     - 0
+     - +8.2 (sign-off, FF)
+     - not run
+     - 0 in the router and in sign-off
+     - 3,507
+     - 81.4%
+     - SIGNOFF FAIL, 26 checks pass: power, ir and levels read the partitions' A1 reports mid-run (alone afterwards: PASS, PASS, OPEN); frozen open
 
 Records
 -------
@@ -907,3 +929,4 @@ Records
 * `2026-12-23, top A1 recipe <2026-12-23-a1-top-recipe.rst>`_
 * `2026-12-23, make signoff on the release databases <2026-12-23-make-signoff.rst>`_
 * `2026-12-23, scan enable timed in shift <2026-12-23-scan-enable-shift.rst>`_
+* `2026-12-24, top laid out again at commit e92c114 <2026-12-24-top-relayout.rst>`_

@@ -46,7 +46,7 @@ ire_slice_a1,excepted_endpoints,0
 ire_slice_a1,exceptions,1
 ire_slice_a1,hold_slack_ns,0.007328
 ire_slice_a1,period_ns,0.8928
-ire_slice_a1,power_mw,56.7425
+ire_slice_a1,power_mw,56.7418
 ire_slice_a1,setup_slack_ns,-0.264101
 ire_slice_a1,synth_cells,42030
 ire_slice_a1,timed_endpoints,18839
@@ -74,7 +74,6 @@ ire_top_a1,exceptions,15
 ire_top_a1,hold_slack_ns,0.008225
 ire_top_a1,max_delays_ns,17.7784
 ire_top_a1,period_ns,0.8928
-ire_top_a1,power_mw,29.4422
 ire_top_a1,setup_slack_ns,0.01497
 ire_top_a1,synth_cells,14302
 ire_top_a1,timed_endpoints,22666
