@@ -74,6 +74,7 @@ ire_top_a1,exceptions,15
 ire_top_a1,hold_slack_ns,0.008225
 ire_top_a1,max_delays_ns,17.7784
 ire_top_a1,period_ns,0.8928
+ire_top_a1,power_mw,312.422
 ire_top_a1,setup_slack_ns,0.01497
 ire_top_a1,synth_cells,14302
 ire_top_a1,timed_endpoints,22666
