@@ -56,8 +56,8 @@ Sign-off verdicts
    * - ``ire_top``
      - SIGNOFF PASS, 29 checks (setup +15.0 ps, hold +8.2 ps), on the
        partitions' routed views
-     - not finished at this commit (the first run was stopped by the
-       kernel's OOM killer; a second run was still running)
+     - SIGNOFF PASS, 30 checks (55.7 min, ``-j 8``; a first run at ``-j 4``
+       was stopped by the kernel's OOM killer)
 
 The setup and hold figures of every level and of flat timing are
 estimates, because the memories have typical-only views at every level,

@@ -99,8 +99,8 @@ Runs
        after 20 minutes (exit 137), while three top-level runs, the hand-off
        and the XOR ran together
    * - ``signoff run signoff/ire_top.toml --release -j 8``, again
-     - from 05:38
-     - not finished at this commit
+     - 05:38 to 06:34
+     - SIGNOFF PASS, 30 checks, 55.7 min
    * - ``make handoff REV=A0`` and ``REV=A1``, ``make xor``
      - 04:22 to 06:01
      - A0: 33 files, 917 MB, ``HANDOFF PASS``; A1: 33 files, 917 MB, ``HANDOFF PASS``; XOR fails
