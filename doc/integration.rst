@@ -446,10 +446,10 @@ specification, section Resets).
      - 2 ``hclk`` cycles
 
 Either reset may come alone. A reset of one domain makes no START,
-``BLOCK_DONE`` or ``TILE_DONE`` in the other. The core leaves reset four
-``clk`` edges after ``rst_n`` rises. ``CORE_RESET`` in ``STATUS`` falls four
-``hclk`` cycles after the AHB block sees the release, and a START before
-then gets ERROR.
+``BLOCK_DONE`` or ``TILE_DONE`` in the other. The core leaves reset on the
+fourth ``clk`` edge after ``rst_n`` rises, or the fifth when the synchronizer
+resolves late. ``CORE_RESET`` in ``STATUS`` falls four ``hclk`` cycles after
+the AHB block sees the release, and a START before then gets ERROR.
 
 Revisions
 ---------

@@ -565,7 +565,7 @@ least two ``hclk`` cycles.
    * - START near a core reset
      - START = 1 gets ERROR when ``STATUS``, as it stands in the START's address phase, shows ``CORE_RESET``, ``PENDING`` or ``BUSY``. A START whose address phase ends before the AHB block sees the core reset is accepted (OKAY, ``PENDING`` rises) and then dropped or abandoned by the core reset (``PENDING`` or ``BUSY`` falls, no ``BLOCK_DONE``); one whose address phase ends after it gets ERROR and leaves ``START`` as it was. A START never toggles with an ERROR response, and an ERROR is always two cycles, the first with ``hreadyout`` low
    * - ``rst_n`` released
-     - the core leaves reset four ``clk`` edges after ``rst_n`` rises, idle; a START pending at the reset is dropped (``PENDING`` falls) and must be written again. ``CORE_RESET`` falls four ``hclk`` cycles after the AHB block sees the release; a START before then gets ERROR
+     - the core leaves reset on the fourth ``clk`` edge after ``rst_n`` rises, or the fifth when the synchronizer resolves late, idle; a START pending at the reset is dropped (``PENDING`` falls) and must be written again. ``CORE_RESET`` falls four ``hclk`` cycles after the AHB block sees the release; a START before then gets ERROR
    * - ``hresetn`` low (AHB reset)
      - transfers are not taken (``hreadyout`` high, ``hresp`` OKAY, ``hrdata`` 0); every register returns to its reset value and ``irq`` falls, except that ``PENDING`` and ``BUSY`` keep showing a START that is pending or running, so a START after the release gets ERROR until that block ends; the transfer registers keep what the last START wrote, so a block whose START is pending or running uses the configuration it was started with; the core carries on with its block and its stream traffic. A transfer whose data phase ends on an edge at which ``hresetn`` is low has no effect and gets OKAY with ``hrdata`` 0
    * - ``hresetn`` released
