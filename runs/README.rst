@@ -900,7 +900,7 @@ the clock tree or routing. Pictures are in ``runs/pictures``, made by
      - 0 in the router and in sign-off
      - 3,507
      - 81.4%
-     - SIGNOFF FAIL, 26 checks pass: power, ir and levels read the partitions' A1 reports mid-run (alone afterwards: PASS, PASS, OPEN); frozen open
+     - SIGNOFF OPEN, 28 checks pass, run again on the partitions' finished A1 runs: frozen and levels open
 
 Records
 -------
@@ -930,3 +930,4 @@ Records
 * `2026-12-23, make signoff on the release databases <2026-12-23-make-signoff.rst>`_
 * `2026-12-23, scan enable timed in shift <2026-12-23-scan-enable-shift.rst>`_
 * `2026-12-24, top laid out again at commit e92c114 <2026-12-24-top-relayout.rst>`_
+* `2026-12-24, top A1 signed off again on finished partition runs <2026-12-24-top-a1-signoff.rst>`_
