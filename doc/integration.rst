@@ -34,7 +34,11 @@ shows it stopping on a sign-off run without its TT parasitics.
 that commit, from the databases and sign-off runs named above, in
 10.6 minutes. It holds 33 files (917 MB) and gave ``HANDOFF PASS`` (log
 ``build/signoff/handoff_A0.log``). ``make handoff REV=A1`` wrote the A1
-set of the same build in 10.3 minutes (33 files, 917 MB, ``HANDOFF PASS``).
+set of the same build at commit ec7189a, which changes documents only,
+from the A1 sign-off runs of every level after each had finished (slice,
+project and top SIGNOFF OPEN), in 7.6 minutes (33 files, 917 MB,
+``HANDOFF PASS``; run record Top A1 signed off again on finished partition
+runs).
 
 .. list-table:: Views of each level
    :header-rows: 1
@@ -501,7 +505,10 @@ and cause.
 * Skew 126.5 ps over all levels at SS against 100 ps.
 * The project's own tree, 327.6 ps against 280 ps.
 
-Revision A1 is not signed off. The slice misses setup by 264.1 ps through
+Revision A1 is not signed off. Its whole sign-off runs give SIGNOFF OPEN at
+every level, the top's on ``frozen`` and on the partitions' OPEN verdicts
+(``levels``), and ``signoff run --release``, which takes no miss as
+pending, fails at every level. The slice misses setup by 264.1 ps through
 its A1 gates (an A0 provision miss). Every level changes M1 with new VIA12s,
 which ``frozen`` counts (13 changes at the slice, 35 at the project and 11
 at the top). The top's A1 route has no routing or DRC fault. The three A1

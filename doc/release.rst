@@ -16,8 +16,12 @@ hand-off views and XOR come from the build of commit e92c114 (run record
 Top laid out again at commit e92c114): the slice and the project built by
 ``make signoff`` at commit 96425c1, up to date by every stage hash at
 e92c114, the top laid out again at e92c114, and the A1 ECO of every level
-made at e92c114 on those databases. The sign-off runs time ``scan_en`` to
-every SE pin in ``shift``.
+made at e92c114 on those databases. The top A1's whole and release
+sign-off runs, the A1 hand-off views and ``make flat-timing-a1`` were made
+again at commits 24da465 and ec7189a, which change documents only, after
+the partitions' A1 runs had finished (run record Top A1 signed off again on
+finished partition runs). The sign-off runs time ``scan_en`` to every SE
+pin in ``shift``.
 
 Revisions
 ---------
@@ -88,15 +92,12 @@ into two slices, skew 126.5 ps against 100 ps, and the project's own tree
      - SIGNOFF FAIL on ``frozen`` alone, 29 checks pass (56.4 min,
        ``-j 2``)
    * - ``ire_top``
-     - SIGNOFF FAIL, 26 checks pass (setup +15.0 ps, hold +8.2 ps;
-       ``routing`` and ``drc`` pass), open on ``frozen`` (11 VIA12s):
-       ``power``, ``ir`` and ``levels`` read the partitions' A1 reports
-       while their runs were rewriting them; run again alone after those
-       runs, ``power`` (312.4 mW) and ``ir`` (1.77%) pass and ``levels`` is
-       OPEN on the partitions' verdicts
-     - SIGNOFF FAIL, 26 checks pass: ``frozen``, and ``power``,
-       ``ir``, ``levels`` and ``record``, which read the partitions' A1
-       reports while their runs were rewriting them (99.4 min, ``-j 4``)
+     - SIGNOFF OPEN, 28 checks pass (setup +15.0 ps, hold +8.2 ps,
+       312.4 mW, IR drop 1.77% VDD and 1.72% VSS; ``routing`` and ``drc``
+       pass): ``frozen`` (``layer/M1``, 11 VIA12s) open, and ``levels`` open
+       on the partitions' OPEN verdicts
+     - SIGNOFF FAIL on ``frozen`` and ``levels``, 29 checks pass
+       (76.2 min, ``-j 4``)
 
 The top's A1 carries the ``ID`` edit and the saturation synchronizer, and
 its route has no ``routing`` or ``drc`` fault. ``make xor`` fails on M1 at every
@@ -108,9 +109,10 @@ flops, which stay outside the chains, and ``make flat-timing-a1``
 fails on the slice's A1 setup
 (-264.0 ps) and on A0's two clock rows. The hand-off views of A0 (``make handoff REV=A0``) were written in 10.6 minutes (33 files,
 917 MB, ``HANDOFF PASS``).
-The hand-off views of A1 (``make handoff REV=A1``) were written in 10.3 minutes (33 files,
-917 MB, ``HANDOFF PASS``) from the A1 databases above, which are not
-signed off.
+The hand-off views of A1 (``make handoff REV=A1``) were written in 7.6
+minutes (33 files, 917 MB, ``HANDOFF PASS``) from the A1 databases above
+and the finished A1 sign-off runs of every level, which are not signed
+off.
 
 Pending rows
 ------------
